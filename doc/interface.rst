@@ -1,0 +1,799 @@
+=================================
+Snipefish-MCS ports and registers
+=================================
+
+Snipefish-MCS is the reorder front end of one DDR5 subchannel. The controller
+back end sends it one transaction descriptor per cycle against credits, and
+the block hands back at most one granted transaction per cycle, in an order
+that favours open rows, keeps bank groups busy and limits read/write
+turnarounds. The back end issues the DRAM commands itself and echoes each of
+them, refresh included, so that the open-row table and bank timers inside the
+block follow the DRAM. A register port on a separate clock holds the timing
+parameters, the watermarks and the address hash.
+
+Everything here can be seen at the pins, and a testbench can check it without
+looking inside the block. The partitions, the pipeline and the floorplan are
+described in the Snipefish-MCS specification.
+
+
+Cycles and edges
+================
+
+Timing in the ``clk`` domain is counted in rising edges of ``clk``. An input
+driven in cycle *n* is sampled at edge *n*, at the end of that cycle, and an
+output that the block loads at edge *n* is on the pins in cycle *n* + 1. In
+the examples a descriptor is driven in cycle 0. The ``reg_clk`` side is
+counted the same way in ``reg_clk`` cycles.
+
+A DRAM clock is 0.3125 ns (DDR5-6400), so one ``clk`` cycle holds four DRAM
+clocks, numbered 0 to 3 as the *phase*.
+
+
+Ports
+=====
+
+The wide interfaces are on the south edge of the block, next to the back end,
+and the register port and scan are on the west edge. Budgets are maximum
+external delays, counted from the mean clock arrival at the port registers,
+with a minimum of 0. In functional mode ``scan_en`` and ``scan_mode`` are held
+at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 14 22 29
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - 800 MHz
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - core reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - input 500 ps
+     - descriptor present
+   * - ``desc_data``
+     - in
+     - 56
+     - ``clk``
+     - input 500 ps
+     - descriptor
+   * - ``credit_return``
+     - out
+     - 1
+     - ``clk``
+     - output 500 ps
+     - one descriptor credit for each cycle high
+   * - ``echo_data``
+     - in
+     - 32
+     - ``clk``
+     - input 560 ps
+     - command echo, one record per cycle
+   * - ``grant_valid``
+     - out
+     - 1
+     - ``clk``
+     - output 625 ps
+     - grant present
+   * - ``grant_data``
+     - out
+     - 54
+     - ``clk``
+     - output 625 ps
+     - granted transaction
+   * - ``reg_clk``
+     - in
+     - 1
+     - 100 MHz
+     -
+     - register port clock, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     -
+     - register port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - input 4 ns
+     - access request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - input 4 ns
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - input 4 ns
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - input 4 ns
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - output 4 ns
+     - access done, one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - output 4 ns
+     - read data, valid with ``cfg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - static (0)
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static (0)
+     -
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 11
+     - shift, 100 MHz
+     - input 4 ns
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 11
+     - shift, 100 MHz
+     - output 4 ns
+     - chain outputs, no meaning in functional mode
+
+The south edge carries, from west to east, the descriptor port,
+``credit_return``, ``clk`` and ``rst_n``, the echo and the grant port.
+
+
+Descriptor port
+===============
+
+A descriptor is taken in each cycle in which ``desc_valid`` is 1. It names
+the direction, a tag that the back end uses to match the grant with its
+data, a precharge hint and a 38-bit address (``desc_data[37:0]``).
+
+========  ===================  ==========================================
+Bits      Field                Meaning
+========  ===================  ==========================================
+10:0      column               column address
+28:11     row                  row address
+30:29     bank                 bank in its bank group
+33:31     bank group           bank group
+34        rank                 rank
+37:35     channel select       used only by the hash, not stored
+38        precharge hint       1 when the back end closes the row after
+                               this access (RDA or WRA)
+54:39     tag                  returned unchanged with the grant
+55        direction            0 read, 1 write
+========  ===================  ==========================================
+
+The rank, bank group and bank that the block uses come from the hash below,
+not from bits 34:29 directly. Row, column, hint and tag pass through
+unchanged.
+
+Descriptor credits
+------------------
+
+The back end starts with no descriptor credits. After ``rst_n`` ends,
+``credit_return`` returns the intake FIFO depth of 8 credits, one pulse per
+cycle, and from then on one pulse for each descriptor that leaves the intake
+FIFO for its queue. A pulse is ``credit_return`` high for one cycle and is
+worth one credit. The back end spends one credit on each descriptor. A
+descriptor sent without a credit is a protocol error, after which the
+behaviour of the block is undefined.
+
+A descriptor driven in cycle 0 leaves the FIFO at edge 1 and its credit is on
+the pins in cycle 2. The back end can send against it in cycle 3, so eight
+credits keep the port busy every cycle. When more than one credit is due in a
+cycle, for example while the credits after reset are still being returned,
+the others follow in later cycles and none is lost. Since the last reset, the
+pulses seen never exceed 8 plus the descriptors accepted.
+
+The FIFO is served in order, and a descriptor leaves it only when its bank
+queue has room. A descriptor whose queue is full therefore holds all later
+descriptors behind it, and the back end sees its credits come back more
+slowly. ``CONTROL.intake_stop`` also keeps descriptors in the FIFO.
+
+
+Address hash
+============
+
+The hash maps each descriptor to rank, bank group and bank. Its source is the
+27 address bits 37:11 (channel select, rank, bank group, bank and row), so
+source bit *j* is address bit 11 + *j*. Each of the six output bits is the XOR
+of the source bits that its mask selects::
+
+    out[i] = XOR over j of (addr[11 + j] AND HASHi[j]),  i = 0 .. 5
+
+======  =================  =========================  ==============
+Mask    Output bit         Reset value                Selects
+======  =================  =========================  ==============
+HASH0   bank[0]            ``0x0004_0000`` (bit 18)   address bit 29
+HASH1   bank[1]            ``0x0008_0000`` (bit 19)   address bit 30
+HASH2   bank group[0]      ``0x0010_0000`` (bit 20)   address bit 31
+HASH3   bank group[1]      ``0x0020_0000`` (bit 21)   address bit 32
+HASH4   bank group[2]      ``0x0040_0000`` (bit 22)   address bit 33
+HASH5   rank               ``0x0080_0000`` (bit 23)   address bit 34
+======  =================  =========================  ==============
+
+After reset the hash is the identity, so the grant carries the descriptor's
+own rank, bank group and bank. As an example, to spread neighbouring rows over
+two bank groups we can write ``HASH2 = 0x0010_0001``, which makes bank group
+bit 0 the XOR of address bit 31 and row bit 0 (address bit 11).
+
+The masks should form an invertible map. If two different addresses hash to
+the same rank, bank group, bank, row and column, they are one DRAM location,
+and the block treats them as one (see Requests that meet).
+
+
+Grant port
+==========
+
+A grant is ``grant_valid`` high for one cycle with ``grant_data``. There is at
+most one grant per cycle, and there is no back-pressure, so the back end must
+take each grant. ``grant_data`` has no meaning while ``grant_valid`` is 0.
+
+========  ===================  ==========================================
+Bits      Field                Meaning
+========  ===================  ==========================================
+10:0      column               from the descriptor
+28:11     row                  from the descriptor
+29        precharge hint       from the descriptor
+45:30     tag                  from the descriptor
+47:46     bank                 hashed
+50:48     bank group           hashed
+51        rank                 hashed
+52        row hit              hint, see below
+53        direction            0 read, 1 write
+========  ===================  ==========================================
+
+Bits 45:0 are the stored entry, so ``grant_data[45:0]`` equals
+``{desc_data[54:38], desc_data[28:0]}`` of its descriptor. The channel-select
+bits and the unhashed rank, bank group and bank bits are not returned.
+
+Row-hit flag
+------------
+
+The flag is 1 when the grant's row is the row that the bank is expected to
+have open when the back end gets to it, and the bank's column timers (tRCD
+after an ACT, and for a read the write-to-read times) have run out. While the
+bank has grants in flight (granted, with their column command not yet echoed)
+the expected row is the row of the latest of them. If that grant has its
+precharge hint set, the bank has no expected row, because the back end closes
+the row after that access. With nothing in flight the expected row is the row
+that the echoed commands left open, and a closed bank has none.
+
+For example, bank 1 of bank group 2 is open on row 7 and has nothing in
+flight. A grant to row 9 in that bank carries row hit 0. A second grant to
+row 9 that follows before the first one's column command is echoed carries
+row hit 1, because the back end will have opened row 9 by then. Had the first
+grant carried the precharge hint, the second would carry row hit 0.
+
+The flag is a hint. Refresh and the back end's own precharges can close the
+row in between, so the back end must check its open-row state before it
+issues the column command. The flag takes into account every earlier grant to
+the same bank, every echo sampled at least 8 cycles before the grant is on
+the pins, and no echo sampled later. A testbench can therefore check the flag
+exactly when no echo to the bank and no expiry of its column timers falls in
+the 8 cycles before the grant is on the pins.
+
+Grant credits
+-------------
+
+Grants are paced by credits that the block keeps for each rank. The back end
+never sees them, but it must size its grant buffer for them. A grant is
+outstanding from the cycle in which it is on the pins until its column
+command (RD, RDA, WR or WRA) is echoed.
+
+* A head is granted only while its rank has fewer grants outstanding than
+  the rank depth (``CREDIT[3:0]``, reset 6).
+* A head that is not ready yet, for example during tRFC, is granted only while
+  its rank's not-ready count is below the not-ready limit (``CREDIT[11:8]``,
+  reset 2). Such a grant adds one to the not-ready counts of its bank and its
+  rank.
+
+Each echoed column command returns one credit to its rank. When the bank that
+it names has a nonzero not-ready count, the echo also takes one off that count
+and off the rank's, whichever of the bank's grants the back end served. The
+block cannot tell which grant an echo answers, and this rule keeps the counts
+between 0 and the not-ready limit whatever order the back end serves its
+grants in.
+
+For each rank and in every cycle, the grants to that rank seen at the pins
+since reset, less the column commands echoed for it so far, are at most the
+rank depth. The back end's grant buffer must hold 12 grants, 6 per rank.
+
+
+Command echo
+============
+
+``echo_data`` carries one record per cycle, for the DRAM command that the back
+end issued in that cycle, or NOP. All commands must be echoed, including
+refresh and precharges that the back end issues on its own.
+
+========  ===================  ==========================================
+Bits      Field                Meaning
+========  ===================  ==========================================
+3:0       code                 command, see below
+5:4       phase                DRAM clock (0 to 3) of the command within
+                               the cycle
+6         rank                 rank
+9:7       bank group           bank group (hashed numbering)
+11:10     bank                 bank
+29:12     row                  row, for ACT only
+31:30     reserved             0
+========  ===================  ==========================================
+
+Fields that a command does not use are ignored. The bank timers count in DRAM
+clocks from the DRAM clock of the command, that is 4 *c* + *phase* for a record
+in cycle *c*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 28 52
+
+   * - Code
+     - Name
+     - Uses
+     - Effect in the block
+   * - 0
+     - NOP
+     -
+     - none
+   * - 1
+     - ACT
+     - rank, bank group, bank, row
+     - opens the row, starts tRCD and tRAS
+   * - 2
+     - RD
+     - rank, bank group, bank
+     - column read, starts tRTP, returns a grant credit to the rank
+   * - 3
+     - RDA
+     - rank, bank group, bank
+     - as RD, then the bank closes (tRTP, then tRP)
+   * - 4
+     - WR
+     - rank, bank group, bank
+     - column write, starts write to precharge and write to read, returns a
+       grant credit to the rank
+   * - 5
+     - WRA
+     - rank, bank group, bank
+     - as WR, then the bank closes (write to precharge, then tRP)
+   * - 6
+     - PRE
+     - rank, bank group, bank
+     - closes the bank, starts tRP
+   * - 7
+     - PREab
+     - rank
+     - closes all banks of the rank, starts tRP
+   * - 8
+     - PREsb
+     - rank, bank
+     - closes that bank in each bank group of the rank, starts tRP
+   * - 9
+     - REFab
+     - rank
+     - all banks of the rank busy for tRFC
+   * - 10
+     - REFsb
+     - rank, bank
+     - that bank in each bank group of the rank busy for tRFCsb
+   * - 11 to 15
+     - reserved
+     -
+     - ignored, as NOP
+
+A WR delays reads in its own bank group by the same-bank-group write-to-read
+time and reads in the other seven bank groups of its rank by the
+other-bank-group time. The timing values are in the registers TIMING0 to
+TIMING2. Banks are taken as closed after REFab and REFsb, since the DRAM
+refreshes only precharged banks.
+
+
+Latency and throughput
+======================
+
+Latency into empty queues
+-------------------------
+
+A descriptor driven in cycle 0 into empty queues is granted in cycle 8. The
+specification's bound is 9 cycles. The queues are empty for a descriptor
+when both of these hold in cycle 0:
+
+* Every descriptor accepted before it has had its grant on the pins, so every
+  bank queue is empty with all pops applied.
+* The back end holds no grant of the descriptor's rank, which means that the
+  column command of every earlier grant to that rank has been echoed.
+
+The figure also needs ``intake_stop`` at 0, and for a head that is not ready a
+not-ready limit of at least 1. It holds in either direction, after a window of
+either direction and while the bank is inside tRAS or tRFC, because neither
+the window nor the bank timers hold a grant back. The testbench reports the
+worst case as ``empty_latency_cycles``.
+
+Throughput
+----------
+
+* The descriptor port takes one descriptor per cycle as long as the queues
+  have room.
+* The grant port gives at most one grant per cycle.
+* Two grants from the same bank group are at least 4 cycles apart at the
+  pins. When the second one comes from the same queue and had to be read
+  from the queue memory, they are at least 6 cycles apart.
+* On same-direction row hits spread over four or more bank groups, the block
+  sustains at least one grant every two cycles when the back end paces the
+  bursts and issues and echoes each column command within 6 cycles of its
+  grant at the pins. The testbench reports the mean interval between column
+  commands in that workload as ``column_interval_cycles``, which must be at
+  most 2.0.
+
+Age bound
+---------
+
+An entry becomes a queue head when its descriptor enters an empty queue, or
+when the entry before it in its queue is granted. Once its age reaches
+``AGE.limit`` cycles it is forced, which means that it is served ahead of all
+other heads and in its own direction. A head that is the only aged head in
+the block is granted within ``AGE.limit`` + 16 cycles of becoming a head. The
+time is measured from the cycle of its descriptor when it entered an empty
+queue, or else from the cycle in which the grant before it was on the pins.
+Cycles in which its rank has no free grant credit are added, and for a head
+that is not ready, so are cycles in which its rank is at the not-ready limit.
+
+When several heads are aged, the block forces one bank at a time, the bank
+whose oldest head has been a head longest first, and each forced grant takes
+at most 12 cycles. A head therefore waits at most 12 cycles more for each
+forced grant served before it. A head that is held back by an older
+same-burst entry of the other direction (see Requests that meet) waits for
+that entry and the entries ahead of it in their queue, which are forced in
+turn. The bound holds for ``AGE_WIDTH`` of 64 and of 32. At 32, two banks
+share one slot of the age order, and the lower-numbered bank with an aged
+head is forced first.
+
+
+Register port
+=============
+
+Protocol at the pins
+--------------------
+
+An access is a four-phase handshake on ``reg_clk``.
+
+#. The user raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a
+   write, ``cfg_wdata``, and holds all four until it sees ``cfg_ack``.
+#. The block performs the access in the ``clk`` domain and raises
+   ``cfg_ack`` for exactly one ``reg_clk`` cycle. For a read, ``cfg_rdata``
+   holds the data in that cycle. ``cfg_rdata`` is 0 in every other cycle and
+   for a write.
+#. The user drops ``cfg_req`` in the cycle after ``cfg_ack``. ``cfg_req``
+   sampled high in that cycle is not a new request.
+#. A new request needs ``cfg_req`` low for at least one cycle.
+
+An access takes about seven ``reg_clk`` cycles from ``cfg_req`` to
+``cfg_ack``, because the request and the acknowledge each cross a two-flop
+synchronizer and the block waits two cycles before it acknowledges. When no
+reset intervenes, ``cfg_ack`` comes at most 16 ``reg_clk`` cycles after the
+later of ``cfg_req`` rising and the end of the previous ``cfg_ack``.
+
+A typical read looks like this:
+
+=============  =========  =========  ===========
+reg_clk cycle  cfg_req    cfg_ack    cfg_rdata
+=============  =========  =========  ===========
+0              1          0          0
+1 to 6         1          0          0
+7              1          1          read data
+8              0          0          0
+9              1 (next)   0          0
+=============  =========  =========  ===========
+
+Registers
+---------
+
+``cfg_addr`` is a word address and each register is 32 bits. Bits that are
+not listed, and unmapped addresses, read as 0 and ignore writes. Every access
+is acknowledged, a refused write included. Access types are RW (read and
+write), RO (read only) and W1C (write 1 to clear). The last column gives the
+word that a read returns after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 48 8 20
+
+   * - Address
+     - Register
+     - Fields (reset value)
+     - Access
+     - After reset
+   * - 0x00
+     - CONTROL
+     - [0] intake_stop (0)
+     - RW
+     - ``0x0000_0000``
+   * - 0x01
+     - STATUS
+     - [0] hash_refused (0), [1] queues_empty, [2] intake_stopped,
+       [3] credit_refused (0)
+     - W1C, RO, RO, W1C
+     - ``0x0000_0002``
+   * - 0x04
+     - TIMING0
+     - [7:0] tRCD (52), [15:8] tRP (52), [23:16] tRTP (24), [31:24] tRAS (103)
+     - RW
+     - ``0x6718_3434``
+   * - 0x05
+     - TIMING1
+     - [7:0] write to precharge (154), [15:8] write to read, same bank group
+       (90), [23:16] write to read, other bank group (66)
+     - RW
+     - ``0x0042_5A9A``
+   * - 0x06
+     - TIMING2
+     - [9:0] tRFC (944), [25:16] tRFCsb (416)
+     - RW
+     - ``0x01A0_03B0``
+   * - 0x08
+     - WINDOW
+     - [8:0] write high watermark (48), [24:16] write low watermark (16)
+     - RW
+     - ``0x0010_0030``
+   * - 0x09
+     - TURNAROUND
+     - [7:0] read-to-write cost (8), [15:8] write-to-read cost (24)
+     - RW
+     - ``0x0000_1808``
+   * - 0x0A
+     - AGE
+     - [9:0] limit (256)
+     - RW
+     - ``0x0000_0100``
+   * - 0x0B
+     - CREDIT
+     - [3:0] rank depth (6), [11:8] not-ready limit (2)
+     - RW, see below
+     - ``0x0000_0206``
+   * - 0x10 to 0x15
+     - HASH0 to HASH5
+     - [26:0] mask (see Address hash)
+     - RW, see below
+     - ``0x0004_0000`` to ``0x0080_0000``
+
+The fields mean the following.
+
+* ``intake_stop`` keeps descriptors in the intake FIFO. They are still
+  accepted against the credits that the back end holds, but none enters a
+  queue, so no further credit is returned. ``intake_stopped`` reads 1 while
+  the intake is holding for it.
+* ``queues_empty`` reads 1 when all bank queues are empty and no descriptor is
+  on its way from the intake to a queue. Descriptors held in the intake FIFO
+  do not count.
+* ``hash_refused`` and ``credit_refused`` are set by a refused hash or CREDIT
+  write and cleared by writing 1 to them.
+* The timing fields are in DRAM clocks. The write-to-precharge and
+  write-to-read values count from the WR command and already contain the
+  write latency and the burst, as derived in the specification's bank timing
+  table.
+* The watermarks count write entries in the whole block (0 to 256). The
+  turnaround costs are in ``clk`` cycles and set how long a window must run
+  before a watermark may turn it. The age limit is in ``clk`` cycles.
+* The rank depth is the number of grants that each rank may have
+  outstanding, 1 to 6. The not-ready limit is the number of them that may be
+  for heads that are not ready, 0 to the rank depth. A limit of 0 grants only
+  ready heads.
+
+A write to CREDIT with a rank depth of 0 or above 6, or with a not-ready limit
+above its rank depth, is refused. CREDIT keeps its value and
+``credit_refused`` is set.
+
+A write to HASH0 to HASH5 is performed only while ``intake_stop`` is 1 and
+``queues_empty`` is 1. Otherwise it is refused, the mask keeps its value and
+``hash_refused`` is set. The rule exists because a new hash would put one
+address into two banks, past the same-burst ordering. The safe sequence is to
+set ``intake_stop``, read STATUS until ``queues_empty`` is 1, write the
+masks, and clear ``intake_stop``. The descriptors held in the FIFO meanwhile
+are hashed with the new masks.
+
+When a write takes effect
+-------------------------
+
+A write is performed in the ``clk`` domain well before ``cfg_ack``, and it is
+in effect throughout the block by the time ``cfg_ack`` is on the pins.
+Grants and echoes between ``cfg_req`` and ``cfg_ack`` may see the old or the
+new value, and the order is free.
+
+* TIMING0 to TIMING2 act on timers that echoes start after the write. A timer
+  already running finishes with the value it started with.
+* WINDOW, TURNAROUND and AGE act at once, on the current window and on heads
+  that are already waiting. A head already older than a new, lower limit is
+  aged at once.
+* CREDIT acts at once. A rank whose outstanding grants are at or above the
+  new depth gets no grant, and a rank whose not-ready count is at or above
+  the new limit gets no grant of a head that is not ready. A lower value
+  therefore takes effect as grants are returned.
+* CONTROL acts at once on the next descriptor at the head of the FIFO. A
+  descriptor already on its way to a queue still arrives.
+
+
+Resets
+======
+
+The two resets are independent. Each is asserted asynchronously and released
+through a two-flop synchronizer in its clock domain. While the logic
+behind a port is in reset, that port accepts no transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - What is reset
+     - All ``clk`` state. The registers (hash included) return to their reset
+       values, the queues and the intake FIFO are emptied, all banks are
+       closed with their timers expired, no grant is outstanding and the
+       window is in the read direction. Descriptors and grants in the block
+       are lost.
+     - Only the ``reg_clk`` side of the register port. The handshake goes
+       idle, and ``cfg_ack`` and ``cfg_rdata`` are 0. Registers and traffic
+       are untouched.
+   * - During reset
+     - From the first ``clk`` edge after ``rst_n`` falls, ``credit_return``
+       and ``grant_valid`` are 0, and ``desc_valid`` and ``echo_data`` are
+       ignored. A grant that the back end samples while ``rst_n`` is low is
+       void. No ``cfg_ack`` is given.
+     - ``cfg_req`` is ignored and no ``cfg_ack`` is given. Descriptors,
+       echoes and grants go on.
+   * - End of reset at the pins
+     - The first ``credit_return`` pulse. The block loads it at the third
+       ``clk`` edge after ``rst_n`` rises (one edge later if the rise is too
+       close to an edge for the synchronizer), so it is on the pins in the
+       cycle after that edge.
+     - The ``reg_clk`` side acts from the third ``reg_clk`` edge after
+       ``reg_rst_n`` rises, with the same allowance.
+   * - First cycle after
+     - The cycle of the first credit pulse. The echo in that cycle is acted
+       on. A descriptor can follow in the next cycle, once the back end holds
+       the credit. A register access in that cycle is served against the reset
+       values.
+     - A ``cfg_req`` in that cycle, or one held through the reset, is served
+       and acknowledged once. It may wait a few cycles inside for an access
+       that the reset cut off.
+   * - Accesses caught by the reset
+     - A request that ``rst_n`` interrupts before its ``cfg_ack``, or that
+       waits while ``rst_n`` is low, completes after the reset ends, against
+       the registers as they are then. A pending write is applied after the
+       reset, even if it had already taken effect before it. The block may
+       perform such an access twice. This is harmless, because every register
+       access is idempotent (reads have no side effect, and a repeated write
+       or W1C gives the same result).
+     - A request being handled is dropped without ``cfg_ack``. A write may or
+       may not have taken effect, so the user must issue it again.
+
+
+Requests that meet
+==================
+
+Two accesses are to the *same burst* when they have the same hashed rank, bank
+group and bank, the same row and the same column bits 10:4. With BL16, column
+bits 3:0 only pick the position inside the burst. Arrival order is the order
+in which descriptors are sampled at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Read and write to the same burst
+     - Granted in arrival order, in both cases (a read after a write, or a
+       write after a read). For example, a write to column 0x120 and a later
+       read of column 0x12F of the same row and bank are granted write first.
+       A read of column 0x130 is another burst and may pass the write.
+   * - Two accesses of one direction to one bank
+     - Granted in arrival order, whatever their rows and columns, because each
+       bank has one queue per direction.
+   * - A read and a write to one bank, different bursts
+     - The order is free. The block may keep some such pairs in order, because
+       it compares bursts by an 8-bit signature, so a testbench must not
+       expect them to be reordered.
+   * - Accesses to different banks
+     - The order is free.
+   * - Accesses to one bank group
+     - At most one grant from the bank group in any 4 cycles at the pins (6
+       when the second comes from the queue memory of the same queue). Which
+       bank goes first is free.
+   * - Two grants to one row of a bank, the first with its precharge hint set
+     - While the first is in flight, the second carries row hit 0, because
+       the back end closes the row after the first access.
+   * - Descriptor credits
+     - One credit per descriptor, returned as described under Descriptor
+       credits. A descriptor and a credit pulse in the same cycle are
+       independent.
+   * - A full bank queue
+     - The descriptor for it stays at the head of the intake FIFO until the
+       queue has room again a few cycles after one of its grants. Later
+       descriptors wait behind it and their credits come back late.
+   * - Grant credits
+     - A grant and a returning column echo of one rank in the same cycle both
+       count. A rank that is out of credits or at its not-ready limit does
+       not hold back the other rank, and a rank at its not-ready limit is
+       still granted ready heads. An echo lowers the not-ready counts when its
+       bank has a nonzero count, whichever of the bank's grants the back end
+       served.
+   * - Register write against traffic
+     - In effect by ``cfg_ack``. Traffic between ``cfg_req`` and ``cfg_ack``
+       may see the old or the new value (see When a write takes effect).
+   * - Hash write
+     - Performed only while ``intake_stop`` is 1 and ``queues_empty`` is 1,
+       otherwise refused with ``STATUS.hash_refused`` set.
+   * - An echoed command and the bank groups of its rank
+     - Rank-wide commands (PREab, REFab) and per-bank commands (PREsb, REFsb)
+       act on all eight bank groups of their rank, and a WR delays reads in
+       all bank groups of its rank. An echo has no effect on the other rank.
+   * - A descriptor that reaches its queue while the only entry of the queue
+       is being granted
+     - The new entry becomes the head directly and is granted once, after
+       the old one.
+   * - A forced head that is picked normally just before the force
+     - It is granted once. The force then applies to the next head of that
+       bank if it is aged, and otherwise lapses.
+
+
+Back-end duties
+===============
+
+The block relies on the back end for the following.
+
+* Send a descriptor only against a credit, and treat the first credit pulse
+  after ``rst_n`` as the end of reset.
+* Take each grant and keep a grant buffer of 12 grants, 6 per rank.
+* Issue exactly one column command for each grant and none for anything
+  else. A read is served by RD or RDA and a write by WR or WRA, and a grant
+  whose precharge hint is set must get RDA or WRA. Column commands for grants
+  to the same burst must be issued in grant order.
+* Echo each DRAM command it issues, at most one per cycle, in the cycle in
+  which it issues it and with its phase.
+* Keep DRAM timing itself. The block's readiness and the row-hit flag are
+  hints, so the back end checks its own open row before a column command.
+* On a ``rst_n`` reset, discard its descriptor credits and its outstanding
+  grants, and echo no column command for a grant made before the reset.
+* After a ``rst_n`` reset, issue PREab to both ranks and echo them before it
+  sends the first new descriptor. The PREab must come after the back end has
+  seen the first credit pulse, because the block ignores echoes before that
+  pulse. The block starts with all banks closed, and the PREab brings the
+  DRAM to the same state.
+* On the register port, hold the request until ``cfg_ack``, drop it in the
+  next cycle, and leave it low for at least one cycle between accesses. After
+  a ``reg_rst_n`` reset, issue again any write that was not acknowledged.

@@ -1,0 +1,1212 @@
+===========================
+Snipefish-MCS specification
+===========================
+
+Snipefish-MCS is the bank-aware reorder front end of one DDR5 subchannel of a
+server memory controller. It takes transaction descriptors from the controller
+back end, sorts them into per-bank read and write queues, and hands back one
+granted transaction per cycle in an order that favours open rows, keeps bank
+groups busy and limits read/write turnarounds. The back end issues the DRAM
+commands and echoes each command it issued, so the open-row table and the
+bank timers here follow the DRAM. The processor carries 24 copies, one per
+subchannel of 12 channels.
+
+The block runs at 800 MHz, a quarter of the 3.2 GHz DRAM clock of DDR5-6400,
+and is built in ASAP7 as a top level with two hardened partitions. The queue
+slice is placed four times, and each instance holds four of the subchannel's
+16 bank groups. The batch former is placed once, in the middle, and picks one
+of the 16 bank-group candidates per cycle. The top holds the intake, the echo
+fan-out, the register file and the grant port, all in the channels between
+the partitions.
+
+What the back end and the register port see at the pins is specified in
+`Snipefish-MCS ports and registers <interface.html>`__, which a testbench
+can be written from.
+
+
+Names
+=====
+
+These names are fixed for RTL, constraints, flow and sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Name
+   * - Top level (module, sign-off level)
+     - ``snipefish``
+   * - Queue slice partition, 4 instances
+     - ``queue_slice``, instances ``u_slice0`` to ``u_slice3``
+   * - Batch former partition, 1 instance
+     - ``batch_former``, instance ``u_batch``
+   * - Core clock, 800 MHz
+     - ``clk``
+   * - Register port clock, 100 MHz, asynchronous to ``clk``
+     - ``reg_clk``
+   * - Resets, active low, asserted asynchronously
+     - ``rst_n`` (``clk``), ``reg_rst_n`` (``reg_clk``)
+   * - Modes
+     - ``func`` (functional), ``shift`` (scan shift)
+   * - SRAM
+     - ``fakeregfile_32x46`` of the ASAP7 platform, behind ``queue_ram``
+   * - Clock gate
+     - ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``
+   * - Synchronizers
+     - ``sync_bit`` and ``reset_sync``
+   * - Sizing parameter
+     - ``AGE_WIDTH`` of ``batch_former``, 32 to 64, planned 64
+
+In ``shift``, ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
+and the resets are held inactive. No other mode is signed off. Scan capture
+runs at the shift clock and is covered by the scan simulation, not by
+sign-off.
+
+
+Data flow and pipeline
+======================
+
+A descriptor is hashed at the top, written into its bank queue in a slice,
+offered as a bank-group candidate to the batch former, picked and driven out
+on the grant port. All partition ports are registered inside their partition,
+with at most a buffer between pin and flop, so no combinational path crosses
+a partition boundary.
+
+Edges are counted from the capture of the descriptor at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Where
+     - Work
+   * - 0
+     - top
+     - descriptor input register, intake FIFO write
+   * - 1
+     - top
+     - FIFO head (bypassed when the FIFO is empty), hash, queue select, room
+       check, send register to one slice, and the FIFO pop loads
+       ``credit_return``
+   * - 2
+     - slice
+     - enqueue input register
+   * - 3
+     - slice
+     - SRAM write, or bypass into the head flops when the queue is empty
+       after the same cycle's pop
+   * - 4
+     - slice
+     - candidate select, candidate output register
+   * - 5
+     - batch former
+     - candidate input register
+   * - 6
+     - batch former
+     - pick loop, one-hot 16:1 grant multiplexer, grant and pop output
+       registers
+   * - 7
+     - top
+     - grant port register, on the pins in cycle 8
+   * - 7
+     - slice
+     - pop input register
+   * - 8
+     - slice
+     - pop applied, with the head cleared, the pick parity toggled, the
+       refill read issued, the credit return and the new candidate
+       registered
+   * - 9
+     - slice
+     - refill data into the head flops
+   * - 9
+     - top
+     - queue credit counter decremented
+
+Latency
+-------
+
+A descriptor driven in cycle 0 into empty queues is captured at edge 0, and
+the grant port register loads at edge 7, so the grant is on the pins in cycle
+8, one cycle inside the specification's bound of 9. The queues are empty when
+every bank queue is empty with all pops applied and the back end holds no
+grant of the descriptor's rank, as stated exactly in Snipefish-MCS ports and
+registers, section Latency and throughput. The figure does not depend on the
+window direction, the bank timers or the last turnaround, because none of
+them holds a grant back. A head that is not ready is still offered in the
+lowest class, and a window turns at once when its direction has no eligible
+work. The back end spaces the DRAM commands itself.
+
+The echo takes a parallel path. The top registers it at its edge 0 and fans it
+out at edge 1, and the partitions register it at edge 2 and update their
+state at edge 3. A column echo therefore frees a grant credit for the pick at
+edge 4. When the back end holds no grant of the rank in cycle 0, its last
+column echo for that rank was sampled at edge 0 at the latest, so all of the
+rank's credits are free for the pick at edge 6.
+
+
+Top level
+=========
+
+The intake is an 8-deep FIFO with a bypass, followed by the hash at its head.
+The hash forms each of the six rank, bank-group and bank bits as the XOR of
+address bits 37:11 under a programmed 27-bit mask, so row and column pass
+unchanged. The global bank group is ``g = rank * 8 + bank group`` (0 to 15),
+and slice ``s = g / 4`` holds local bank group ``l = g % 4``. Slice ``s``
+therefore covers rank ``s / 2`` and bank groups ``4 * (s % 2)`` to
+``4 * (s % 2) + 3``. Inside a slice a queue is indexed by ``{l, bank, dir}``
+(5 bits), and in the top by ``{g, bank, dir}`` (7 bits).
+
+The top keeps one 3-bit credit counter for each of the 128 bank queues and
+sends a descriptor only when its queue has room. To keep the hash, queue
+select and room check within one cycle, the room check reads a registered
+128-bit vector. A descriptor whose queue is full stays at the head of the FIFO.
+Each slice has a send register, and only the addressed slice sees
+``enq_valid``.
+
+The echo fan-out sends each record to both slices of its rank, marked as own
+or other and with the local bank-group index, and sends NOP to the slices of
+the other rank. The four instances are identical and take no parameter.
+Rank-wide commands (PREab, REFab, PREsb, REFsb) and the rank-wide
+write-to-read timing therefore reach all the bank groups that they affect. The
+top also decodes column commands for the batch former's grant credits.
+
+The register file is in the ``clk`` domain. Configuration reaches the
+partitions as registered buses.
+
+
+Queue slice
+===========
+
+Storage
+-------
+
+Each of the four bank groups has one ``queue_ram`` of 32 words by 46 bits,
+addressed by ``{bank, dir, slot}``, so each bank has a 4-entry read queue and
+a 4-entry write queue. The entry is ``{tag, hint, row, column}``. The write
+port enqueues and the read port refills a head after a pop. The head of each
+queue (4 banks, 2 directions) is a 46-bit flop register with a valid bit, next
+to the open-row entry and the timers of its bank.
+
+A queue counts as empty after the same cycle's pop. An enqueue into a queue
+whose last entry is leaving is bypassed into the head flops and does not
+write the SRAM, and a refill that reads the word being written takes the write
+data. Both SRAM clocks are gated through ``clock_gate``, by the write and by
+the refill read. A head whose refill is in flight is invalid for that cycle
+and is not offered, but its queue counts as eligible work (see Candidates).
+
+Same-burst order
+----------------
+
+Within a bank and direction the queue is first in, first out. Next to each
+entry the slice keeps, in flops, the number of older entries of the opposite
+direction in its bank (3 bits) and an 8-bit signature, which is a fixed fold
+of row bits 17:0 and column bits 10:4. A head is blocked when one of the
+older opposite entries that its count covers has the same signature. A pop of
+a bank's queue decrements the count of each entry in the opposite queue of
+that bank.
+
+Equal bursts always give equal signatures, and unequal bursts can collide,
+which only keeps a pair in order that could have been reordered. The bank's
+oldest entry is never blocked, so the rule cannot deadlock. A blocked head is
+neither offered nor counted as eligible, so it never holds a window open. The
+oldest entry of its bank is then the unblocked head of the other direction,
+which keeps that direction eligible.
+
+Bank timers and readiness
+-------------------------
+
+Each bank has timers loaded from echoed commands and counted in DRAM clocks
+from the programmed values (see Bank timing). A command at phase *p* of cycle
+*c* sits at DRAM clock 4 *c* + *p*. A timer of *T* DRAM clocks runs out at
+DRAM clock 4 *c* + *p* + *T*, and the bank counts as allowed from the cycle
+that contains that DRAM clock.
+
+The slice also keeps, for each bank, the row and precharge hint of the last
+popped entry and a 4-bit count of grants in flight, incremented by each pop it
+applies and decremented by each echoed column command to the bank, never below
+0. The count stays within the rank depth of at most 6. While it is nonzero,
+the bank's expected row is the last granted row, or closed when that entry
+has its hint set, because the back end then closes the row after the access
+with RDA or WRA. Otherwise the expected row is the open row from the echoed
+ACT, PRE, PREab, PREsb, RDA and WRA commands.
+
+A head is ready when one of these holds:
+
+* Its row is the expected row and the column timers allow a column command
+  (tRCD after ACT, and for a read the write-to-read times).
+* The bank is closed and tRP, tRFC and tRFCsb have run out, so an ACT is
+  possible.
+* The bank is open on another row and tRAS, tRTP and write to precharge have
+  run out, so a PRE is possible.
+
+While grants are in flight and the expected row differs from the open row, the
+slice judges the heads as if the bank were already open on the expected row,
+or closed when the expected row is closed, because the back end will bring
+the bank into that state.
+
+Candidates
+----------
+
+Each bank group offers one 52-bit candidate per cycle, with a class of none,
+not ready, ready row miss or ready row hit. It chooses among its eight heads:
+
+#. The bank that the batch former forces, if the force names this group,
+   with that bank's oldest unblocked head.
+#. Otherwise, the best class among unblocked heads in the window direction.
+#. Otherwise, the best class in the other direction.
+
+Ties go to a rotating bank pointer. A forced bank with no head to offer falls
+back to the normal choice. The pick parity of a group toggles with each pop
+that the slice applies there.
+
+The candidate registered at the edge where a pop is applied carries the
+toggled parity and offers nothing from the popped bank. The classes of that
+bank's heads were computed before the pop changed its expected row, so they
+can be wrong for one cycle.
+
+Each head has a 10-bit saturating age counter that starts when the entry
+becomes the head. The slice reports, per bank, whether a head has an age of
+at least ``age_limit`` (``bank_aged``) and when the bank's oldest head has
+changed (``head_changed``). It also reports its read and write occupancy and
+one credit return per applied pop with the queue index.
+
+For each bank group and direction the slice reports an eligible bit,
+registered with the candidate. It is 1 when the group has an unblocked head
+of that direction other than the one it offers as its candidate, or a queue
+of that direction whose refill is pending.
+
+
+Batch former
+============
+
+Pick loop
+---------
+
+The batch former registers the 16 candidates and picks at most one per cycle.
+The pick loop closes in one cycle at edge 6.
+
+#. A candidate qualifies when its class is not none, its bank group is not
+   waiting for a pop, its rank has a grant credit, and its direction is the
+   window direction after this cycle's update, or it is forced. A candidate
+   of class not ready also needs its rank below the not-ready limit.
+#. Candidates are ordered as forced, ready row hit, ready row miss, not ready,
+   and within a level the first after a rotating bank-group pointer wins. The
+   pointer moves to the group after the one picked.
+#. The one-hot drives the 16:1 multiplexer in the same cycle, so the grant
+   and pop output registers take the entry that was picked, not one that
+   arrives in the candidate register at the same edge.
+
+After a pick the bank group waits until a candidate arrives with the other
+pick parity, which shows that the slice has applied the pop. In the pick the
+wait is qualified by the candidate input register, so a group picked at edge 6
+can be picked again at edge 10. No candidate is granted twice.
+
+The pick loop is the longest path in the design. Qualification, the four-level
+16-way rotating priority and the multiplexer select come to about 24
+gate levels by our count, against the 25 to 30 that fit in 1.25 ns at SS.
+The first synthesis gives the real depth.
+
+Window
+------
+
+The direction is set per window, and the window starts in the read direction
+after reset. A direction has eligible work when some bank group offers a
+candidate of that direction and is not waiting for a pop, or reports its
+eligible bit for that direction. The candidate of a waiting group does not
+count, so a head that has just been picked cannot hold a window open.
+
+* Writes start a window when the write occupancy (the sum of the slices'
+  write counts) reaches the high watermark, or when reads have no eligible
+  work while writes have some.
+* Reads start a window when the occupancy falls to the low watermark, or when
+  writes have no eligible work while reads have some.
+* While both directions have eligible work, a watermark ends a window only
+  after it has run for the cost of the turnaround that started it
+  (read-to-write cost for a write window, write-to-read cost for a read
+  window).
+* A window turns at once when its direction has no eligible work and the
+  other has some. The pick loop decides this from the registered candidates
+  and eligible bits, which arrive together, and the pick of the same cycle
+  already uses the new direction.
+* A forced pick in the other direction turns the window to that direction and
+  restarts its length count.
+
+The batch former never inserts a cycle without a grant to pay for a
+turnaround. The costs only weigh the window decision, and the back end spaces
+the DRAM commands. The default write-to-read cost of 24 cycles is close to the
+90 DRAM clocks (22.5 cycles) that a read waits after a write to its bank
+group.
+
+Age matrix
+----------
+
+The age matrix is ``AGE_WIDTH`` by ``AGE_WIDTH`` and orders the bank slots by
+the time that their oldest head became a head. At 64 there is one slot per
+bank. At 32 each slot covers a bank pair, and the age counters stay one per
+queue head. A ``head_changed`` report makes its slot the youngest. The matrix
+is antisymmetric, so only its upper triangle is stored (2,016 flops at 64,
+496 at 32).
+
+A slot whose bank reports an aged head is forced. The oldest forced slot is
+found one cycle ahead of the pick loop, registered, and sent to its slice as a
+force request (at 32 the lower bank of the pair with an aged head). The pick
+loop treats the candidate of that group and bank as forced and serves it
+first. The oldest-slot search is a 63-input check per slot and sits next to
+the pick loop, so it is kept in a separate cycle.
+
+Grant credits
+-------------
+
+Grant credits are kept per rank. A grant needs its rank's outstanding count
+below the rank depth (``CREDIT[3:0]``), and a grant of class not ready also
+needs the rank's not-ready count below the not-ready limit (``CREDIT[11:8]``).
+Each grant adds one to its rank's outstanding count, and a grant of class not
+ready also adds one to the not-ready counts of its rank and bank. The batch
+former keeps a 3-bit not-ready count for each of the 64 banks.
+
+An echoed column command of rank *r* to bank *X* returns one credit of rank
+*r*. When the not-ready count of *X* is nonzero, the echo also decrements it
+and the not-ready count of rank *r*. The back end may serve a bank's grants in
+any order, so an echo cannot be matched to its grant, and this rule keeps
+every count between 0 and its limit. The counts are compared with the
+programmed values in every cycle, so a CREDIT write acts at once. A write
+outside the legal ranges is refused (see Snipefish-MCS ports and registers,
+section Registers).
+
+We keep the credits per rank so that a rank in refresh, whose heads are all
+not ready, cannot hold the credits of the other rank. The not-ready limit
+keeps heads that are not ready from taking all the credits of their own rank,
+for example during a REFsb while other banks of the rank have row hits.
+
+
+Register port and resets
+========================
+
+The register file is in the ``clk`` domain and holds the timing parameters,
+the watermarks, the turnaround costs, the age limit, the grant credit settings
+and the hash masks. An access crosses between the clocks by a four-phase
+handshake whose idle level is 0 on both sides, through ``sync_bit`` stages.
+
+#. The ``reg_clk`` side captures the request (write, address and data) and
+   raises ``req``, only while its synchronized acknowledge ``ack_s`` is 0.
+#. The ``clk`` side sees ``req_s`` rise, performs the access, holds the read
+   data and raises ``ack``.
+#. The ``reg_clk`` side sees ``ack_s``, captures the read data, waits two
+   ``reg_clk`` cycles and raises ``cfg_ack`` for one cycle. It drops ``req``.
+#. The ``clk`` side drops ``ack`` when ``req_s`` falls.
+
+The held request fields and read data cross as data qualified by the
+synchronized request and acknowledge, so they are not sampled while they
+change. Because the idle level is 0, a side that leaves reset cannot mistake a
+stale level for a new request.
+
+The ``reg_clk`` side has a separate ``reset_sync`` of ``rst_n`` and a sticky
+flag that is set when that reset is seen asserted after ``req`` rises. It
+raises ``cfg_ack`` only when neither the flag nor the current level of the
+synchronized reset shows a reset, so a reset that arrives in the last wait
+cycle also aborts the access. Otherwise it drops ``req`` and raises it again
+after the reset has ended and ``ack_s`` has fallen, so the access completes
+against the registers as they are after the reset. The two-cycle wait is there
+for this case. A ``rst_n`` that falls just before the ``clk`` side
+acknowledges needs two ``reg_clk`` cycles to pass the reset synchronizer, and
+without the wait the access would be acknowledged although the reset erased
+it.
+
+After such a reset the ``clk`` side may perform the access twice, and the
+``reg_clk`` side discards the acknowledge of the first. This is harmless
+because every register access is idempotent. Reads have no side effect, and a
+repeated write or write-1-to-clear leaves the same value.
+
+``rst_n`` drives a ``reset_sync`` (two flops, asynchronous assertion,
+synchronous release) in the top. Its output is the synchronous reset of all
+``clk`` registers in the top and the ``rst_n`` input of each partition, which
+registers it once before use. We reset synchronously because no ASAP7 scan
+flop has an asynchronous reset. ``reg_rst_n`` has a ``reset_sync`` in the
+``reg_clk`` domain.
+With ``scan_mode`` at 1 each ``reset_sync`` passes the raw reset, so resets
+are controllable in test. What a reset of each domain alone does at the pins
+is given in Snipefish-MCS ports and registers, section Resets.
+
+
+Bank timing
+===========
+
+The bank timers and the turnaround model use the DDR5-6400B timing set, in
+DRAM clocks of 0.3125 ns and rounded up. The testbench's back-end model uses
+the whole table, the block only the parameters with a register field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 18 12 18
+
+   * - Parameter
+     - Meaning
+     - DDR5-6400B
+     - DRAM clocks
+     - Register
+   * - tRCD
+     - activate to column command
+     - 16.25 ns
+     - 52
+     - TIMING0
+   * - tRP
+     - precharge to next command in the bank
+     - 16.25 ns
+     - 52
+     - TIMING0
+   * - tRAS
+     - activate to precharge
+     - 32 ns
+     - 103
+     - TIMING0
+   * - tRTP
+     - read to precharge
+     - 7.5 ns
+     - 24
+     - TIMING0
+   * - tWR
+     - write recovery
+     - 30 ns
+     - 96
+     - through write to precharge
+   * - tWTR_L
+     - write to read, same bank group
+     - 10 ns
+     - 32
+     - through write to read
+   * - tWTR_S
+     - write to read, other bank group
+     - 2.5 ns
+     - 8
+     - through write to read
+   * - tRFC
+     - REFab to next command in the rank, 16 Gb
+     - 295 ns
+     - 944
+     - TIMING2
+   * - tRFCsb
+     - REFsb to next command in the bank, 16 Gb
+     - 130 ns
+     - 416
+     - TIMING2
+   * - CL
+     - read latency
+     - 16.25 ns
+     - 52
+     - model only
+   * - CWL
+     - write latency, CL minus 2
+     -
+     - 50
+     - model only
+   * - BL/2
+     - burst of 16, in DRAM clocks
+     -
+     - 8
+     - model only
+   * - tCCD_S
+     - column to column, other bank group
+     -
+     - 8
+     - model only
+   * - tCCD_L
+     - column to column, same bank group
+     - 5 ns
+     - 16
+     - model only
+   * - tRRD_S
+     - activate to activate, other bank group
+     -
+     - 8
+     - model only
+   * - tRRD_L
+     - activate to activate, same bank group
+     - 5 ns
+     - 16
+     - model only
+   * - tFAW
+     - four activates in a rank, x4 and x8 devices
+     - 10 ns
+     - 32
+     - model only
+
+The timers count from the WR command, so the register values contain the
+write latency and the burst:
+
+* write to precharge = CWL + BL/2 + tWR = 50 + 8 + 96 = 154
+* write to read, same bank group = CWL + BL/2 + tWTR_L = 50 + 8 + 32 = 90
+* write to read, other bank group = CWL + BL/2 + tWTR_S = 50 + 8 + 8 = 66
+
+The model applies tCCD_L to columns of both directions. It leaves out the
+longer write-to-write spacing that DDR5 can require within a bank group.
+
+
+Partition interfaces
+====================
+
+All partition ports are plain vectors. Inputs are registered inside, and
+outputs come from flops.
+
+Candidate
+---------
+
+A candidate is 52 bits. Group ``l`` of a slice is at ``cand[l*52 +: 52]``, and
+in the batch former global group ``g`` is at ``cand[g*52 +: 52]``.
+
+========  ===========  ==============================================
+Bits      Field        Meaning
+========  ===========  ==============================================
+45:0      entry        ``{tag, hint, row, column}``
+46        pick parity  toggles with each pop applied in the group
+48:47     bank         bank in the group
+49        direction    0 read, 1 write
+51:50     class        0 none, 1 not ready, 2 ready row miss,
+                       3 ready row hit
+========  ===========  ==============================================
+
+queue_slice
+-----------
+
+The slice has no parameters. Its 464 signal pins are all on the edge facing
+the batch former.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - ``rst_n`` is the top's synchronous reset, registered once inside
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - two chains, stitched by the flow
+   * - ``enq_valid``, ``enq_dir``
+     - in
+     - 1 each
+     - enqueue
+   * - ``enq_group``, ``enq_bank``
+     - in
+     - 2 each
+     - local bank group and bank
+   * - ``enq_entry``
+     - in
+     - 46
+     - stored entry
+   * - ``echo_code``, ``echo_phase``
+     - in
+     - 4, 2
+     - NOP when the record is for the other rank
+   * - ``echo_own``
+     - in
+     - 1
+     - 1 when the record's bank group is in this slice
+   * - ``echo_group``, ``echo_bank``
+     - in
+     - 2 each
+     - local bank group (bank group modulo 4) and bank
+   * - ``echo_row``
+     - in
+     - 18
+     - row of an ACT
+   * - ``timing_rcd``, ``timing_rp``, ``timing_rtp``, ``timing_ras``
+     - in
+     - 8 each
+     - TIMING0
+   * - ``timing_wr``, ``timing_wtr_l``, ``timing_wtr_s``
+     - in
+     - 8 each
+     - TIMING1 (write to precharge, write to read same and other group)
+   * - ``timing_rfc``, ``timing_rfcsb``
+     - in
+     - 10 each
+     - TIMING2
+   * - ``age_limit``
+     - in
+     - 10
+     - AGE
+   * - ``window_dir``
+     - in
+     - 1
+     - current window direction
+   * - ``pop_valid``, ``pop_bank``, ``pop_dir``
+     - in
+     - 4, 8, 4
+     - one pop per local group
+   * - ``force_valid``, ``force_group``, ``force_bank``
+     - in
+     - 1, 2, 2
+     - force request
+   * - ``cand``
+     - out
+     - 208
+     - four candidates
+   * - ``bank_aged``, ``head_changed``
+     - out
+     - 16 each
+     - per bank, index ``l*4 + bank``
+   * - ``read_count``, ``write_count``
+     - out
+     - 7 each
+     - entries in the slice, 0 to 64
+   * - ``read_eligible``, ``write_eligible``
+     - out
+     - 4 each
+     - eligible bits per local group (see Candidates)
+   * - ``credit_valid``, ``credit_queue``
+     - out
+     - 1, 5
+     - one queue entry freed, ``{l, bank, dir}``
+
+batch_former
+------------
+
+The batch former has one parameter, ``AGE_WIDTH`` (default 64). It has 1,236
+signal pins. The slice buses are on its west and east edges, next to their
+slices, and the echo, configuration and grant pins on its south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - two chains, stitched by the flow
+   * - ``cand``
+     - in
+     - 832
+     - 16 candidates, ``g = 4 * slice + l``
+   * - ``bank_aged``, ``head_changed``
+     - in
+     - 64 each
+     - global bank ``g*4 + bank``
+   * - ``read_count``, ``write_count``
+     - in
+     - 28 each
+     - slice ``s`` at ``[s*7 +: 7]``
+   * - ``read_eligible``, ``write_eligible``
+     - in
+     - 16 each
+     - eligible bits per global group ``g``
+   * - ``echo_column``, ``echo_rank``, ``echo_group``, ``echo_bank``
+     - in
+     - 1, 1, 3, 2
+     - echoed RD, RDA, WR or WRA, decoded by the top
+   * - ``write_high``, ``write_low``
+     - in
+     - 9 each
+     - WINDOW
+   * - ``read_to_write_cost``, ``write_to_read_cost``
+     - in
+     - 8 each
+     - TURNAROUND
+   * - ``grant_credits``, ``nready_credits``
+     - in
+     - 4 each
+     - CREDIT, rank depth and not-ready limit
+   * - ``window_dir``
+     - out
+     - 1
+     - to all slices
+   * - ``pop_valid``, ``pop_bank``, ``pop_dir``
+     - out
+     - 16, 32, 16
+     - per global group
+   * - ``force_valid``, ``force_group``, ``force_bank``
+     - out
+     - 4, 8, 8
+     - per slice
+   * - ``grant_valid``, ``grant_data``
+     - out
+     - 1, 54
+     - to the grant port register
+
+
+Sizes
+=====
+
+The block is estimated at 113,000 cells. We check that figure by counting
+flops, which are the part of each level that we can count before synthesis,
+and then derive the area. An ASAP7 scan flop (``SDFHx1``) is
+1.35 x 0.27 um, about 0.36 um². For the other cells we assume an average of
+0.085 um². These figures are estimates until the first synthesis.
+
+Flops in one slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Flops
+   * - Queue heads, 32 of 46 bits and a valid bit
+     - 1,504
+   * - Order state, 128 entries of 11 bits
+     - 1,408
+   * - Head age counters, 32 of 10 bits
+     - 320
+   * - Open-row table, 16 banks of 19 bits
+     - 304
+   * - Expected row, its hint and grants in flight, 16 banks of 23 bits
+     - 368
+   * - Bank timers (activate, column and precharge per bank, write to read
+       per group and rank)
+     - 456
+   * - Queue pointers and counts, 32 queues of 7 bits
+     - 224
+   * - Candidate register
+     - 208
+   * - Input registers (enqueue, echo, pop, force, configuration)
+     - 190
+   * - Reports, credit return, parity and pointers
+     - 72
+   * - Total
+     - about 5,000
+
+In the batch former the age matrix dominates: 832 candidate flops, 2,016 in
+the matrix, 204 for the grant credits and about 450 for the other inputs,
+outputs and the pick state, together about 3,500. At ``AGE_WIDTH`` 32 the
+matrix drops to 496 flops and its oldest-slot search to a quarter, which is
+why the width moves the size most. The top holds about 2,000 flops: 513 in the
+descriptor register and intake FIFO, 512 in the room vector and queue
+counters, 208 in the send registers, about 420 in the register file and its
+fan-out, and the rest in the echo fan-out, the register port and the grant
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 16 12 16 16
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area
+     - Utilization
+     - Area
+     - Outline
+   * - ``queue_slice``
+     - 21,000
+     - 5,000
+     - 3,180 um²
+     - 54%
+     - 5,890 + 612 um² of SRAM cluster
+     - 108 x 60 um
+   * - ``batch_former``
+     - 20,000
+     - 3,500
+     - 2,690 um²
+     - 50%
+     - 5,380 um²
+     - 43 x 130 um
+   * - ``snipefish`` own cells
+     - 9,000
+     - 2,000
+     - 1,340 um²
+     - in channels
+     -
+     -
+   * - Block
+     - 113,000
+     - 25,500
+     -
+     -
+     -
+     - 291 x 144 um
+
+The slice's 6,500 um² fits its 6,480 um² outline to within 1%, and the batch
+former's 5,380 um² leaves about 4% of its outline for its long pin edges. The
+first synthesis gives the real cell and flop counts of each level, which
+replace this table.
+
+
+Floorplan
+=========
+
+The outline is about twice as wide as tall, because the chip allots the block
+a strip along the back end. The batch former stands in the middle, full
+height, with two slices on each side, so each slice abuts the batch former
+across one channel and the 16 candidate buses are short. ``u_slice0`` (west)
+and ``u_slice1`` (east) are next to the south channel, and ``u_slice2`` and
+``u_slice3`` above them pay the longer descriptor, echo and credit wires.
+
+::
+
+    north
+    +----+--------------+----+---------+----+--------------+
+    |    |   u_slice2   |    |         |    |   u_slice3   |
+    |    |      R0      |    |         |    |      MY      |
+    |    +--------------+    |         |    +--------------+
+    | W  |   channel    | ch | u_batch | ch |   channel    |
+    | ch +--------------+    |         |    +--------------+
+    |    |   u_slice0   |    |         |    |   u_slice1   |
+    |    |      R0      |    |         |    |      MY      |
+    +----+--------------+----+---------+----+--------------+
+    | south channel: intake and register file (west),      |
+    | echo fan-out, grant port register (east of centre)   |
+    +------------------------------------------------------+
+      desc_*  credit_return  clk rst_n  echo_data  grant_*
+
+Outline
+-------
+
+With a 1 um margin between core and die on all four sides, 10 um channels, a
+12 um south channel and slices of width *w* and height *h*, the die is
+2 *w* + 75 um wide and 2 *h* + 24 um tall. A slice area of 6,480 um² and a
+width of twice the height give *h* = 60.4 um, so we take 108 x 60 um:
+
+* width = 1 + 10 + 108 + 10 + 43 + 10 + 108 + 1 = 291 um
+* height = 1 + 12 + 60 + 10 + 60 + 1 = 144 um, of which the batch former
+  takes 60 + 10 + 60 = 130 um
+
+The ratio is 2.02. The outline is fixed at RTL freeze from the first
+placement of each partition.
+
+Channels
+--------
+
+The channels carry the top's wiring and its few cells. The top's 1,340 um² of
+cells take about 13% of the 10,400 um² outside the partitions, so the widths
+are set by wiring, repeaters and hold buffers rather than by cells.
+
+The south channel is the busiest. At a cut under the batch former it carries
+the enqueue buses of the two east slices (104 wires), their configuration bus
+(86) and credit returns (12), the east half of the echo fan-out (58), the
+batch former's configuration and echo decode (49) and the grant bus to the
+grant port register (55), about 360 wires. In 12 um, M4 and M6 give 250 + 187
+= 437 horizontal tracks, and M2 between the cells takes the rest. So the
+south channel takes the full 12 um that the specification allows. Each
+vertical channel carries the upper slice's enqueue, echo, configuration and
+credit wires north (about 175), against 277 + 208 = 485 tracks on M3 and M5,
+and the top can also use M7 over the slices.
+
+Partitions and macros
+---------------------
+
+All slice pins are on the edge that faces the batch former, its east edge in
+R0, with the descriptor, echo, credit and configuration pins at its south end.
+The east slices are mirrored about the vertical axis (MY), so one slice
+abstract serves all four. The 464 slice pins fit that 60 um edge on every
+second M4 track (625 places), and M6 adds 468 places. The batch former's 568
+pins per long edge use 42% of the places on every second M4 track of its
+130 um.
+
+The four SRAMs of a slice (6.08 x 16.8 um each, pins on one long side on M4,
+obstructions up to M4) form a cluster of two columns of two at the slice's
+outer edge, about 17 x 36 um. They are all mirrored so that their pins face
+the logic. A gap of about 4 um in front of each column holds its hold
+buffers, and the outer column's nets cross the inner one on M5 and M6, which
+the macro does not block. Four SRAMs in one column would need 67 um and do not
+fit in the slice.
+
+Top logic sits only in the channels. The intake and register file are at the
+south-west, the echo fan-out and the clock entry under the batch former, and
+the grant port register at the south edge east of centre.
+
+Pins
+----
+
+The top's wide interfaces sit on the south edge in the back end's west-to-east
+order. The register port and scan are on the west edge.
+
+=====================  ====================================================
+Edge                   Pins, in order
+=====================  ====================================================
+South, west to east    ``desc_valid``, ``desc_data``, ``credit_return``,
+                       ``clk``, ``rst_n``, ``echo_data``, ``grant_valid``,
+                       ``grant_data``
+West, south to north   ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+                       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+                       ``reg_clk``, ``reg_rst_n``, ``scan_en``,
+                       ``scan_mode``, ``scan_in``, ``scan_out``
+=====================  ====================================================
+
+The south edge holds 147 pins on 291 um and the west edge 101 on 144 um.
+
+
+Clocks and timing budgets
+=========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 1.25 ns
+     - 800 MHz, enters under the batch former
+   * - ``reg_clk``
+     - 10 ns
+     - 100 MHz, asynchronous to ``clk``, west edge
+   * - shift
+     - 10 ns
+     - both clock pins in ``shift`` mode
+
+``clk`` enters under the batch former, and each slice has its clock pin at
+mid-height on its edge facing the batch former, so the top's tree is a short
+symmetric trunk, balanced to the partitions' clock-pin latencies. Uncertainty
+is 38 ps for setup and 8 ps for hold on all clocks. Derates are 5% early and
+late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only.
+Setup is closed at SS (0.63 V, 100 C), and hold at SS and FF.
+
+The only crossings are in the register port and the reset synchronizers. The
+request and acknowledge bits enter ``sync_bit`` stages, and the held request
+fields and read data are sampled only after their qualifier has passed two
+flops. Each crossing path is bounded by a maximum delay of one ``clk`` period
+(1.25 ns) without clock latency, with hold not checked, because the data is
+stable for at least two cycles of the receiving clock before it is sampled.
+``rst_n`` and ``reg_rst_n`` reach only the asynchronous inputs of their reset
+synchronizers.
+
+South-edge budgets
+------------------
+
+The port budgets are given with the ports in Snipefish-MCS ports and
+registers, section Ports. They count from the mean clock arrival at the port
+registers, so each leaves the period less the budget and the setup
+uncertainty for the path between pin and register. In the constraints each
+port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+=======================  ============  ==============================
+Port                     Budget (ps)   Left inside (ps)
+=======================  ============  ==============================
+``desc_*`` in            500           1250 - 500 - 38 = 712
+``echo_data`` in         560           1250 - 560 - 38 = 652
+``credit_return`` out    500           1250 - 500 - 38 = 712
+``grant_*`` out          625           1250 - 625 - 38 = 587
+``cfg_*`` in and out     4,000         10000 - 4000 - 38 = 5,962
+=======================  ============  ==============================
+
+South-edge inputs are registered at once and outputs come from flops, and
+these registers are placed at their pins, so the margins cover a short wire
+and a buffer.
+
+Partition port budgets
+----------------------
+
+In the first budget set, each partition port has an input delay of 900 ps and
+an output delay of 900 ps in the partition constraints. Each partition then
+keeps 350 ps of the period inside for its port register and pin buffer, and a
+path between two partitions splits as follows.
+
+=============================================  ==========
+Part of the path                               ps
+=============================================  ==========
+Source partition, register to output pin       350
+Top channel wiring and repeaters               512
+Destination partition, input pin to register   350
+Setup uncertainty, once                        38
+Total                                          1250
+=============================================  ==========
+
+So the top has 1250 - 350 - 350 - 38 = 512 ps for the channel wiring. Each
+partition also meets 38 ps of uncertainty inside its 350 ps, so a
+flat path has 2 x 38 = 76 ps more than the table shows. The longest top
+wires run between the intake at the south-west and ``u_slice3``, about
+220 um for its enqueue bus and for its credit return. The enqueue bus leaves
+a send register and has the 512 ps. The credit return feeds the queue
+counters, so it has 1250 - 350 - 38 = 862 ps for wire and top logic
+together. The first placement gives their delay.
+
+One slice constraint set serves all four instances, so the budget must hold
+for the farthest slice as for the nearest. After the first flat run with
+extracted parasitics across both levels, we set the budgets once more from
+the per-instance port slack. That second set, with the slack of each
+instance, is added here from the run.
+
+
+Throughput
+==========
+
+The intake's credit loop is 3 cycles (descriptor captured at edge 0, credit
+loaded at edge 1 and sampled at edge 2, next descriptor in cycle 3), so its 8
+credits sustain one descriptor per cycle and leave 5 for the back end's
+pipeline and short waits for a full queue.
+
+The pick loop gives one pick per cycle. A bank group picked at edge 6 shows
+its pop through the new pick parity at edge 9 and can be picked again at edge
+10, 4 cycles later. When its next head is a refill from the SRAM, the head
+flops load at edge 9, the candidate at 10, and the pick can come at edge 12,
+6 cycles later.
+
+One column every two cycles is 8 DRAM clocks, which is tCCD_S. Within one
+bank group the DRAM allows a column only every tCCD_L = 16 DRAM clocks (4
+cycles), and a stream of row hits from one queue needs a refill for each, so
+one bank group alone gives one grant every 6 cycles. With *k* bank groups in
+rotation the interval is the larger of 2 and 6 / *k* cycles, so three bank
+groups are enough for one column every two cycles. The specification asks for
+it over four or more, which leaves the refill loop 25% of margin (6 / 4 = 1.5
+cycles).
+
+The credits of a rank must cover the grant credit loop. A grant picked at
+edge 6 is on the pins in cycle 8. If the back end issues its column command
+*b* cycles later, the echo is sampled at edge 8 + *b*, and the credit can be
+used by the pick at edge 12 + *b*, 6 + *b* cycles after the first. One grant
+every two cycles to one rank needs 6 + *b* to be at most twice the rank
+depth, so the default depth of 6 sustains it for *b* up to 6.
+
+
+Power, layers and Vt
+====================
+
+Static IR drop is limited to 2% per rail, 14 mV of the 0.7 V typical supply at
+which the analysis runs. Because the drops of the two levels add, the limit is
+shared as 0.6% (4.2 mV) inside each partition and 1.4% (9.8 mV) at the top.
+The top's grid carries the current of the whole block across the die to the
+partitions' supply pins, while a partition's grid spans only its outline,
+so the top gets the larger share.
+
+Each SRAM is taken at 1.5 mW, 6 mW per slice and 24 mW for the block. An
+ungated ``fakeregfile_32x46`` draws 1.345 pJ per clock edge on each of its
+two clocks, 4.3 mW at 800 MHz, so both clocks are gated. The write clock then
+runs only for an enqueue and the read clock only for a refill. Once the
+queues of a bank group are full, enqueues into it are limited by its pops, at
+most one every 4 cycles, and so are the refills. An enabled cycle costs two
+edges, 2.69 pJ, on each clock, which gives 2 x 2.69 pJ x 200 MHz = 1.08 mW per
+SRAM. Short bursts, such as the 32 writes that fill an
+empty bank group, run above this for a few dozen cycles. The first power run
+with the workload's activity gives the power of each level, and the IR figures
+follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Signal routing
+     - Supply
+   * - ``queue_slice``, ``batch_former``
+     - M1 to M6
+     - grid up to M6, VDD and VSS pins on M6
+   * - ``snipefish``
+     - M1 to M7
+     - grid on M8 and M9, whose straps are its supply pins
+
+Inside the slices, M5 straps over the SRAMs reach their M4 supply pins.
+
+SLVT cells stay at or below 25% of the cells of each level, because the
+leakage budget covers 24 copies of the block. Synthesis maps to RVT and LVT
+cells, only timing repair may use SLVT, and the flow counts them per level.
+
+
+Scan
+====
+
+All flops but those in ``sync_bit`` and ``reset_sync`` are on scan chains,
+and clock gates take ``scan_en`` on their test enable. Each partition
+declares two chains as ports in its RTL, and the flow stitches them by
+location. The top joins them with the top's flops into 11 chains on the west
+edge.
+
+==========  ==============================================================
+Top chain   Contents
+==========  ==============================================================
+0 to 7      chain *c* of slice *k* as top chain 2 *k* + *c*, with a share of
+            the top's ``clk`` flops at its head
+8, 9        the batch former's two chains, with a share of the top's
+            ``clk`` flops at the head
+10          the top's ``reg_clk`` flops alone
+==========  ==============================================================
+
+A slice chain holds about 2,500 flops and takes about 200 of the top's, so
+the longest chain shifts in about 27 us at 100 MHz. The ASAP7 scan flop has
+only an inverted output, so the chains invert at some stages, and the scan
+simulation takes this into account. No chain ends on the first stage of a
+synchronizer.
+
+
+Verification
+============
+
+The self-checking testbench ``snipefish_tb`` drives descriptors, a back-end
+model that issues DRAM commands with the timing above and echoes them, and the
+register port. It is written from Snipefish-MCS ports and registers and
+checks its rules. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and
+prints a ``CASE name PASS`` or ``FAIL`` line for each directed case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - sustained same-direction row hits over four or more bank groups with a
+       mixed tail, both figures, the activity for power
+   * - ``latency``
+     - latency into empty queues after each direction, during tRAS and tRFC
+   * - ``order``
+     - same-burst reads and writes in both orders, same row in another burst,
+       columns inside one burst
+   * - ``pick_race``
+     - forces and PREab during row-hit streams, a bypass into a second bank of
+       a group one cycle before its pick, pop and enqueue on a one-entry queue
+   * - ``refresh``
+     - PREab, REFab, PREsb and REFsb in both slices of a rank, the per-rank
+       credits during REFab with row hits to the other rank, the row-hit flag
+       with grants in flight and with the precharge hint
+   * - ``starve``
+     - the age bound at ``AGE_WIDTH`` 64 and 32
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, an access on each port in the first
+       cycle after it, the acknowledge crossing at ``rst_n``, the back end's
+       duties after the reset
+   * - ``reset_reg``
+     - ``reg_rst_n`` alone in mid-traffic and an access in the first cycle
+       after it
+   * - ``registers``
+     - each register and its reset value, a refused hash write, hash
+       remapping, CREDIT changes and a refused CREDIT write
+   * - ``random`` (two seeds)
+     - random mixes with all checks on
+
+The workload run prints ``FIGURE column_interval_cycles`` (at most 2.0) and
+``FIGURE empty_latency_cycles`` (at most 9, the design gives 8). Project
+scripts add a scan shift simulation through each chain, a four-state
+simulation in which no control output is unknown after reset, and flat
+timing across both levels.
+
+
+Protocol models
+===============
+
+The queue and pick protocol (enqueue, bypass, pop, refill, pick parity, force
+and the grant credits) is model-checked in Murphi before its RTL is written.
+What each model contains, what it leaves out, the decisions it forced and its
+results are described in `Protocol models <protocol_models.html>`__.
+
+
+References
+==========
+
+The documents below describe older DRAM generations. We use them only for
+the names of the bank timing set, and take the values from the DDR5-6400B
+speed bin.
+
+* *genesys_ddr2*, DDR2_Mem top level (OpenCores), module parameter list:
+  TRCD (active to read or write), TRP (precharge to command), TRAS (active to
+  precharge), TRTP (read to precharge), TWR (write to precharge), TWTR (write
+  to read) and TRFC (refresh to refresh or active).
+* *DDR PHY phy_init*, section Mode register programming: CAS latency and CAS
+  write latency (CWL).
