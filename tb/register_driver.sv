@@ -1,0 +1,146 @@
+`timescale 1ns / 1ps
+
+// Register port user on reg_clk, with the port's protocol checks
+module register_driver
+  import snipefish_bench_pkg::*;
+(
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        rst_n,
+  output logic        cfg_req,
+  output logic        cfg_write,
+  output logic [7:0]  cfg_addr,
+  output logic [31:0] cfg_wdata,
+  input  logic        cfg_ack,
+  input  logic [31:0] cfg_rdata
+);
+
+  localparam real DRIVE_DELAY_NS = 0.1;
+  localparam int TIMEOUT_CYCLES = 2000;
+  localparam int ACK_BOUND = 16;
+
+  int unsigned errors;
+  int unsigned acks;
+  int unsigned accesses;
+  logic        ack_before;
+  logic        request_before;
+  logic        resets_clear_before;
+  bit          armed;
+  int unsigned reset_edges;
+  logic        write_before;
+  logic [31:0] rdata_before;
+  realtime     last_ack_time;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR register at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  initial begin
+    errors = 0;
+    acks = 0;
+    accesses = 0;
+    ack_before = 0;
+    request_before = 0;
+    resets_clear_before = 0;
+    armed = 0;
+    reset_edges = 0;
+    write_before = 0;
+    rdata_before = '0;
+    last_ack_time = 0;
+    cfg_req = 0;
+    cfg_write = 0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+  end
+
+  function automatic void check_pins();
+    if (cfg_ack) begin
+      acks++;
+      last_ack_time = $realtime;
+      if (ack_before)
+        report("cfg_ack high for two cycles");
+      if (!request_before)
+        report("cfg_ack without a request");
+      if (!resets_clear_before)
+        report("cfg_ack given while a reset was asserted");
+      if (write_before && cfg_rdata != '0)
+        report($sformatf("cfg_rdata %h with the acknowledge of a write", cfg_rdata));
+    end
+    else if (cfg_rdata != '0)
+      report($sformatf("cfg_rdata %h without an acknowledge", cfg_rdata));
+  endfunction
+
+  // Protocol at the pins, once the port's reset has had three edges to act
+  always @(posedge reg_clk) begin
+    reset_edges <= reg_rst_n ? 0 : reset_edges + 1;
+    armed <= armed || reset_edges >= 2;
+    if (armed)
+      check_pins();
+    ack_before <= cfg_ack;
+    request_before <= cfg_req;
+    write_before <= cfg_write;
+    rdata_before <= cfg_rdata;
+    resets_clear_before <= reg_rst_n && rst_n;
+  end
+
+  // Inputs change a little after the edge, as in the descriptor driver
+  task automatic next_cycle();
+    @(posedge reg_clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  // One access; acked is 0 when a reset of reg_rst_n dropped it
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output bit acked);
+    int waited;
+    bit reset_seen;
+    acked = 0;
+    rdata = '0;
+    next_cycle();
+    while (!reg_rst_n)
+      next_cycle();
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    accesses++;
+    waited = 0;
+    reset_seen = 0;
+    forever begin
+      next_cycle();
+      if (!reg_rst_n)
+        break;
+      reset_seen |= !rst_n || !resets_clear_before;
+      if (ack_before) begin
+        acked = 1;
+        rdata = rdata_before;
+        if (!reset_seen && waited > ACK_BOUND)
+          report($sformatf("cfg_ack %0d cycles after cfg_req", waited));
+        break;
+      end
+      waited++;
+      if (waited > TIMEOUT_CYCLES) begin
+        report($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_wdata = '0;
+    next_cycle();
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    access(1'b1, address, data, unused, acked);
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] data);
+    bit acked;
+    access(1'b0, address, '0, data, acked);
+  endtask
+
+endmodule

@@ -1,0 +1,1177 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of snipefish
+module snipefish_tb;
+  import snipefish_bench_pkg::*;
+
+  localparam real DRIVE_DELAY_NS = 0.1;
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint STALL_CYCLES = 4000;
+  localparam int DRAIN_CYCLES = 20000;
+  localparam int MAX_RECORDS = 4096;
+  localparam int REGISTER_MAP_STREAM = 100;
+  localparam logic [15:0] GHOST_TAG = 16'hF000;
+  localparam logic [31:0] AGE_DEFAULT = 32'd256;
+  localparam logic [31:0] CREDIT_DEFAULT = 32'h0000_0206;
+
+  // Run options
+  string test;
+  int    seed;
+  real   period_ns;
+  real   reg_period_ns;
+  real   reg_offset_ns;
+  real   reset_phase;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        desc_valid;
+  logic [55:0] desc_data;
+  logic        credit_return;
+  logic [31:0] echo_data;
+  logic        grant_valid;
+  logic [53:0] grant_data;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [7:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [10:0] scan_out;
+
+  snipefish dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .credit_return(credit_return),
+    .echo_data(echo_data),
+    .grant_valid(grant_valid),
+    .grant_data(grant_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(11'b0),
+    .scan_out(scan_out)
+  );
+
+  // Bench parts
+  logic send_enable;
+  logic probe_allowed;
+
+  descriptor_driver driver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(send_enable),
+    .credit_return(credit_return),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data)
+  );
+
+  backend_model backend (
+    .clk(clk),
+    .rst_n(rst_n),
+    .credit_return(credit_return),
+    .grant_valid(grant_valid),
+    .grant_data(grant_data),
+    .echo_data(echo_data)
+  );
+
+  register_driver registers (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .rst_n(rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  scoreboard board (
+    .clk(clk),
+    .rst_n(rst_n),
+    .probe_allowed(probe_allowed),
+    .rank_idle(backend.rank_idle),
+    .rank_full(backend.rank_full),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .credit_return(credit_return),
+    .grant_valid(grant_valid),
+    .grant_data(grant_data)
+  );
+
+  // Bench state
+  int unsigned errors;
+  longint      cycle;
+  int unsigned core_resets;
+  record_t     records [MAX_RECORDS];
+  int          record_count;
+  string       case_name;
+  int unsigned case_errors;
+  logic [31:0] shadow [256];
+  logic [31:0] reset_value [256];
+  logic [31:0] writable [256];
+  logic [31:0] clear_bits [256];
+  bit          mapped [256];
+  hash_masks_t masks;
+  hash_masks_t default_masks;
+  bit          intake_stopped;
+  bit          hash_with_held_intake;
+  int unsigned not_ready_limit;
+  int unsigned stall_cycles;
+  logic [63:0] random_state;
+  logic [15:0] next_tag;
+  bit          stream_done;
+
+  function automatic void report(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR bench at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int unsigned total_errors();
+    return errors + driver.errors + backend.errors + registers.errors + board.errors;
+  endfunction
+
+  function automatic int unsigned random(int unsigned range);
+    random_state = next_random(random_state);
+    return int'(random_state[47:16] % 32'(range));
+  endfunction
+
+  assign send_enable = backend.reset_duties_done;
+
+  // Latency probes need the intake running and room for a head that is not ready
+  always @(posedge clk)
+    probe_allowed <= !intake_stopped && not_ready_limit > 0;
+
+  // Watchdogs
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == WATCHDOG_CYCLES) begin
+      report("watchdog: the run did not end");
+      finish();
+    end
+    if (board.empty() || backend.hold_commands || intake_stopped || grant_valid)
+      stall_cycles <= 0;
+    else
+      stall_cycles <= stall_cycles + 1;
+    if (stall_cycles == STALL_CYCLES) begin
+      report($sformatf("no grant for %0d cycles with %0d descriptors waiting", STALL_CYCLES, board.pending.size()));
+      finish();
+    end
+  end
+
+  function automatic void finish();
+    if (test == "workload" || test == "latency")
+      $display("FIGURE empty_latency_cycles %0d", board.worst_probe_latency);
+    $display("grants %0d, accepted %0d, latency probes %0d, row-hit flags checked %0d, register accesses %0d, acknowledged %0d",
+             board.granted, board.accepted, board.probes, board.rows_checked, registers.accesses, registers.acks);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Cases
+  task automatic begin_case(string name);
+    case_name = name;
+    case_errors = total_errors();
+  endtask
+
+  task automatic end_case();
+    $display("CASE %s %s", case_name, total_errors() == case_errors ? "PASS" : "FAIL");
+  endtask
+
+  // Inputs change a little after the edge, because Verilator runs a process resumed by the edge
+  // before the clocked blocks of that edge, which would then see the new value.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      next_cycle();
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    next_cycle();
+    while (!(board.empty() && backend.idle()) && waited < DRAIN_CYCLES) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= DRAIN_CYCLES)
+      report($sformatf("%0d descriptors still waiting and %0d grants held after %0d cycles",
+                       board.pending.size(), backend.held_count(), DRAIN_CYCLES));
+    wait_cycles(8);
+    if (driver.credits() != INTAKE_DEPTH)
+      report($sformatf("%0d descriptor credits after draining", driver.credits()));
+  endtask
+
+  // Case files
+  task automatic load_cases(string name);
+    foreach (records[i])
+      records[i] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, records);
+    record_count = 0;
+    while (record_count < MAX_RECORDS && record_kind(records[record_count]) != RECORD_END)
+      record_count++;
+    if (record_count == 0) begin
+      report({"no records in tests/cases/", name, ".hex"});
+      finish();
+    end
+    for (int i = 0; i < record_count; i++)
+      if (record_kind(records[i]) == RECORD_REGISTER) begin
+        mapped[records[i][7:0]] = 1;
+        reset_value[records[i][7:0]] = records[i][39:8];
+        writable[records[i][7:0]] = records[i][71:40];
+        clear_bits[records[i][7:0]] = records[i][103:72];
+      end
+  endtask
+
+  function automatic int stream_size(int stream);
+    int n;
+    n = 0;
+    for (int i = 0; i < record_count; i++)
+      if (record_stream(records[i]) == stream && record_kind(records[i]) == RECORD_DESCRIPTOR)
+        n++;
+    return n;
+  endfunction
+
+  function automatic void stream_tags(int stream, output logic [15:0] first, output logic [15:0] last);
+    first = '1;
+    last = '0;
+    for (int i = 0; i < record_count; i++)
+      if (record_stream(records[i]) == stream && record_kind(records[i]) == RECORD_DESCRIPTOR) begin
+        if (desc_tag(records[i][55:0]) < first)
+          first = desc_tag(records[i][55:0]);
+        if (desc_tag(records[i][55:0]) > last)
+          last = desc_tag(records[i][55:0]);
+      end
+  endfunction
+
+  // Sends the stream's records in order and stops at a reset of rst_n
+  task automatic play_stream(int stream);
+    int resets;
+    bit sent;
+    resets = core_resets;
+    for (int i = 0; i < record_count; i++) begin
+      if (record_stream(records[i]) != stream)
+        continue;
+      if (core_resets != resets)
+        return;
+      case (record_kind(records[i]))
+        RECORD_DESCRIPTOR: begin
+          repeat (record_gap(records[i]))
+            next_cycle();
+          board.expect_grant(records[i][55:0], record_expectation(records[i]));
+          driver.send(records[i][55:0], sent);
+          if (!sent)
+            return;
+        end
+        RECORD_REGISTER_WRITE: begin
+          if (write_accepted(records[i][7:0], records[i][39:8]) != records[i][40])
+            report($sformatf("the bench and the reference model disagree on the write of %h to %h",
+                             records[i][39:8], records[i][7:0]));
+          reg_write(records[i][7:0], records[i][39:8]);
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Registers and their expected values
+  function automatic void restore_defaults();
+    for (int a = 0; a < 256; a++)
+      shadow[a] = reset_value[a];
+    for (int i = 0; i < 6; i++)
+      masks[i] = default_masks[i];
+    intake_stopped = 0;
+    not_ready_limit = 2;
+    backend.rank_depth = RANK_DEPTH_MAX;
+    board.age_limit = AGE_DEFAULT;
+  endfunction
+
+  function automatic bit credit_allowed(logic [31:0] data);
+    return data[3:0] != 0 && data[3:0] <= RANK_DEPTH_MAX && data[11:8] <= data[3:0];
+  endfunction
+
+  function automatic bit write_accepted(logic [7:0] address, logic [31:0] data);
+    if (address >= HASH0 && address < HASH0 + 6)
+      return intake_stopped && (board.empty() || hash_with_held_intake);
+    if (address == CREDIT)
+      return credit_allowed(data);
+    return 1;
+  endfunction
+
+  function automatic void note_write(logic [7:0] address, logic [31:0] data);
+    if (!mapped[address])
+      return;
+    if (address == STATUS) begin
+      shadow[STATUS] &= ~(data & clear_bits[STATUS]);
+      return;
+    end
+    if (!write_accepted(address, data)) begin
+      shadow[STATUS] |= address == CREDIT ? STATUS_CREDIT_REFUSED : STATUS_HASH_REFUSED;
+      return;
+    end
+    shadow[address] = (shadow[address] & ~writable[address]) | (data & writable[address]);
+    case (address)
+      CONTROL: intake_stopped = shadow[CONTROL][0];
+      AGE: board.age_limit = shadow[AGE][9:0];
+      CREDIT: begin
+        backend.rank_depth = shadow[CREDIT][3:0];
+        not_ready_limit = shadow[CREDIT][11:8];
+      end
+      default:
+        if (address >= HASH0 && address < HASH0 + 6)
+          masks[address - HASH0] = data[26:0];
+    endcase
+  endfunction
+
+  // A CREDIT write may act before its acknowledge, so the larger depth holds until then
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    if (address == CREDIT && credit_allowed(data)) begin
+      if (data[3:0] > backend.rank_depth)
+        backend.rank_depth = data[3:0];
+      not_ready_limit = 0;
+    end
+    registers.access(1'b1, address, data, unused, acked);
+    if (acked)
+      note_write(address, data);
+  endtask
+
+  task automatic reg_check(logic [7:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    registers.read(address, value);
+    if (value !== expected)
+      report($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic check_registers();
+    for (int a = 0; a < 256; a++)
+      if (mapped[a] && a != STATUS)
+        reg_check(8'(a), shadow[a]);
+  endtask
+
+  // Resets change at a seeded fraction of the clock period
+  task automatic at_phase();
+    @(posedge clk);
+    #(period_ns * reset_phase);
+  endtask
+
+  task automatic wait_reset_duties();
+    int waited;
+    waited = 0;
+    while (!backend.reset_duties_done && waited < 2000) begin
+      next_cycle();
+      waited++;
+    end
+    if (!backend.reset_duties_done)
+      report("the block did not leave reset");
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_resets++;
+    restore_defaults();
+  endtask
+
+  task automatic core_reset(int cycles);
+    at_phase();
+    assert_core_reset();
+    wait_cycles(cycles);
+    at_phase();
+    rst_n = 1'b1;
+    wait_reset_duties();
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_resets = 0;
+    restore_defaults();
+    wait_cycles(16);
+    at_phase();
+    rst_n = 1'b1;
+    @(posedge reg_clk);
+    #(reg_period_ns * reset_phase);
+    reg_rst_n = 1'b1;
+    wait_reset_duties();
+  endtask
+
+  // Random traffic
+  function automatic logic [55:0] random_descriptor(int bank_index, int rows, int write_share, int hint_share);
+    logic [55:0] desc;
+    desc = make_descriptor(random(100) < write_share, next_tag, random(100) < hint_share,
+                           bank_index[5], bank_index[4:2], bank_index[1:0],
+                           18'(100 + 8 * bank_index + random(rows)), 11'(random(64)));
+    desc[37:35] = 3'(random(8));
+    next_tag++;
+    return desc;
+  endfunction
+
+  task automatic random_traffic(int count);
+    int spans [6];
+    int span;
+    int base;
+    int rows;
+    int write_share;
+    int hint_share;
+    int gap_limit;
+    int bank_index;
+    logic [55:0] desc;
+    bit sent;
+    spans = '{1, 2, 4, 8, 16, 64};
+    for (int n = 0; n < count; n++) begin
+      if (n % 200 == 0) begin
+        span = spans[random(6)];
+        base = random(64);
+        rows = 1 + random(3);
+        write_share = 25 * random(5);
+        hint_share = 15 * random(4);
+        gap_limit = random(4) == 0 ? 3 : 0;
+      end
+      if (random(50) == 0)
+        wait_cycles(40);
+      bank_index = (base + 37 * random(span)) % 64;
+      desc = random_descriptor(bank_index, rows, write_share, hint_share);
+      board.expect_grant(desc, {2'b00, expected_grant(desc, masks)});
+      wait_cycles(random(gap_limit + 1));
+      driver.send(desc, sent);
+    end
+  endtask
+
+  // A rank depth of 7 is refused, and the refusal is cleared again
+  task automatic register_churn();
+    int high;
+    int depth;
+    case (random(7))
+      0: reg_write(AGE, 32 + random(400));
+      1: begin
+        high = 4 + random(60);
+        reg_write(WINDOW, high | random(high) << 16);
+      end
+      2: reg_write(TURNAROUND, random(40) | random(40) << 8);
+      3: begin
+        depth = 1 + random(7);
+        reg_write(CREDIT, depth | random(depth + 1) << 8);
+        if (shadow[STATUS] & STATUS_CREDIT_REFUSED)
+          reg_write(STATUS, STATUS_CREDIT_REFUSED);
+      end
+      4: reg_write(TIMING0, {8'(103 + random(20)), 8'(24 + random(8)), 8'(52 + random(8)), 8'(52 + random(8))});
+      5: begin
+        reg_write(TIMING1, {8'd0, 8'(66 + random(8)), 8'(90 + random(8)), 8'(154 + random(8))});
+        reg_write(TIMING2, {6'd0, 10'(416 + random(32)), 6'd0, 10'(944 + random(32))});
+      end
+      default: begin
+        reg_check(TURNAROUND, shadow[TURNAROUND]);
+        reg_check(CREDIT, shadow[CREDIT]);
+      end
+    endcase
+  endtask
+
+  task automatic backend_churn();
+    case (random(8))
+      0: backend.request(PRECHARGE_ALL, 1'(random(2)), 2'd0);
+      1: backend.request(PRECHARGE_SAME_BANK, 1'(random(2)), 2'(random(4)));
+      2: backend.request(REFRESH_ALL, 1'(random(2)), 2'd0);
+      3, 4: backend.request(REFRESH_SAME_BANK, 1'(random(2)), 2'(random(4)));
+      default: begin
+        backend.hold_commands = 1;
+        wait_cycles(20 + random(60));
+        backend.hold_commands = 0;
+      end
+    endcase
+  endtask
+
+  // Extra mask bits come from the row and channel select only, so the map stays invertible
+  task automatic program_random_hash();
+    reg_write(CONTROL, 32'h1);
+    for (int i = 0; i < 6; i++)
+      reg_write(HASH0 + 8'(i), 32'(default_mask(i)) | (32'(random(1 << 27)) & 32'(random(1 << 27)) & 32'h0703_FFFF));
+    reg_write(CONTROL, 32'h0);
+  endtask
+
+  task automatic run_random();
+    bit done;
+    if (seed % 2 == 0) begin
+      begin_case("random_hash");
+      program_random_hash();
+      check_registers();
+      end_case();
+    end
+    begin_case("random_traffic");
+    backend.idle_noise = 1;
+    done = 0;
+    fork
+      begin
+        random_traffic(2400);
+        done = 1;
+      end
+      while (!done) begin
+        wait_cycles(300 + random(500));
+        if (!done)
+          register_churn();
+      end
+      while (!done) begin
+        wait_cycles(200 + random(400));
+        if (!done)
+          backend_churn();
+      end
+    join
+    drain();
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    check_registers();
+    end_case();
+  endtask
+
+  // Sustained row hits for the column interval, and probes into empty queues
+  task automatic run_workload();
+    logic [15:0] first;
+    logic [15:0] last;
+    real interval;
+    load_cases("workload");
+
+    begin_case("empty_queue_probes");
+    play_stream(0);
+    drain();
+    if (board.probes < 4)
+      report($sformatf("only %0d of 4 descriptors met empty queues", board.probes));
+    end_case();
+
+    begin_case("sustained_row_hits");
+    play_stream(1);
+    drain();
+    stream_tags(2, first, last);
+    backend.measure_first_tag = first;
+    backend.measure_last_tag = last;
+    play_stream(2);
+    drain();
+    interval = backend.column_interval(32);
+    if (interval < 0.0 || interval > 2.0)
+      report($sformatf("mean column interval %0.3f cycles on row hits over four bank groups", interval));
+    $display("column commands of the row hits within %0d cycles of their grants", backend.slowest_measured_column);
+    end_case();
+
+    begin_case("mixed_tail");
+    play_stream(3);
+    drain();
+    end_case();
+
+    $display("FIGURE column_interval_cycles %0.3f", interval);
+  endtask
+
+  task automatic await_maintenance(maintenance_kind_t kind, logic rank, logic [1:0] bank);
+    int unsigned issued;
+    int waited;
+    issued = backend.maintenance_issued[kind];
+    backend.request(kind, rank, bank);
+    waited = 0;
+    while (backend.maintenance_issued[kind] == issued && waited < 2000) begin
+      next_cycle();
+      waited++;
+    end
+    if (backend.maintenance_issued[kind] == issued)
+      report($sformatf("back end did not issue rank command %s", kind.name()));
+    wait_cycles(8);
+  endtask
+
+  task automatic latency_case(string name, int stream);
+    int unsigned probes;
+    probes = board.probes;
+    begin_case(name);
+    play_stream(stream);
+    drain();
+    if (board.probes - probes != stream_size(stream))
+      report($sformatf("%0d of %0d descriptors met empty queues", board.probes - probes, stream_size(stream)));
+    end_case();
+  endtask
+
+  task automatic run_latency();
+    load_cases("latency");
+    latency_case("idle_read", 0);
+    latency_case("idle_write", 1);
+    latency_case("read_after_write", 2);
+    latency_case("read_during_write_recovery", 3);
+    latency_case("write_after_read", 4);
+    latency_case("write_after_read_same_bank", 5);
+    latency_case("read_during_activate_to_precharge", 6);
+    latency_case("write_during_activate_to_precharge", 7);
+    await_maintenance(REFRESH_ALL, 1'b0, 2'd0);
+    latency_case("during_refab", 8);
+    await_maintenance(REFRESH_SAME_BANK, 1'b1, 2'd2);
+    latency_case("during_refsb", 9);
+  endtask
+
+  // Same-burst order; the case bound is far below the age limit
+  task automatic order_case(string name, int stream, int bound);
+    begin_case(name);
+    board.clear_statistics();
+    play_stream(stream);
+    drain();
+    if (bound > 0 && board.worst_latency > bound)
+      report($sformatf("slowest grant took %0d cycles, bound %0d", board.worst_latency, bound));
+    end_case();
+  endtask
+
+  task automatic run_order();
+    load_cases("order");
+    order_case("read_after_write_same_burst", 0, 64);
+    order_case("write_after_read_same_burst", 1, 64);
+    order_case("same_row_other_burst", 2, 64);
+    order_case("columns_inside_one_burst", 3, 64);
+    order_case("alternating_directions_one_burst", 4, 96);
+    order_case("crowded_banks", 5, 0);
+  endtask
+
+  task automatic run_pick_race();
+    bit done;
+    int unsigned precharges;
+    load_cases("pick_race");
+
+    begin_case("forces_and_preab_in_row_hit_streams");
+    reg_write(AGE, 16);
+    precharges = backend.maintenance_issued[PRECHARGE_ALL];
+    done = 0;
+    fork
+      begin
+        play_stream(0);
+        done = 1;
+      end
+      while (!done) begin
+        wait_cycles(60);
+        backend.request(PRECHARGE_ALL, 1'b0, 2'd0);
+      end
+    join
+    drain();
+    reg_write(AGE, AGE_DEFAULT);
+    if (backend.maintenance_issued[PRECHARGE_ALL] - precharges < 10)
+      report("fewer than ten PREab during the streams");
+    end_case();
+
+    begin_case("bypass_into_second_bank_before_pick");
+    play_stream(1);
+    drain();
+    for (int stream = 2; stream < 10; stream++) begin
+      play_stream(stream);
+      drain();
+    end
+    end_case();
+
+    begin_case("pop_and_enqueue_on_short_queue");
+    for (int stream = 10; stream < 26; stream++) begin
+      play_stream(stream);
+      drain();
+    end
+    end_case();
+  endtask
+
+  task automatic run_refresh();
+    int unsigned rows;
+    int unsigned columns;
+    load_cases("refresh");
+
+    begin_case("rank_commands_reach_both_slices");
+    rows = board.rows_checked;
+    play_stream(0);
+    drain();
+    play_stream(1);
+    drain();
+    await_maintenance(PRECHARGE_ALL, 1'b0, 2'd0);
+    play_stream(2);
+    drain();
+    await_maintenance(PRECHARGE_SAME_BANK, 1'b1, 2'd2);
+    play_stream(3);
+    drain();
+    await_maintenance(REFRESH_ALL, 1'b1, 2'd0);
+    play_stream(4);
+    drain();
+    await_maintenance(REFRESH_SAME_BANK, 1'b0, 2'd3);
+    play_stream(5);
+    drain();
+    if (board.rows_checked - rows != 48)
+      report($sformatf("%0d of 48 row-hit flags checked", board.rows_checked - rows));
+    end_case();
+
+    // Rank 1 row hits must keep flowing while rank 0 refreshes
+    begin_case("not_ready_pool_during_refab");
+    play_stream(6);
+    drain();
+    fork
+      play_stream(7);
+      begin
+        await_maintenance(REFRESH_ALL, 1'b0, 2'd0);
+        wait_cycles(8);
+        columns = backend.columns_by_rank[1];
+        wait_cycles(200);
+        columns = backend.columns_by_rank[1] - columns;
+      end
+    join
+    drain();
+    if (columns < 60)
+      report($sformatf("only %0d rank 1 columns in 200 cycles of a rank 0 REFab", columns));
+    end_case();
+
+    // With the back end holding its commands, no echo falls near the grants
+    begin_case("row_hit_flag_with_grants_in_flight");
+    play_stream(8);
+    drain();
+    backend.hold_commands = 1;
+    play_stream(9);
+    wait_cycles(20);
+    backend.hold_commands = 0;
+    drain();
+    play_stream(10);
+    drain();
+    backend.hold_commands = 1;
+    play_stream(11);
+    wait_cycles(20);
+    backend.hold_commands = 0;
+    drain();
+    end_case();
+
+    // A write delays reads in every bank group of its rank, and only there
+    begin_case("write_to_read_in_row_hit_flag");
+    play_stream(12);
+    drain();
+    play_stream(13);
+    drain();
+    end_case();
+  endtask
+
+  task automatic run_starve();
+    int unsigned checks;
+    load_cases("starve");
+    reg_write(AGE, 100);
+
+    begin_case("lone_writes_under_read_hits");
+    play_stream(0);
+    drain();
+    checks = board.age_checks;
+    board.clear_statistics();
+    play_stream(1);
+    drain();
+    if (board.age_checks - checks != 2)
+      report("age bound not checked on both writes");
+    $display("longest wait as a head %0d cycles, age limit 100", board.worst_age_wait);
+    end_case();
+
+    begin_case("read_behind_older_write");
+    checks = board.age_checks;
+    board.clear_statistics();
+    play_stream(2);
+    drain();
+    if (board.age_checks - checks != 2)
+      report("age bound not checked on the write and the read");
+    $display("longest wait as a head %0d cycles, age limit 100", board.worst_age_wait);
+    end_case();
+
+    reg_write(AGE, AGE_DEFAULT);
+  endtask
+
+  // Descriptors offered while the block is in reset must all be dropped
+  task automatic core_reset_with_first_cycle_access(int cycles);
+    logic [55:0] ghosts [$];
+    logic [55:0] desc;
+    logic [31:0] value;
+    for (int i = 0; i < cycles + 8; i++) begin
+      desc = make_descriptor(1'(random(2)), GHOST_TAG + 16'(i), 1'b0, 1'(random(2)), 3'(random(8)),
+                             2'(random(4)), 18'(4000 + i), 11'd0);
+      board.expect_grant(desc, {2'b00, expected_grant(desc, default_masks)});
+      ghosts.push_back(desc);
+    end
+    backend.reset_probe = 1;
+    at_phase();
+    assert_core_reset();
+    wait_cycles(2);
+    fork
+      driver.offer_in_reset(ghosts, 3);
+      begin
+        wait_cycles(cycles);
+        at_phase();
+        rst_n = 1'b1;
+        registers.read(AGE, value);
+        if (value != AGE_DEFAULT)
+          report($sformatf("AGE read in the first cycle after reset gives %h", value));
+      end
+      begin
+        wait_cycles(cycles);
+        wait_reset_duties();
+        play_stream(2);
+      end
+    join
+    backend.reset_probe = 0;
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit acked;
+    realtime ack_time;
+    realtime fall_time;
+    int unsigned probes;
+    int erased;
+    load_cases("reset_core");
+    restore_defaults();
+
+    begin_case("core_reset_in_traffic");
+    reg_write(AGE, 200);
+    reg_write(TURNAROUND, 32'h1010);
+    reg_write(CREDIT, 32'h0306);
+    fork
+      play_stream(0);
+    join_none
+    wait_cycles(400);
+    probes = board.probes;
+    core_reset_with_first_cycle_access(48);
+    if (board.probes - probes != 1)
+      report("the first descriptor after reset was not granted as into an empty block");
+    check_registers();
+    reg_check(STATUS, STATUS_QUEUES_EMPTY);
+    play_stream(1);
+    drain();
+    end_case();
+
+    begin_case("acknowledge_across_core_reset");
+    erased = 0;
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          registers.access(1'b1, AGE, 32 + k, unused, acked);
+          ack_time = registers.last_ack_time;
+        end
+        begin
+          @(posedge reg_clk);
+          #(2.0 + 7.1 * k);
+          fall_time = $realtime;
+          assert_core_reset();
+          wait_cycles(40);
+          at_phase();
+          rst_n = 1'b1;
+        end
+      join
+      wait_reset_duties();
+      if (!acked)
+        report($sformatf("write %0d around a core reset never acknowledged", k));
+      expected = ack_time - reg_period_ns < fall_time ? AGE_DEFAULT : 32 + k;
+      registers.read(AGE, value);
+      if (value != expected)
+        report($sformatf("AGE %0d after a write %s the reset, expected %0d", value,
+                         expected == AGE_DEFAULT ? "acknowledged before" : "acknowledged after", expected));
+      shadow[AGE] = value;
+      if (expected == AGE_DEFAULT)
+        erased++;
+    end
+    $display("%0d of 12 writes acknowledged before the reset, %0d applied after it", erased, 12 - erased);
+    end_case();
+
+    begin_case("no_replay_after_core_reset");
+    reg_write(TIMING0, 32'h1122_3344);
+    reg_write(AGE, 77);
+    core_reset(24);
+    check_registers();
+    end_case();
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [7:0] address;
+    bit acked;
+    load_cases("reset_reg");
+    restore_defaults();
+
+    begin_case("register_reset_in_traffic");
+    stream_done = 0;
+    fork
+      begin
+        play_stream(0);
+        stream_done = 1;
+      end
+    join_none
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(100);
+      address = k % 2 == 0 ? TURNAROUND : WINDOW;
+      written = k % 2 == 0 ? 32'(k + 1) | 32'(k + 2) << 8 : 32'(40 + k) | 32'(k) << 16;
+      fork
+        registers.access(1'b1, address, written, unused, acked);
+        begin
+          @(posedge reg_clk);
+          #(1.3 + 4.7 * k);
+          reg_rst_n = 1'b0;
+          #(3.0 * reg_period_ns + 1.1 * k);
+          reg_rst_n = 1'b1;
+        end
+      join
+      registers.read(address, value);
+      if (acked ? value != written : value != written && value != shadow[address])
+        report($sformatf("register %h reads %h after a write of %h cut by reg_rst_n", address, value, written));
+      shadow[address] = value;
+    end
+    wait (stream_done);
+    drain();
+    check_registers();
+    end_case();
+
+    begin_case("no_phantom_after_register_reset");
+    reg_write(TURNAROUND, 32'h0C0B);
+    reg_write(STATUS, 32'h1);
+    @(posedge reg_clk);
+    #(reg_period_ns * reset_phase);
+    reg_rst_n = 1'b0;
+    #(4.0 * reg_period_ns);
+    reg_rst_n = 1'b1;
+    check_registers();
+    reg_check(STATUS, STATUS_QUEUES_EMPTY);
+    end_case();
+  endtask
+
+  task automatic check_held(int depth);
+    for (int r = 0; r < 2; r++)
+      if (backend.held_in_rank(r) != depth)
+        report($sformatf("%0d grants of rank %0d held with a rank depth of %0d", backend.held_in_rank(r), r, depth));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] patterns [3];
+    logic [31:0] value;
+    logic [7:0] unmapped [6];
+    logic [15:0] first;
+    logic [15:0] last;
+    int unsigned granted;
+    int accepted;
+    load_cases("registers");
+    restore_defaults();
+    patterns = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
+    unmapped = '{8'h02, 8'h03, 8'h07, 8'h0C, 8'h1F, 8'hFF};
+
+    begin_case("reset_values");
+    check_registers();
+    reg_check(STATUS, STATUS_QUEUES_EMPTY);
+    foreach (unmapped[i])
+      reg_check(unmapped[i], 32'h0);
+    end_case();
+
+    begin_case("read_write");
+    foreach (patterns[p]) begin
+      for (int a = 0; a < 256; a++)
+        if (mapped[a] && a != STATUS && a != CONTROL && (a < HASH0 || a >= HASH0 + 6))
+          reg_write(8'(a), patterns[p]);
+      check_registers();
+    end
+    for (int a = 0; a < 256; a++)
+      if (mapped[a] && a != STATUS && a != CONTROL && (a < HASH0 || a >= HASH0 + 6))
+        reg_write(8'(a), reset_value[a]);
+    foreach (unmapped[i])
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    reg_write(STATUS, 32'hFFFF_FFFE);
+    check_registers();
+    reg_check(STATUS, STATUS_QUEUES_EMPTY);
+    foreach (unmapped[i])
+      reg_check(unmapped[i], 32'h0);
+    end_case();
+
+    begin_case("hash_write_refused_while_running");
+    play_stream(9);
+    check_registers();
+    reg_check(STATUS, STATUS_QUEUES_EMPTY | STATUS_HASH_REFUSED);
+    reg_write(STATUS, 32'h1);
+    reg_check(STATUS, STATUS_QUEUES_EMPTY);
+    end_case();
+
+    begin_case("hash_write_refused_with_queued_entries");
+    backend.hold_commands = 1;
+    reg_write(CREDIT, 32'h0101);
+    play_stream(5);
+    wait_cycles(40);
+    reg_write(CONTROL, 32'h1);
+    reg_check(STATUS, STATUS_INTAKE_STOPPED);
+    play_stream(10);
+    check_registers();
+    reg_check(STATUS, STATUS_INTAKE_STOPPED | STATUS_HASH_REFUSED);
+    reg_write(STATUS, 32'h1);
+    backend.hold_commands = 0;
+    drain();
+    reg_check(STATUS, STATUS_INTAKE_STOPPED | STATUS_QUEUES_EMPTY);
+    reg_write(CONTROL, 32'h0);
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    end_case();
+
+    begin_case("hash_remap");
+    reg_write(CONTROL, 32'h1);
+    play_stream(1);
+    check_registers();
+    reg_check(STATUS, STATUS_INTAKE_STOPPED | STATUS_QUEUES_EMPTY);
+    reg_write(CONTROL, 32'h0);
+    play_stream(2);
+    drain();
+    reg_write(CONTROL, 32'h1);
+    play_stream(3);
+    reg_write(CONTROL, 32'h0);
+    check_registers();
+    end_case();
+
+    // Descriptors held in the stopped intake are hashed when they leave it
+    begin_case("hash_write_with_descriptors_held_in_intake");
+    reg_write(CONTROL, 32'h1);
+    granted = board.granted;
+    play_stream(4);
+    wait_cycles(64);
+    if (board.granted != granted)
+      report("grant while the intake was stopped");
+    if (driver.credits() != INTAKE_DEPTH - 3)
+      report($sformatf("%0d descriptor credits with three descriptors held in the stopped intake", driver.credits()));
+    reg_check(STATUS, STATUS_INTAKE_STOPPED | STATUS_QUEUES_EMPTY);
+    hash_with_held_intake = 1;
+    play_stream(1);
+    hash_with_held_intake = 0;
+    check_registers();
+    reg_write(CONTROL, 32'h0);
+    drain();
+    reg_write(CONTROL, 32'h1);
+    play_stream(3);
+    reg_write(CONTROL, 32'h0);
+    end_case();
+
+    begin_case("credit_depth_changes");
+    backend.hold_commands = 1;
+    reg_write(CREDIT, 32'h0102);
+    play_stream(6);
+    wait_cycles(100);
+    check_held(2);
+    backend.hold_commands = 0;
+    drain();
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    backend.hold_commands = 1;
+    play_stream(6);
+    wait_cycles(100);
+    check_held(RANK_DEPTH_MAX);
+    granted = board.granted;
+    reg_write(CREDIT, 32'h0102);
+    wait_cycles(100);
+    if (board.granted != granted)
+      report("grant after the rank depth fell below the grants held");
+    backend.hold_commands = 0;
+    drain();
+    end_case();
+
+    begin_case("credit_write_refused");
+    for (int i = 0; i < record_count; i++)
+      if (record_stream(records[i]) == 8 && record_kind(records[i]) == RECORD_REGISTER_WRITE) begin
+        reg_write(CREDIT, records[i][39:8]);
+        reg_check(CREDIT, shadow[CREDIT]);
+        if (records[i][40])
+          reg_check(STATUS, STATUS_QUEUES_EMPTY);
+        else begin
+          reg_check(STATUS, STATUS_QUEUES_EMPTY | STATUS_CREDIT_REFUSED);
+          reg_write(STATUS, STATUS_CREDIT_REFUSED);
+        end
+      end
+    check_registers();
+    end_case();
+
+    // A full rank depth of grants held, four entries queued and eight in the intake stop the credits
+    begin_case("queue_full_holds_intake");
+    backend.hold_commands = 1;
+    accepted = board.accepted;
+    stream_done = 0;
+    fork
+      begin
+        play_stream(7);
+        stream_done = 1;
+      end
+    join_none
+    while (driver.zero_credit_cycles < 40)
+      next_cycle();
+    accepted = board.accepted - accepted;
+    if (accepted != RANK_DEPTH_MAX + QUEUE_DEPTH + INTAKE_DEPTH)
+      report($sformatf("%0d descriptors to one queue accepted before the credits ran out", accepted));
+    reg_check(STATUS, 32'h0);
+    backend.hold_commands = 0;
+    wait (stream_done);
+    drain();
+    end_case();
+  endtask
+
+  // Run
+  initial begin
+    errors = 0;
+    cycle = 0;
+    stall_cycles = 0;
+    next_tag = 16'h0001;
+    hash_with_held_intake = 0;
+    stream_done = 0;
+    record_count = 0;
+    for (int a = 0; a < 256; a++) begin
+      mapped[a] = 0;
+      reset_value[a] = '0;
+      writable[a] = '0;
+      clear_bits[a] = '0;
+      shadow[a] = '0;
+    end
+    for (int i = 0; i < 6; i++)
+      default_masks[i] = default_mask(i);
+    clk = 0;
+    reg_clk = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    random_state = 64'h5DEECE66D ^ 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    reset_phase = 0.15 + 0.1 * (seed % 7);
+    reg_period_ns = 10.0 + 0.007 * (seed % 5);
+    reg_offset_ns = 0.37 + 0.53 * (seed % 9);
+    $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns from %0.2f ns", test, seed, period_ns,
+             reg_period_ns, reg_offset_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(reg_offset_ns);
+        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+
+    load_cases("registers");
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "order": run_order();
+      "pick_race": run_pick_race();
+      "refresh": run_refresh();
+      "starve": run_starve();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "registers": run_registers();
+      "random": run_random();
+      default: report({"unknown test ", test});
+    endcase
+    finish();
+  end
+
+endmodule
