@@ -1,0 +1,113 @@
+# Snipefish-MCS implementation flow
+
+THREADS ?= 4
+BUILD ?= build
+RTL ?= $(wildcard rtl/*.sv)
+
+LEVELS := queue_slice batch_former snipefish
+PARTITIONS := queue_slice batch_former
+STAGES := floorplan macros pins pdn scan place
+
+OPENROAD := openroad -no_init -no_splash -exit
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: ci-flow $(foreach stage,synth $(STAGES) clean,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS)) FORCE
+.DELETE_ON_ERROR:
+
+# Input stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when that changes, so a
+# stage runs again when the content of an input changes, not its date.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Checkpoints of each stage
+checkpoint_synth := 1_synth.v
+checkpoint_floorplan := 2_floorplan.odb
+checkpoint_macros := 3_macros.odb
+checkpoint_pins := 4_pins.odb
+checkpoint_pdn := 5_pdn.odb
+checkpoint_scan := 6_scan.odb
+checkpoint_place := 7_place.odb
+previous_floorplan := synth
+previous_macros := floorplan
+previous_pins := macros
+previous_pdn := pins
+previous_scan := pdn
+previous_place := scan
+
+# Inputs beyond a stage's script and previous checkpoint
+# The batch former takes its height and its slice pins from the slice, and the top its
+# partitions from their views.
+FLOW_COMMON := flow/settings.tcl flow/open.tcl
+VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef .slow.lib .fast.lib))
+inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
+inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
+inputs_place = $(BUILD)/$(1)/1_synth.modules constraints/$(1).func.sdc
+inputs_batch_former_floorplan := $(BUILD)/queue_slice/2_floorplan.outline
+inputs_batch_former_pins := $(BUILD)/queue_slice/2_floorplan.outline $(BUILD)/queue_slice/4_pins.plan
+$(foreach stage,$(STAGES),$(eval inputs_snipefish_$(stage) := $(VIEWS)))
+
+# Synthesis
+define synth_rules
+$(BUILD)/$(1)/1_synth.inputs: flow/synth.tcl flow/settings.tcl $(RTL) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	cd $(BUILD)/$(1) && LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) RTL_FILES="$$(abspath $(RTL))" \
+	  yosys -c $$(abspath flow/synth.tcl) > 1_synth.log 2>&1 || (tail -20 1_synth.log; exit 1)
+
+$(BUILD)/$(1)/1_synth.synchronizers $(BUILD)/$(1)/1_synth.modules: $(BUILD)/$(1)/1_synth.v ;
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+endef
+
+# OpenROAD stages
+define stage_rules
+$(BUILD)/$(1)/$(checkpoint_$(2)).inputs: flow/$(2).tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(checkpoint_$(previous_$(2))) \
+    $(call inputs_$(2),$(1)) $(inputs_$(1)_$(2)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(checkpoint_$(2)): $(BUILD)/$(1)/$(checkpoint_$(2)).inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) \
+	  $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(basename $(checkpoint_$(2))).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/$(basename $(checkpoint_$(2))).log; exit 1)
+
+$(2)-$(1): $(BUILD)/$(1)/$(checkpoint_$(2))
+endef
+
+# Partition views for the top
+define abstract_rules
+$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/7_place.odb constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=lef \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/8_abstract_lef.log; exit 1)
+
+# One corner a session: with both loaded, the fast view gets the slow clock-to-output.
+$(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/$(1).inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=$$* \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/8_abstract_$$*.log; exit 1)
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+$(BUILD)/queue_slice/2_floorplan.outline: $(BUILD)/queue_slice/2_floorplan.odb ;
+$(BUILD)/queue_slice/4_pins.plan: $(BUILD)/queue_slice/4_pins.odb ;
+
+# Clean
+$(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf $(BUILD)/$(level)))
+
+# CI
+# The slice through placement. The stages stop on an illegal macro (macros), an unconnected
+# supply (pdn), and a constraint that matches nothing or an unconstrained endpoint (place).
+ci-flow: place-queue_slice

@@ -1,0 +1,79 @@
+# Floorplan: the outline from the synthesized area
+set checkpoint 1_synth.v
+source [file dirname [info script]]/open.tcl
+
+# Synthesis buffers
+# ABC buffers nets against a load model of its own. Its buffers go here and placement repair
+# buffers the nets that need it, so the outline is sized without them.
+remove_buffers
+
+# Area after the scan swap
+set file [open $build/1_synth.synchronizers]
+set synchronizers [split [string trim [read $file]] "\n"]
+close $file
+set logic_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match DFF* $name] && [string map {\\ {}} [$inst getName]] ni $synchronizers} {
+    set master [[ord::get_db] findMaster [string map $scan_flop_map $name]]
+    incr flops
+  }
+  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Outline
+# Sizes are rounded to a grid of 0.432 um so that every partition pin lies on a track of the top.
+set grid 0.432
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+switch $level {
+  queue_slice {
+    set core_area [expr {($logic_area + $macro_area) / [dict get $utilization $level]}]
+    set height [snap [expr {sqrt($core_area / $slice_aspect) + 2 * $core_margin}] $grid]
+    set width [snap [expr {$core_area / ($height - 2 * $core_margin) + 2 * $core_margin}] $grid]
+  }
+  batch_former {
+    set file [open $builds/queue_slice/2_floorplan.outline]
+    lassign [read $file] slice_width slice_height
+    close $file
+    set core_area [expr {($logic_area + $macro_area) / [dict get $utilization $level]}]
+    set height [snap [expr {2 * $slice_height + $channel}] $grid]
+    set width [snap [expr {$core_area / ($height - 2 * $core_margin) + 2 * $core_margin}] $grid]
+  }
+  snipefish {
+    set slice [[ord::get_db] findMaster queue_slice]
+    set former [[ord::get_db] findMaster batch_former]
+    set slice_width [expr {[$slice getWidth] / double($dbu)}]
+    set former_width [expr {[$former getWidth] / double($dbu)}]
+    set former_height [expr {[$former getHeight] / double($dbu)}]
+    set width [snap [expr {3 * $channel + 2 * $slice_width + $former_width + $outer_margin}] $grid]
+    set height [snap [expr {$south_channel + $former_height + $outer_margin}] $grid]
+  }
+}
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Report
+set cells [llength [$block getInsts]]
+set core [$block getCoreArea]
+set core_um2 [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set report [open $build/2_floorplan.report w]
+puts $report [format "cells %d\nflops %d\nlogic_area_um2 %.1f\nmacro_area_um2 %.1f" $cells $flops $logic_area $macro_area]
+puts $report [format "die_um %.3f %.3f\ncore_um2 %.1f\nutilization %.3f" $width $height $core_um2 [expr {($logic_area + $macro_area) / $core_um2}]]
+close $report
+puts [exec cat $build/2_floorplan.report]
+
+set file [open $build/2_floorplan.outline w]
+puts $file "$width $height"
+close $file
+write_db $build/2_floorplan.odb

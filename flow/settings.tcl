@@ -1,0 +1,84 @@
+# Flow settings, by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set sram_master fakeregfile_32x46
+set sram_lef $platform/lef/$sram_master.lef
+set site asap7sc7p5t
+set partitions {queue_slice batch_former}
+
+# Liberty by corner
+set corners {slow fast}
+set corner_tags {slow SS fast FF}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  dict set liberty $corner $files
+}
+# The SRAM has one typical view, read at both corners and derated 10% in the SDC.
+set sram_liberty $platform/lib/NLDM/$sram_master.lib
+
+# Synthesis
+set synth_vts {LVT RVT}
+set flop_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_pins ENA:CLK:GCLK
+set clock_gate_test_pin SE
+# An enable gets a clock gate only when it holds at least 4 flops, because a gate for fewer
+# costs more area than their enable muxes.
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set synchronizer_modules {sync_bit reset_sync}
+set synth_period_ps 1250
+
+# Floorplan
+set utilization {queue_slice 0.54 batch_former 0.50}
+set slice_aspect 1.8
+# Channels are whole steps of the 0.432 um partition grid, so partitions land on the top's tracks.
+set channel 9.936
+set south_channel 11.664
+# North and east of the partitions the top keeps a margin only, as nothing of its own sits there.
+set outer_margin 2.16
+set core_margin 1.08
+
+# Macros
+set sram_column_gap 4.0
+set sram_row_gap 1.08
+set sram_halo 0.5
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set partition_top_layer M6
+set top_layer M7
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m8_strap {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
+set m9_strap {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
+
+# Scan
+set scan_chains {queue_slice 2 batch_former 2 snipefish 11}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density {queue_slice 0.62 batch_former 0.58 snipefish 0.55}
+set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
