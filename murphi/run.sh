@@ -1,0 +1,67 @@
+#!/bin/sh
+# Model-check the queue and pick protocol with rumur.
+#   murphi/run.sh            check both models as written
+#   murphi/run.sh faults     check that every fault switch gives a counterexample
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${MURPHI_BUILD:-$here/../build/murphi}
+limit=300
+mkdir -p "$build" || exit 1
+
+# Liveness is the deadlock check. The clock edge is enabled in every state of the
+# pipeline model, so rumur's own stuttering check would report every idle state.
+check() {
+    name=$1
+    source=$2
+    rumur --threads 2 --deadlock-detection off --output "$build/$name.c" "$source" \
+        > "$build/$name.gen" 2>&1 || { cat "$build/$name.gen"; return 2; }
+    cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || return 2
+
+    start=$(date +%s)
+    timeout $limit "$build/$name" > "$build/$name.log" 2>&1
+    code=$?
+    seconds=$(( $(date +%s) - start ))
+    explored=$(grep -E '^[[:space:]]*[0-9]+ states, ' "$build/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
+
+    if [ $code -eq 124 ]; then
+        echo "$name: TIMEOUT after ${limit} s"
+        return 2
+    fi
+    if [ $code -eq 0 ] && grep -q 'No error found' "$build/$name.log"; then
+        echo "$name: PASS, $explored (${seconds} s)"
+        return 0
+    fi
+    if grep -qE 'error trace|violated|failed' "$build/$name.log"; then
+        reason=$(grep -m 1 -E 'violated|failed|read of undefined' "$build/$name.log" | sed 's/^[[:space:]]*//')
+        echo "$name: FAIL, $reason (${seconds} s)"
+        return 1
+    fi
+    echo "$name: ERROR, exit code $code, see $build/$name.log"
+    return 2
+}
+
+status=0
+
+if [ "${1:-}" = "faults" ]; then
+    for switch in pipeline:FAULT_TOKEN pipeline:FAULT_GRANT_MUX pipeline:FAULT_EMPTY \
+                  pipeline:FAULT_DEMAND messages:FAULT_TOKEN; do
+        model=${switch%%:*}
+        fault=${switch#*:}
+        variant="$build/${model}_$fault.m"
+        sed "s/^\(  $fault:\) false;/\1 true;/" "$here/$model.m" > "$variant"
+        grep -q "^  $fault: true;" "$variant" || { echo "$model: no switch $fault"; status=1; continue; }
+        check "${model}_$fault" "$variant"
+        case $? in
+            1) echo "  counterexample found, as it must be" ;;
+            *) echo "  no counterexample for $fault"; status=1 ;;
+        esac
+    done
+    exit $status
+fi
+
+for model in messages pipeline; do
+    check "$model" "$here/$model.m" || status=1
+done
+exit $status
