@@ -151,50 +151,17 @@ module intake (
   assign head_slice = head_hash[5:4];
   assign head_queue = {head_hash, head_dir};
 
-  // Queue credit counters
-
-  logic [QUEUES-1:0][2:0] count;
-  logic [QUEUES-1:0][2:0] count_next;
-  logic [QUEUES-1:0]      room;
-  logic [QUEUES-1:0]      send;
-  logic [QUEUES-1:0]      returned;
-  logic                   head_free;
-  logic                   counters_clear;
-
-  assign head_free = head_valid && !intake_stop;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      send[q] = head_free && head_queue == 7'(q) && room[q];
-      returned[q] = credit_valid[q / 32] && credit_queue[q / 32] == 5'(q % 32);
-      count_next[q] = count[q] + 3'(send[q]) - 3'(returned[q]);
-    end
-  end
-
-  assign held_pop = head_held && !intake_stop && room[held_queue];
-  assign bypass_pop = !head_held && input_valid && !intake_stop && room[input_queue];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      room <= '1;
-      counters_clear <= 1'b1;
-    end else begin
-      count <= count_next;
-      for (int q = 0; q < QUEUES; q++)
-        room[q] <= count_next[q] < 3'(QUEUE_ENTRIES);
-      counters_clear <= count == '0;
-    end
-  end
-
   // Send registers
+
+  logic       send_valid;
+  logic [6:0] send_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++)
-        enq_valid[s] <= |send[s * 32 +: 32];
+        enq_valid[s] <= pop && head_slice == 2'(s);
     end
   end
 
@@ -206,6 +173,47 @@ module intake (
         enq_bank[s] <= head_hash[1:0];
         enq_entry[s] <= head_entry;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid)
+      send_queue <= head_queue;
+  end
+
+  assign send_valid = enq_valid != '0;
+
+  // Queue credit counters
+
+  // A send is counted one edge late, from the send register, so that the room check on the
+  // hashed head drives only the send registers, the FIFO and the credit. Until it is counted,
+  // the room of its queue is taken as one entry less.
+  logic [QUEUES-1:0][2:0] count;
+  logic [QUEUES-1:0][2:0] count_next;
+  logic [QUEUES-1:0]      pending;
+  logic [QUEUES-1:0]      returned;
+  logic [QUEUES-1:0]      room;
+  logic                   counters_clear;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pending[q] = send_valid && send_queue == 7'(q);
+      returned[q] = credit_valid[q / 32] && credit_queue[q / 32] == 5'(q % 32);
+      room[q] = count[q] + 3'(pending[q]) < 3'(QUEUE_ENTRIES);
+      count_next[q] = count[q] + 3'(pending[q]) - 3'(returned[q]);
+    end
+  end
+
+  assign held_pop = head_held && !intake_stop && room[held_queue];
+  assign bypass_pop = !head_held && input_valid && !intake_stop && room[input_queue];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      counters_clear <= 1'b1;
+    end else begin
+      count <= count_next;
+      counters_clear <= count == '0 && !send_valid;
     end
   end
 
@@ -226,9 +234,9 @@ module intake (
 
   // Status
 
-  // The counters were zero in the previous cycle and nothing was sent since, so they are
-  // zero now.
-  assign queues_empty = counters_clear && enq_valid == '0;
-  assign intake_stopped = intake_stop && enq_valid == '0;
+  // The counters and the send register were clear in the previous cycle and nothing was sent
+  // since, so every queue is empty now.
+  assign queues_empty = counters_clear && !send_valid;
+  assign intake_stopped = intake_stop && !send_valid;
 
 endmodule

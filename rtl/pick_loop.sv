@@ -1,0 +1,207 @@
+// Picks one of the 16 registered bank-group candidates in a single cycle and loads the grant and
+// pop output registers from the same one-hot. A forced candidate goes first and turns the window
+// to its own direction. Every other qualified candidate is compared pairwise with the others of
+// its direction, by class (ready row hit, ready row miss, not ready) and then by position after
+// the group picked last, and loses to any offer of the other direction when that direction gets
+// the window. A picked bank group is held until its candidate shows the other pick parity.
+module pick_loop (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [831:0] cand,
+  input  logic [3:0]   force_valid,
+  input  logic [7:0]   force_group,
+  input  logic [7:0]   force_bank,
+  input  logic         proposed_dir,
+  input  logic         both_write,
+  input  logic         read_reported,
+  input  logic         write_reported,
+  input  logic [1:0]   rank_available,
+  input  logic [1:0]   not_ready_available,
+  output logic [15:0]  read_offered,
+  output logic [15:0]  write_offered,
+  output logic         window_next,
+  output logic [1:0]   rank_taken,
+  output logic [1:0]   rank_not_ready_taken,
+  output logic         granted_not_ready,
+  output logic         grant_valid,
+  output logic [53:0]  grant_data,
+  output logic [15:0]  pop_valid,
+  output logic [31:0]  pop_bank,
+  output logic [15:0]  pop_dir
+);
+
+  logic [15:0][1:0]  cand_class;
+  logic [15:0]       cand_dir;
+  logic [15:0][1:0]  cand_bank;
+  logic [15:0]       cand_parity;
+  logic [15:0][45:0] cand_entry;
+
+  logic [15:0] hold_one;
+  logic [15:0] hold_zero;
+  logic [15:0] after_last;
+
+  logic [15:0]       held;
+  logic [15:0]       offered;
+  logic [15:0]       not_ready;
+  logic [15:0]       credit;
+  logic [15:0]       qualified;
+  logic [15:0]       forced;
+  logic              forced_any;
+  logic [15:0][15:0] ahead;
+  logic [15:0]       other_wins;
+  logic [15:0]       report_blocks;
+  logic [15:0][15:0] blocks;
+  logic [15:0]       picked;
+  logic              picked_any;
+  logic [15:0]       after_picked;
+
+  logic [45:0] picked_entry;
+  logic [3:0]  picked_group;
+  logic [1:0]  picked_bank;
+  logic        picked_dir;
+  logic        picked_hit;
+
+  // Groups strictly below each bit
+  function automatic logic [15:0] below(logic [15:0] request);
+    logic [15:0] seen;
+    seen = request << 1;
+    for (int step = 1; step < 16; step = step * 2)
+      seen = seen | (seen << step);
+    return seen;
+  endfunction
+
+  // Candidate fields
+  for (genvar g = 0; g < 16; g++) begin : field
+    assign cand_entry[g] = cand[g*52 +: 46];
+    assign cand_parity[g] = cand[g*52 + 46];
+    assign cand_bank[g] = cand[g*52 + 47 +: 2];
+    assign cand_dir[g] = cand[g*52 + 49];
+    assign cand_class[g] = cand[g*52 + 50 +: 2];
+  end
+
+  // Qualify
+  // The hold flags are kept per parity, so a held candidate costs one multiplexer after its flop.
+  for (genvar g = 0; g < 16; g++) begin : qualify
+    assign held[g] = cand_parity[g] ? hold_one[g] : hold_zero[g];
+    assign not_ready[g] = cand_class[g] == 2'd1;
+    assign offered[g] = ~held[g] & (cand_class[g] != 2'd0);
+    assign read_offered[g] = offered[g] & ~cand_dir[g];
+    assign write_offered[g] = offered[g] & cand_dir[g];
+    assign credit[g] = rank_available[g / 8] & (cand_class[g][1] | not_ready_available[g / 8]);
+    assign qualified[g] = offered[g] & credit[g];
+    assign forced[g] = qualified[g]
+                     & force_valid[g / 4]
+                     & (force_group[(g / 4) * 2 +: 2] == 2'(g % 4))
+                     & (force_bank[(g / 4) * 2 +: 2] == cand_bank[g]);
+  end
+
+  assign forced_any = |forced;
+
+  // Pairwise order
+  // Candidate k is ahead of g when its class is higher, or equal and k comes first after the
+  // group picked last. Groups above the pointer come first, each half in index order.
+  for (genvar g = 0; g < 16; g++) begin : order_row
+    for (genvar k = 0; k < 16; k++) begin : order_column
+      if (k == g) begin : self
+        assign ahead[g][k] = 1'b0;
+      end else begin : other
+        logic rotation_first;
+        if (k < g) begin : lower
+          assign rotation_first = after_last[k] | ~after_last[g];
+        end else begin : higher
+          assign rotation_first = after_last[k] & ~after_last[g];
+        end
+        assign ahead[g][k] = (cand_class[k] > cand_class[g])
+                           | ((cand_class[k] == cand_class[g]) & rotation_first);
+      end
+    end
+  end
+
+  // Pick
+  // A candidate is taken when no other one blocks it: a forced one, a qualified one of its own
+  // direction that is ahead of it, or any offer of the other direction when that direction would
+  // win the window. We fold the window decision into the same wide NOR as the order, so that it
+  // runs beside the order instead of after it.
+  for (genvar g = 0; g < 16; g++) begin : pick
+    assign other_wins[g] = cand_dir[g] ? ~both_write : both_write;
+    assign report_blocks[g] = other_wins[g] & (cand_dir[g] ? read_reported : write_reported);
+    for (genvar k = 0; k < 16; k++) begin : against
+      if (k == g) begin : self
+        assign blocks[g][k] = 1'b0;
+      end else begin : other
+        logic same_dir;
+        assign same_dir = cand_dir[k] == cand_dir[g];
+        assign blocks[g][k] = forced[k]
+                            | (offered[k] & (same_dir ? credit[k] & ahead[g][k] : other_wins[g]));
+      end
+    end
+    assign picked[g] = forced[g] | (qualified[g] & ~report_blocks[g] & ~|blocks[g]);
+  end
+
+  assign picked_any = |picked;
+  assign after_picked = picked_any ? below(picked) : after_last;
+  assign window_next = forced_any ? |(forced & cand_dir) : proposed_dir;
+  assign rank_taken[0] = |picked[7:0];
+  assign rank_taken[1] = |picked[15:8];
+  assign rank_not_ready_taken[0] = |(picked[7:0] & not_ready[7:0]);
+  assign rank_not_ready_taken[1] = |(picked[15:8] & not_ready[15:8]);
+
+  // Grant multiplexer
+  always_comb begin
+    picked_entry = '0;
+    picked_group = '0;
+    picked_bank = '0;
+    picked_dir = 1'b0;
+    picked_hit = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      picked_entry = picked_entry | (cand_entry[g] & {46{picked[g]}});
+      picked_group = picked_group | (4'(g) & {4{picked[g]}});
+      picked_bank = picked_bank | (cand_bank[g] & {2{picked[g]}});
+      picked_dir = picked_dir | (cand_dir[g] & picked[g]);
+      picked_hit = picked_hit | (&cand_class[g] & picked[g]);
+    end
+  end
+
+  // Rotation pointer and hold flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+      hold_one <= '0;
+      hold_zero <= '0;
+    end else begin
+      after_last <= after_picked;
+      for (int g = 0; g < 16; g++) begin
+        if (picked[g]) begin
+          hold_one[g] <= cand_parity[g];
+          hold_zero[g] <= ~cand_parity[g];
+        end else begin
+          hold_one[g] <= hold_one[g] & cand_parity[g];
+          hold_zero[g] <= hold_zero[g] & ~cand_parity[g];
+        end
+      end
+    end
+  end
+
+  // Grant and pop registers
+  // The data fields are zero whenever nothing is picked, so they are left without a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      granted_not_ready <= 1'b0;
+      pop_valid <= '0;
+    end else begin
+      grant_valid <= picked_any;
+      granted_not_ready <= |(picked & not_ready);
+      pop_valid <= picked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_data <= {picked_dir, picked_hit, picked_group, picked_bank, picked_entry};
+    for (int g = 0; g < 16; g++) begin
+      pop_bank[g*2 +: 2] <= cand_bank[g] & {2{picked[g]}};
+      pop_dir[g] <= cand_dir[g] & picked[g];
+    end
+  end
+
+endmodule

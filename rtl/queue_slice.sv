@@ -1,0 +1,262 @@
+// Queue slice: the read and write queues of four bank groups, one queue RAM each, with
+// the bank timers and open rows that the echoed commands keep. Every cycle each group
+// offers one candidate to the batch former, and a pop from the batch former frees its
+// head, refills it from the RAM and returns one queue credit. Every functional input is
+// registered once on entry and every output comes from a flop.
+module queue_slice (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic [1:0]   scan_in,
+    // verilator lint_on UNUSEDSIGNAL
+    output logic [1:0]   scan_out,
+    input  logic         enq_valid,
+    input  logic         enq_dir,
+    input  logic [1:0]   enq_group,
+    input  logic [1:0]   enq_bank,
+    input  logic [45:0]  enq_entry,
+    input  logic [3:0]   echo_code,
+    input  logic [1:0]   echo_phase,
+    input  logic         echo_own,
+    input  logic [1:0]   echo_group,
+    input  logic [1:0]   echo_bank,
+    input  logic [17:0]  echo_row,
+    input  logic [7:0]   timing_rcd,
+    input  logic [7:0]   timing_rp,
+    input  logic [7:0]   timing_rtp,
+    input  logic [7:0]   timing_ras,
+    input  logic [7:0]   timing_wr,
+    input  logic [7:0]   timing_wtr_l,
+    input  logic [7:0]   timing_wtr_s,
+    input  logic [9:0]   timing_rfc,
+    input  logic [9:0]   timing_rfcsb,
+    input  logic [9:0]   age_limit,
+    input  logic         window_dir,
+    input  logic [3:0]   pop_valid,
+    input  logic [7:0]   pop_bank,
+    input  logic [3:0]   pop_dir,
+    input  logic         force_valid,
+    input  logic [1:0]   force_group,
+    input  logic [1:0]   force_bank,
+    output logic [207:0] cand,
+    output logic [15:0]  bank_aged,
+    output logic [15:0]  head_changed,
+    output logic [6:0]   read_count,
+    output logic [6:0]   write_count,
+    output logic [3:0]   read_eligible,
+    output logic [3:0]   write_eligible,
+    output logic         credit_valid,
+    output logic [4:0]   credit_queue
+);
+
+    // Chains are stitched in the flow
+    assign scan_out = 2'b00;
+
+    // Input registers
+    logic         rst_n_q;
+    logic         enq_valid_q;
+    logic         enq_dir_q;
+    logic [1:0]   enq_group_q;
+    logic [1:0]   enq_bank_q;
+    logic [45:0]  enq_entry_q;
+    logic [3:0]   echo_code_q;
+    logic [1:0]   echo_phase_q;
+    logic         echo_own_q;
+    logic [1:0]   echo_group_q;
+    logic [1:0]   echo_bank_q;
+    logic [17:0]  echo_row_q;
+    logic [7:0]   timing_rcd_q;
+    logic [7:0]   timing_rp_q;
+    logic [7:0]   timing_rtp_q;
+    logic [7:0]   timing_ras_q;
+    logic [7:0]   timing_wr_q;
+    logic [7:0]   timing_wtr_l_q;
+    logic [7:0]   timing_wtr_s_q;
+    logic [9:0]   timing_rfc_q;
+    logic [9:0]   timing_rfcsb_q;
+    logic [9:0]   age_limit_q;
+    logic         window_dir_q;
+    logic [3:0]   pop_valid_q;
+    logic [7:0]   pop_bank_q;
+    logic [3:0]   pop_dir_q;
+    logic         force_valid_q;
+    logic [1:0]   force_group_q;
+    logic [1:0]   force_bank_q;
+
+    // The top holds every valid low while it is in reset, so these need no reset of
+    // their own, which keeps each pin one buffer away from its flop.
+    always_ff @(posedge clk) begin
+        rst_n_q        <= rst_n;
+        enq_valid_q    <= enq_valid;
+        enq_dir_q      <= enq_dir;
+        enq_group_q    <= enq_group;
+        enq_bank_q     <= enq_bank;
+        enq_entry_q    <= enq_entry;
+        echo_code_q    <= echo_code;
+        echo_phase_q   <= echo_phase;
+        echo_own_q     <= echo_own;
+        echo_group_q   <= echo_group;
+        echo_bank_q    <= echo_bank;
+        echo_row_q     <= echo_row;
+        timing_rcd_q   <= timing_rcd;
+        timing_rp_q    <= timing_rp;
+        timing_rtp_q   <= timing_rtp;
+        timing_ras_q   <= timing_ras;
+        timing_wr_q    <= timing_wr;
+        timing_wtr_l_q <= timing_wtr_l;
+        timing_wtr_s_q <= timing_wtr_s;
+        timing_rfc_q   <= timing_rfc;
+        timing_rfcsb_q <= timing_rfcsb;
+        age_limit_q    <= age_limit;
+        window_dir_q   <= window_dir;
+        pop_valid_q    <= pop_valid;
+        pop_bank_q     <= pop_bank;
+        pop_dir_q      <= pop_dir;
+        force_valid_q  <= force_valid;
+        force_group_q  <= force_group;
+        force_bank_q   <= force_bank;
+    end
+
+    // Burst signature
+    // A fold of the row and column bits 10:4, which are entry bits 28:4. Two accesses to
+    // one burst always match, and a false match only holds an access back.
+    logic [7:0] enq_signature;
+
+    assign enq_signature = enq_entry_q[11:4] ^ enq_entry_q[19:12] ^ enq_entry_q[27:20]
+                           ^ {7'd0, enq_entry_q[28]};
+
+    // Echo decode
+    logic [15:0] load_activate;
+    logic [15:0] load_precharge;
+    logic [15:0] row_open;
+    logic [15:0] column_done;
+    logic [3:0]  write_same_group;
+    logic [3:0]  write_other_group;
+    logic [8:0]  activate_cycles;
+    logic [6:0]  precharge_cycles;
+    logic [6:0]  column_cycles;
+    logic [6:0]  write_same_cycles;
+    logic [6:0]  write_other_cycles;
+
+    echo_decode u_echo (
+        .clk                (clk),
+        .echo_code          (echo_code_q),
+        .echo_phase         (echo_phase_q),
+        .echo_own           (echo_own_q),
+        .echo_group         (echo_group_q),
+        .echo_bank          (echo_bank_q),
+        .timing_rcd         (timing_rcd_q),
+        .timing_rp          (timing_rp_q),
+        .timing_rtp         (timing_rtp_q),
+        .timing_ras         (timing_ras_q),
+        .timing_wr          (timing_wr_q),
+        .timing_wtr_l       (timing_wtr_l_q),
+        .timing_wtr_s       (timing_wtr_s_q),
+        .timing_rfc         (timing_rfc_q),
+        .timing_rfcsb       (timing_rfcsb_q),
+        .load_activate      (load_activate),
+        .load_precharge     (load_precharge),
+        .row_open           (row_open),
+        .column_done        (column_done),
+        .write_same_group   (write_same_group),
+        .write_other_group  (write_other_group),
+        .activate_cycles    (activate_cycles),
+        .precharge_cycles   (precharge_cycles),
+        .column_cycles      (column_cycles),
+        .write_same_cycles  (write_same_cycles),
+        .write_other_cycles (write_other_cycles)
+    );
+
+    // Bank groups
+    for (genvar g = 0; g < 4; g++) begin : gen_group
+        bank_group u_group (
+            .clk                (clk),
+            .rst_n              (rst_n_q),
+            .scan_en            (scan_en),
+            .enq_valid          (enq_valid_q && enq_group_q == 2'(g)),
+            .enq_bank           (enq_bank_q),
+            .enq_dir            (enq_dir_q),
+            .enq_entry          (enq_entry_q),
+            .enq_signature      (enq_signature),
+            .pop_valid          (pop_valid_q[g]),
+            .pop_bank           (pop_bank_q[2*g +: 2]),
+            .pop_dir            (pop_dir_q[g]),
+            .force_valid        (force_valid_q && force_group_q == 2'(g)),
+            .force_bank         (force_bank_q),
+            .window_dir         (window_dir_q),
+            .load_activate      (load_activate[4*g +: 4]),
+            .load_precharge     (load_precharge[4*g +: 4]),
+            .row_open           (row_open[4*g +: 4]),
+            .column_done        (column_done[4*g +: 4]),
+            .write_same_group   (write_same_group[g]),
+            .write_other_group  (write_other_group[g]),
+            .echo_row           (echo_row_q),
+            .activate_cycles    (activate_cycles),
+            .precharge_cycles   (precharge_cycles),
+            .column_cycles      (column_cycles),
+            .write_same_cycles  (write_same_cycles),
+            .write_other_cycles (write_other_cycles),
+            .age_limit          (age_limit_q),
+            .cand               (cand[52*g +: 52]),
+            .bank_aged          (bank_aged[4*g +: 4]),
+            .head_changed       (head_changed[4*g +: 4]),
+            .read_eligible      (read_eligible[g]),
+            .write_eligible     (write_eligible[g])
+        );
+    end
+
+    // Occupancy
+    // The batch former grants one entry a cycle, so at most one group pops.
+    logic read_popped;
+    logic write_popped;
+
+    assign read_popped  = |(pop_valid_q & ~pop_dir_q);
+    assign write_popped = |(pop_valid_q & pop_dir_q);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+            read_count  <= '0;
+            write_count <= '0;
+        end else begin
+            read_count  <= read_count + 7'(enq_valid_q && !enq_dir_q) - 7'(read_popped);
+            write_count <= write_count + 7'(enq_valid_q && enq_dir_q) - 7'(write_popped);
+        end
+    end
+
+    // Queue credit
+    logic [1:0] credit_group;
+    logic [1:0] credit_bank;
+    logic       credit_dir;
+
+    always_comb begin
+        credit_group = 2'd0;
+        credit_bank  = 2'd0;
+        credit_dir   = 1'b0;
+        for (int g = 0; g < 4; g++) begin
+            if (pop_valid_q[g]) begin
+                credit_group = credit_group | 2'(g);
+                credit_bank  = credit_bank | pop_bank_q[2*g +: 2];
+                credit_dir   = credit_dir | pop_dir_q[g];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+            credit_valid <= 1'b0;
+            credit_queue <= '0;
+        end else begin
+            credit_valid <= |pop_valid_q;
+            credit_queue <= {credit_group, credit_bank, credit_dir};
+        end
+    end
+
+    // Protocol checks
+    always_ff @(posedge clk) begin
+        if (rst_n_q) begin
+            assert ((pop_valid_q & (pop_valid_q - 4'd1)) == 4'd0);
+        end
+    end
+
+endmodule
