@@ -1,5 +1,6 @@
 -- Snipefish-MCS queue and pick messages, with arbitrary delays
 
+-- A second row or a third descriptor takes the run past five minutes.
 const
   BANKS: 2;
   DEPTH: 2;

@@ -1,5 +1,6 @@
 -- Snipefish-MCS pick pipeline, cycle by cycle
 
+-- A second bank per group or a third descriptor takes the run past five minutes.
 const
   GROUPS: 2;
   BANKS: 1;
@@ -376,7 +377,7 @@ var
   opposite_after_pop: fill_t;
   refill_slot: slot_t;
   write_slot: slot_t;
-  writes_sram: boolean;
+  bypass: boolean;
   new_refill: refill_t;
   d: dir_t;
   count: occupancy_t;
@@ -513,6 +514,16 @@ begin
     end;
   end;
 
+  -- empty after this cycle's pop, or before it in the faulty slice
+  bypass := false;
+  if e.valid then
+    if FAULT_EMPTY then
+      bypass := queue[e.group][e.bank][e.dir].fill = 0;
+    else
+      bypass := queue[e.group][e.bank][e.dir].fill - (popped[e.group][e.bank][e.dir] ? 1 : 0) = 0;
+    end;
+  end;
+
   -- pop applied
   for h: group_t do
     next_parity[h] := parity[h];
@@ -546,6 +557,10 @@ begin
     if queue[p.group][p.bank][p.dir].fill >= 1
        | (FAULT_EMPTY & e.valid & e.group = p.group & e.bank = p.bank & e.dir = p.dir) then
       refill_slot := queue[p.group][p.bank][p.dir].read_pointer;
+      if e.valid & !bypass & e.group = p.group & e.bank = p.bank & e.dir = p.dir then
+        assert queue[e.group][e.bank][e.dir].write_pointer != refill_slot
+          "refill reads the word being written, so the head gets its old contents";
+      end;
       new_refill.valid := true;
       new_refill.bank := p.bank;
       new_refill.dir := p.dir;
@@ -565,15 +580,11 @@ begin
     descriptor[e.entry].older_opposite := opposite_after_pop;
     descriptor[e.entry].status := QUEUED;
 
-    if (FAULT_EMPTY & after_pop + (popped[e.group][e.bank][e.dir] ? 1 : 0) = 0)
-       | (!FAULT_EMPTY & after_pop = 0) then
+    if bypass then
       queue[e.group][e.bank][e.dir].head.valid := true;
       queue[e.group][e.bank][e.dir].head.entry := e.entry;
     else
       write_slot := queue[e.group][e.bank][e.dir].write_pointer;
-      if new_refill.valid & p.group = e.group & p.bank = e.bank & p.dir = e.dir then
-        assert write_slot != refill_slot "refill reads the word being written, so the head gets its old contents";
-      end;
       queue[e.group][e.bank][e.dir].slot[write_slot] := e.entry;
       queue[e.group][e.bank][e.dir].write_pointer := (write_slot + 1) % DEPTH;
     end;

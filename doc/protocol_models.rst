@@ -1,0 +1,342 @@
+Protocol models
+===============
+
+The queue slice and the batch former share one protocol. A descriptor is enqueued into
+its bank queue, the bank group offers one head as its candidate, the batch former picks a
+candidate and grants it, and a pop goes back to the slice, which removes the head and
+refills it from the SRAM. The pick parity tells the batch former when the pop has been
+applied. The order state keeps a read from passing an older write to the same burst and
+the other way round, and the window direction and the force request decide which heads may
+be picked. The echoed DRAM commands keep the slice's bank state and the batch former's
+grant credits in step with the back end.
+
+We check this protocol in Murphi before the queue logic and the pick loop are written. There
+are two models, both in ``murphi/``, checked with rumur:
+
+* ``messages.m`` has every message of the protocol with arbitrary delays between sender and
+  receiver. A message that its receiver does not expect in its present state is an error.
+* ``pipeline.m`` has the pick pipeline cycle by cycle, with the registers, the stalls and the
+  bypass of the specification's pipeline and nothing else.
+
+``make model`` runs ``murphi/run.sh``, which compiles each verifier with
+``cc -O2 -mcx16`` and runs it on two threads for at most five minutes. The script fails on a
+violated property, a rumur error or a time-out. ``murphi/run.sh faults`` builds a copy of a
+model with one fault switch set and passes only if every such copy gives a counterexample.
+
+
+Messages model
+--------------
+
+The model has one bank group with two banks, both directions, queues of two entries, two
+descriptors in flight and one DRAM row. The top, the slice, the batch former and the back
+end are separate agents, and any enabled step of any agent can come next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Message
+     - From, to
+     - Rejected by the receiver when
+   * - descriptor enqueue
+     - top, slice
+     - the queue is full (the top's queue credits must prevent it)
+   * - candidate offer
+     - slice, batch former
+     - never; the batch former ends its wait when the parity differs
+   * - pick and grant
+     - batch former, back end
+     - the entry was granted before, passes an older access to its burst, the group's
+       previous pop is still pending, or the grant buffer is full
+   * - pop
+     - batch former, slice
+     - the queue is empty, or its head is not the granted entry
+   * - queue credit return
+     - slice, top
+     - the top's counter for that queue is zero
+   * - ACT, PRE, PREab, REFab
+     - back end, slice
+     - ACT to an open bank, PRE to a closed bank, REFab with a bank open
+   * - RD or WR
+     - back end, slice and batch former
+     - the bank is closed or on another row, the slice has no grant in flight for the bank,
+       or the batch former has no grant credit outstanding for it
+
+The slice may offer any unblocked head at any time, and the candidate register may be read
+by the batch former any time later. This covers every choice that the window, the class
+order and a force request can make, so the force request does not appear as a separate
+message here. The candidate carries class "ready" or, while a refresh runs, "not ready",
+which draws on the not-ready credit pool. The back end serves each bank's grants in order
+and the banks in any order. It can also precharge a bank on its own, precharge all banks
+and refresh.
+
+The slice's in-flight count for a bank rises when a pop is applied and falls with each
+column echo. The pipeline gives the pop a lead of at least three cycles over the first echo
+(pop applied at edge 8, echo state update at edge 11 or later), and the model holds that
+ordering by handing a grant to the back end only once its pop is applied. The constant
+``ECHO_AFTER_POP`` removes that ordering (see the findings).
+
+
+Pipeline model
+--------------
+
+The model has two bank groups of one bank each, both directions, queues of two entries with
+a two-word SRAM region each, and two descriptors in flight. One clock edge rule moves every
+register at once. Inputs change between edges and load registers that the next edge
+consumes, so the edge itself is deterministic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Register
+     - Edge
+     - Contents in the model
+   * - enqueue input register
+     - 2
+     - group, bank, direction, entry
+   * - head flops, SRAM, pointers
+     - 3
+     - bypass into the head when the queue is empty after this cycle's pop, else SRAM write
+   * - candidate register
+     - 4
+     - class, direction, bank, parity, entry
+   * - candidate input register, reports
+     - 5
+     - the candidate and the slice's eligible flags and write count of the same cycle
+   * - pick
+     - 6
+     - waiting and picked parity, window update, force, credit stall, rotating group pointer;
+       pop register and grant loaded from the same one-hot
+   * - pop input register
+     - 7
+     - group, bank, direction
+   * - pop applied
+     - 8
+     - head cleared, parity toggled, refill read issued, order counts of the other direction
+       decremented, new candidate without the popped head
+   * - refill
+     - 9
+     - SRAM word into the head flops
+
+The order state is modelled as the slice keeps it. Each entry holds the number of older
+entries of the other direction in its bank and a signature, and a head is blocked when one
+of those older entries has an equal signature. A ghost record of every descriptor (arrival
+order, burst, status) is kept beside it to state the properties.
+
+The force request is abstracted to an input that may name any bank holding a head, at any
+edge, and may drop at any edge. The grant credit pools are abstracted to an input that
+empties the pool for one cycle. Every ready head is offered as a row hit, because the class
+only orders the pick and the messages model covers the credit classes. The window uses a
+high watermark of two write entries, a low watermark of one and turnaround costs of one
+cycle.
+
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Property
+     - Model
+     - Stated as
+   * - Every accepted descriptor is granted exactly once
+     - both
+     - "entry granted twice" at the grant, "pop removes an entry other than the one picked"
+       and "popped entry was never granted" at the pop, plus the liveness property below
+   * - A read never passes an older write to the same burst, nor a write an older read
+     - both
+     - "grant passes an older access to the same burst" at every grant
+   * - The bank's oldest entry is never blocked
+     - pipeline
+     - assertion on every head at every edge
+   * - The order counts agree with the arrival order
+     - pipeline
+     - assertion on every head at every edge
+   * - A refill never reads the word being written
+     - pipeline
+     - assertion "refill reads the word being written"
+   * - A pick waits for its pop
+     - messages
+     - invariant
+   * - Grant credits equal the grants held by the back end
+     - messages
+     - invariant
+   * - Deadlock freedom
+     - both
+     - liveness, see below
+
+Deadlock freedom is stated as a rumur liveness property. From every reachable state the
+environment can stop sending descriptors, raising forces and withholding credits, and from
+there a state in which every accepted descriptor has been granted must be reachable (in the
+messages model, with every credit returned as well). A state from which the queues cannot
+drain on their own fails it, and so does a design that drains only through the age force,
+which is what we want for DR-6. Note that rumur checks that draining is possible, not that
+every path drains, so a back end that never serves a grant is not a failure. rumur's own
+deadlock check is switched off, because the clock edge of the pipeline model is enabled in
+every state and an idle system is a legal end in both models.
+
+
+Results
+-------
+
+Both models were run with ``murphi/run.sh`` on this machine (Intel Xeon at 2.0 GHz, two
+verifier threads, rumur v2025.02.02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 15 25
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - messages.m
+     - 1,152,736
+     - 7,150,388
+     - 39 s
+     - no error
+   * - pipeline.m
+     - 3,814,811
+     - 13,948,502
+     - 78 s
+     - no error
+
+
+Fault switches
+--------------
+
+Each switch is a constant at the top of its model and is false as checked. The runs below
+are from ``murphi/run.sh faults``, on one verifier thread so that the trace is a shortest
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - Switch
+     - Model
+     - Fault
+     - First failure
+   * - ``FAULT_TOKEN``
+     - pipeline
+     - token toggles on every new candidate (DR-1)
+     - "entry granted twice" at edge 6, 6,537 states
+   * - ``FAULT_TOKEN``
+     - messages
+     - the same
+     - "a pick waits for its pop", 1,474 states
+   * - ``FAULT_GRANT_MUX``
+     - pipeline
+     - grant reads the candidate register one edge after the pick (DR-2)
+     - "popped entry was never granted" at edge 6, 4,190 states
+   * - ``FAULT_EMPTY``
+     - pipeline
+     - empty decided before the same cycle's pop, no write data on the refill (DR-3)
+     - "refill reads the word being written" at edge 6, 3,941 states
+   * - ``FAULT_DEMAND``
+     - pipeline
+     - a blocked head counts as eligible (DR-6)
+     - liveness violated, 4,011,419 states
+   * - ``ECHO_AFTER_POP`` false
+     - messages
+     - the back end may see a grant before its pop is applied
+     - "column command for a grant that was never popped", 1,464 states
+
+
+Findings and decisions
+----------------------
+
+The fixed models pass. The points below are what we had to decide where the specification
+leaves a choice, and what the models showed. The queue logic and the pick loop are written
+to them.
+
+#. A pop names the group, bank and direction. The slice removes that queue's head, which the
+   models show is always valid and always the entry that was picked.
+#. A queue is empty when its entries, head included, less a pop applied to it in the same
+   cycle, come to zero. Then the enqueue goes into the head flops, the SRAM is not written
+   and neither pointer moves. Otherwise the enqueue writes the SRAM at the write pointer.
+#. With that rule a refill never reads the word being written in the same cycle. A refill is
+   issued only when an entry remains behind the popped head, and the write then goes to a
+   later slot. The write-data path to the refill that the specification adds is therefore
+   never used, so we leave it out of the slice and put an assertion there instead.
+#. The refill read is issued in the pop cycle and the word reaches the head flops at the next
+   edge. For that one cycle the head is invalid, so it is neither offered nor counted as
+   eligible.
+#. The candidate built in the pop cycle leaves the popped head out and already carries the
+   toggled parity. A candidate of class none carries the parity too, and the batch former
+   ends its wait on it.
+#. On enqueue an entry's order count is the fill of the other direction's queue of its bank,
+   after that cycle's pop. A pop of one direction decrements every non-zero count in the
+   other direction's queue of the same bank. A head is blocked when one of the first "count"
+   entries of the other queue (its head or refilling word, then the SRAM slots from the read
+   pointer) has an equal signature. An older entry that has been granted still blocks until
+   its pop is applied, two cycles later, which is safe.
+#. Under a force the slice offers the forced bank's head whose order count is zero. When both
+   heads of the bank are offerable exactly one has count zero. When the forced bank has no
+   offerable head, the normal choice applies.
+#. The pick treats a group as waiting while ``waiting[g]`` is set and the candidate input
+   register holds the picked parity, and the flop clears when the other parity arrives. A
+   group picked at edge 6 can be picked again at edge 10.
+#. A watermark ends a window only when the other direction has an eligible head. We chose
+   this by working the case by hand: without it a write window opened by the high watermark
+   while every write head is blocked flips back at once and the pick loses every other
+   cycle. The model checks the chosen rule, not the alternative.
+#. A forced pick in the other direction switches the window to that direction and restarts
+   the window length count.
+#. A column echo returns a not-ready credit when the bank's not-ready count is non-zero, and
+   a ready credit otherwise. The pools then always equal the grants that the back end holds,
+   whichever bank it serves first.
+#. The slice's in-flight count relies on the pop being applied before the grant's column
+   echo arrives. The pipeline gives at least three cycles of margin. If a later change
+   shortens the echo path or lengthens the pop path below that, the count underflows (the
+   ``ECHO_AFTER_POP`` run shows it). This is listed as a testbench case below.
+
+
+Testbench cases
+---------------
+
+Each counterexample becomes a directed case of the testbench.
+
+* Token (DR-1). Bank group 0 holds a write W and then a younger read R of the same bank and
+  another burst, with the read window open. A force on that bank arrives as W is picked, so
+  the candidate goes W, R, W between pick and pop. W and R must each be granted once.
+* Grant multiplexer (DR-2). A write W enters an empty bank group, and one cycle later a read
+  R enters the other direction of the same bank (or a second bank of the group). W is picked
+  in the cycle in which the candidate register changes to R. The grant must carry W's
+  fields, and R is granted later.
+* Empty rule (DR-3). A read R1 alone in its queue is picked, and in the cycle in which its pop
+  is applied a read R2 for the same queue is enqueued. R2 must be bypassed into the head, and
+  R1 and R2 are each granted once.
+* Blocked demand (DR-6). A write W and then a read R to the same burst of one bank, nothing
+  else queued, read window open. W and then R must be granted within a few cycles, far below
+  the age limit.
+* Echo ordering. The in-flight count of a bank must never be decremented at zero.
+
+
+What the models leave out
+-------------------------
+
+The models are cut to finish within five minutes.
+
+* Sizes. Two descriptors in flight, queues of two entries, two banks. None of the larger
+  sizes we tried finished within the limit. With three descriptors the pipeline model reached
+  17.6 million states in five minutes, and with a second bank per group 34 million states in
+  ten minutes. With three descriptors the messages model reached 17.6 million states in five
+  minutes, and with two rows 11 million states in two minutes.
+* Timers. Bank timers are not modelled. In the messages model a refresh makes every head not
+  ready until the environment ends it. In the pipeline model every head is ready.
+* Class order. Row hit against row miss is not modelled, so the expected row and the grant's
+  row-hit flag are checked only by the testbench.
+* Age matrix. The force request is an environment input, not the oldest aged bank, so the age
+  bound is checked only by the testbench.
+* Credits. The pipeline model has no queue credit counters at the top (a descriptor is sent
+  only when its queue has room) and replaces the grant credit pools by an input that stalls
+  the pick. The messages model applies each echo in the step that issues it and returns the
+  queue credit in the pop step.
+* Echo. RD and WR are one column command, and the auto-precharge forms, PREsb and REFsb are
+  left out. Rank-wide commands reach every bank because the model has one rank.
+* Resets, the register port and the hash are outside the protocol and are not modelled.
