@@ -1,0 +1,185 @@
+Design review
+=============
+
+Each row below is a case that was worked through the plan by hand and shown to fail. The plan
+was then changed, and doc/plan.rst states the fixed design. The last column names the testbench
+run (``+test=NAME``) and directed case (``CASE name`` in its log), the protocol model property
+(doc/protocol_models.rst) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A one-bit token that follows each new candidate lets a bank group offer A, then B, then A
+       again between pick and pop, so A is granted twice and the entry behind it is popped
+       without a grant.
+     - serious
+     - The slice toggles a pick parity on each pop it applies, and the batch former blocks the
+       group until a candidate with the other parity arrives.
+     - ``pick_race``: ``forces_and_preab_in_row_hit_streams``; pipeline model, "entry granted
+       twice", with the token fault switch giving the counterexample.
+   * - DR-2
+     - The grant multiplexer read the candidate register one edge after the pick, when it had
+       already reloaded with a newly bypassed entry, so the wrong entry was granted.
+     - serious
+     - The pick's one-hot drives the 16:1 multiplexer in the pick cycle, and the grant register
+       loads at the pick edge. Latency falls to 8 cycles.
+     - ``pick_race``: ``bypass_into_second_bank_before_pick``; pipeline model with the grant
+       multiplexer fault switch.
+   * - DR-3
+     - A pop and an enqueue of a one-entry queue in one cycle wrote the new entry behind the
+       refill read, so the old head came back and was granted again.
+     - serious
+     - A queue counts as empty after the same cycle's pop, and the enqueue is bypassed into the
+       head. The protocol model shows that the refill can then never read the word being
+       written, and the slice asserts it.
+     - ``pick_race``: ``pop_and_enqueue_on_short_queue``; pipeline model, "refill reads the
+       word being written", with the empty-rule fault switch.
+   * - DR-4
+     - Rank-wide commands were routed by bank group to one slice, so the other slice of the rank
+       kept stale open rows and missed tRFC. PREsb and REFsb were missing.
+     - serious
+     - Every echo record goes to both slices of its rank, marked own or other. PREsb and REFsb
+       are echo codes, and write-to-read timing is rank-wide.
+     - ``refresh``: ``rank_commands_reach_both_slices``.
+   * - DR-5
+     - Turnaround charged as dead cycles and timers that hold grants back put a read after a
+       write about 17 cycles from its grant, against the bound of 9.
+     - serious
+     - The turnaround only sets a minimum window length, the window switches at once when its
+       direction has no eligible head, and a head that is not ready is still offered.
+     - ``latency`` (probes after each direction, in tRAS, REFab and REFsb), figure
+       ``empty_latency_cycles`` = 8.
+   * - DR-6
+     - A read blocked behind an older same-address write counted as read work, so the read
+       window never ended and the write waited for the age limit.
+     - serious
+     - A blocked head is never counted as eligible, so the other direction's window opens.
+     - ``order``: read and write of one burst with a latency bound; ``starve``:
+       ``read_behind_older_write``; pipeline model liveness.
+   * - DR-7
+     - Age counted only for the bank's oldest entry, so a head behind it was forced at about
+       twice the limit.
+     - serious
+     - One saturating age counter per queue head, started when the entry becomes the head.
+     - ``starve``: ``lone_writes_under_read_hits``, ``read_behind_older_write`` at
+       ``AGE_WIDTH`` 64. The design is built at 64, so 32 is not simulated.
+   * - DR-8
+     - Four SRAMs in one column need 67 um against a 58 um slice.
+     - serious
+     - Two columns of two at the slice's outer edge, pins facing the logic.
+     - Slice placement (build/queue_slice/7_place.odb) and scripts/check_floorplan.tcl.
+   * - DR-9
+     - The stored entry had no room for three descriptor bits or the order state.
+     - serious
+     - Three channel-select bits feed only the hash. The order state is kept in flops beside
+       each entry.
+     - Field checks on every grant in every run; first synthesis (doc/plan.rst).
+   * - DR-10
+     - A toggle handshake replays the last write after an rst_n reset alone and makes a phantom
+       access after a reg_rst_n reset alone.
+     - serious
+     - Four-phase request and acknowledge with an idle level of 0 on both sides.
+     - ``reset_core``: ``no_replay_after_core_reset``; ``reset_reg``:
+       ``no_phantom_after_register_reset``.
+   * - DR-11
+     - Ungated SRAM clocks take 4.3 mW per SRAM against the 1.5 mW allowed.
+     - minor
+     - Both SRAM clocks are gated by the write and the refill read.
+     - Power check of the slice (not run yet).
+   * - DR-12
+     - A hash write in traffic splits one address across two banks, past the order check.
+     - minor
+     - Hash writes act only while the intake is stopped and every queue is empty, and are
+       otherwise refused with a status bit.
+     - ``registers``: ``hash_write_refused_while_running``,
+       ``hash_write_refused_with_queued_entries``.
+
+   * - DR-13
+     - Grants to a refreshing rank take every grant credit, and row hits to the other rank wait
+       for the whole tRFC.
+     - serious
+     - Grant credits are kept per rank, with a limit on the not-ready grants of each rank (DR-18).
+     - ``refresh``: ``not_ready_pool_during_refab``; ``registers``: ``credit_depth_changes``.
+   * - DR-14
+     - The order signature used the whole column, so a read of a later word of a burst passed
+       an older write of the same burst.
+     - serious
+     - Same address means same burst (column bits 10:4). The signature folds the row and those
+       column bits.
+     - ``order``: ``columns_inside_one_burst``, ``read_after_write_same_burst``,
+       ``write_after_read_same_burst``.
+   * - DR-15
+     - The row-hit class and flag ignored grants in flight, so they were wrong after every row
+       change.
+     - serious
+     - The slice keeps the last granted row and a count of grants in flight for each bank, and
+       the flag is a hint that the back end must check.
+     - ``refresh``: ``row_hit_flag_with_grants_in_flight``.
+   * - DR-16
+     - An rst_n reset alone in traffic duplicated descriptor and grant credits, and old column
+       echoes returned credits never taken.
+     - serious
+     - The interface states the back end's duties on rst_n (discard credits and grants, no
+       echo for old grants, PREab after the first credit pulse).
+     - ``reset_core``: ``core_reset_in_traffic``.
+   * - DR-17
+     - An acknowledge already in the synchronizer when rst_n fell completed an access that the
+       reset had erased.
+     - serious
+     - The reg_clk side has its own reset_sync of rst_n and withholds cfg_ack when that reset
+       was seen during the access, then issues the request again.
+     - ``reset_core``: ``acknowledge_across_core_reset`` (12 reset points across a write and a
+       read).
+
+   * - DR-18
+     - With two pools by class, ready credits given to a rank in the cycles before its refresh
+       precharge reaches the slices are held through tRFC, and the other rank starves again.
+     - serious
+     - Credits per rank (6 each, 12 in the back end's buffer).
+     - ``refresh``: ``not_ready_pool_during_refab``.
+   * - DR-19
+     - With two pools by class, a descriptor into empty queues whose bank is inside tRCD waited
+       for a not-ready credit, so timers held a grant back past the bound.
+     - serious
+     - Removed with DR-18. A not-ready limit of at least 1 is needed for the latency bound, and
+       the interface says so.
+     - ``latency`` (probes in tRAS, REFab and REFsb).
+   * - DR-20
+     - A reset falling in the last wait cycle of the register port was read from a flag that only
+       set at that edge, so cfg_ack rose with rst_n asserted.
+     - serious
+     - The decision uses the flag or the current synchronized reset level.
+     - ``reset_core``: ``acknowledge_across_core_reset``.
+   * - DR-21
+     - Per-slice eligibility reports still showed a head that had just been picked, so the
+       window stayed on a direction with no work for three cycles.
+     - minor
+     - Eligibility is reported per bank group and excludes the offered candidate, and a queue
+       with a refill pending counts as eligible.
+     - ``workload``: ``mixed_tail``; ``random`` runs.
+   * - DR-22
+     - An entry with the precharge hint left the expected row open, so the next entry of the row
+       was flagged as a hit.
+     - minor
+     - The expected row is closed after a grant with the hint, and the back end closes the row
+       after such an access. The popped bank offers nothing in the cycle of its pop.
+     - ``refresh``: ``row_hit_flag_with_grants_in_flight``.
+   * - DR-23
+     - A PREab echoed right after rst_n rose arrived while the block was still in reset and was
+       dropped.
+     - minor
+     - The back end sends PREab only after the first credit pulse.
+     - ``reset_core``: ``core_reset_in_traffic``.
+   * - DR-24
+     - A credit depth above the back end's buffer, or of zero, overflows the buffer or stops
+       every grant.
+     - minor
+     - CREDIT writes outside the legal ranges are refused with a status bit.
+     - ``registers``: ``credit_write_refused``.

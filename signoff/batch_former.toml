@@ -1,0 +1,30 @@
+include = "signoff/batch_former.limits.toml"
+design = "designs/batch_former.json"
+
+[files]
+synth = "build/batch_former/1_synth.v"
+odb = "build/batch_former/final.odb"
+gds = "build/batch_former/final.gds"
+
+# First budget set: every partition port is registered inside, and the top's channel wiring
+# gets what the two sides leave of the cycle.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/batch_former.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/batch_former.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties scan_out low"

@@ -1,0 +1,64 @@
+include = "signoff/snipefish.limits.toml"
+design = "designs/snipefish.json"
+patience = 4
+
+[files]
+synth = "build/snipefish/1_synth.v"
+odb = "build/snipefish/final.odb"
+gds = "build/snipefish/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snipefish.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snipefish.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "queue_slice"
+lef = "build/queue_slice/queue_slice.lef"
+gds = "build/queue_slice/final.gds"
+lib = { slow = "build/queue_slice/queue_slice.slow.lib", fast = "build/queue_slice/queue_slice.fast.lib" }
+
+[[macro]]
+name = "batch_former"
+lef = "build/batch_former/batch_former.lef"
+gds = "build/batch_former/final.gds"
+lib = { slow = "build/batch_former/batch_former.slow.lib", fast = "build/batch_former/batch_former.fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "register port request, reg_clk to clk, four-phase with an idle level of 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge"]
+reason = "register port acknowledge, clk to reg_clk, four-phase with an idle level of 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data"]
+reason = "request words held by reg_clk from the raised request until the acknowledge has fallen, sampled by clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.acknowledge_data"]
+reason = "read data held by clk while the acknowledge is high, sampled by reg_clk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync in every domain that it resets"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL wires the partition chains and ties the top's own scan_out bits low"
