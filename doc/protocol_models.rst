@@ -27,9 +27,9 @@ model with one fault switch set and passes only if every such copy gives a count
 Messages model
 --------------
 
-The model has one bank group with two banks, both directions, queues of two entries, two
-descriptors in flight and one DRAM row. The top, the slice, the batch former and the back
-end are separate agents, and any enabled step of any agent can come next.
+The model has one rank with one bank group of two banks, both directions, queues of two
+entries, two descriptors in flight and one DRAM row. The top, the slice, the batch former
+and the back end are separate agents, and any enabled step of any agent can come next.
 
 .. list-table::
    :header-rows: 1
@@ -60,15 +60,21 @@ end are separate agents, and any enabled step of any agent can come next.
    * - RD or WR
      - back end, slice and batch former
      - the bank is closed or on another row, the slice has no grant in flight for the bank,
-       or the batch former has no grant credit outstanding for it
+       or the batch former has no rank credit in use
 
 The slice may offer any unblocked head at any time, and the candidate register may be read
 by the batch former any time later. This covers every choice that the window, the class
 order and a force request can make, so the force request does not appear as a separate
-message here. The candidate carries class "ready" or, while a refresh runs, "not ready",
-which draws on the not-ready credit pool. The back end serves each bank's grants in order
-and the banks in any order. It can also precharge a bank on its own, precharge all banks
-and refresh.
+message here. The candidate carries class "ready" or, while a refresh runs, "not ready".
+The back end serves each bank's grants in order and the banks in any order. It can also
+precharge a bank on its own, precharge all banks and refresh.
+
+Grant credits are kept per rank. Every grant takes one credit of its rank and needs fewer
+than D grants of the rank outstanding, and a not-ready grant also needs the rank's
+not-ready count below the limit N. A column echo to bank X returns one rank credit. If X's
+own not-ready count is non-zero, the echo also decrements it and the rank's not-ready
+count. The model uses D = 2 and N = 1, the smallest values at which each limit can stop a
+pick on its own, and a grant buffer of D entries.
 
 The slice's in-flight count for a bank rises when a pop is applied and falls with each
 column echo. The pipeline gives the pop a lead of at least three cycles over the first echo
@@ -125,9 +131,9 @@ of those older entries has an equal signature. A ghost record of every descripto
 order, burst, status) is kept beside it to state the properties.
 
 The force request is abstracted to an input that may name any bank holding a head, at any
-edge, and may drop at any edge. The grant credit pools are abstracted to an input that
-empties the pool for one cycle. Every ready head is offered as a row hit, because the class
-only orders the pick and the messages model covers the credit classes. The window uses a
+edge, and may drop at any edge. The grant credits are abstracted to an input that
+stalls the pick for one cycle. Every ready head is offered as a row hit, because the class
+only orders the pick and the messages model covers the not-ready limit. The window uses a
 high watermark of two write entries, a low watermark of one and turnaround costs of one
 cycle.
 
@@ -161,7 +167,10 @@ Properties
    * - A pick waits for its pop
      - messages
      - invariant
-   * - Grant credits equal the grants held by the back end
+   * - Rank credits in use equal the grants held by the back end
+     - messages
+     - invariant
+   * - The rank's not-ready count stays within 0 and N
      - messages
      - invariant
    * - Deadlock freedom
@@ -182,8 +191,9 @@ every state and an idle system is a legal end in both models.
 Results
 -------
 
-Both models were run with ``murphi/run.sh`` on this machine (Intel Xeon at 2.0 GHz, two
-verifier threads, rumur v2025.02.02).
+Both models were run with ``sh murphi/run.sh`` on this machine (Intel Xeon at 2.0 GHz, two
+verifier threads, rumur v2025.02.02). The whole command took 2 min 38 s, compilation
+included.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +205,14 @@ verifier threads, rumur v2025.02.02).
      - Time
      - Result
    * - messages.m
-     - 1,152,736
-     - 7,150,388
-     - 39 s
+     - 1,484,064
+     - 9,316,708
+     - 49 s
      - no error
    * - pipeline.m
      - 3,814,811
      - 13,948,502
-     - 78 s
+     - 87 s
      - no error
 
 
@@ -210,8 +220,8 @@ Fault switches
 --------------
 
 Each switch is a constant at the top of its model and is false as checked. The runs below
-are from ``murphi/run.sh faults``, on one verifier thread so that the trace is a shortest
-one.
+are from ``sh murphi/run.sh faults``, on one verifier thread so that the trace is a shortest
+one. Most of the time goes to the ``FAULT_DEMAND`` run (123 s).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +251,14 @@ one.
      - pipeline
      - a blocked head counts as eligible (DR-6)
      - liveness violated, 4,011,419 states
+   * - ``FAULT_NREADY_LIMIT``
+     - messages
+     - a not-ready grant does not check the rank's not-ready count
+     - "not-ready count within 0 and the limit", 19,490 states
+   * - ``FAULT_RANK_RETURN``
+     - messages
+     - an echo that ends a not-ready grant returns no rank credit, as the class pools did
+     - "rank credits in use equal the grants not yet echoed", 5,396 states
    * - ``ECHO_AFTER_POP`` false
      - messages
      - the back end may see a grant before its pop is applied
@@ -287,9 +305,12 @@ to them.
    cycle. The model checks the chosen rule, not the alternative.
 #. A forced pick in the other direction switches the window to that direction and restarts
    the window length count.
-#. A column echo returns a not-ready credit when the bank's not-ready count is non-zero, and
-   a ready credit otherwise. The pools then always equal the grants that the back end holds,
-   whichever bank it serves first.
+#. A column echo always returns one rank credit, and when the bank's not-ready count is
+   non-zero it also decrements that count and the rank's. The credits in use then always
+   equal the grants that the back end holds, and the not-ready count stays within 0 and N,
+   whichever bank the back end serves first. Returning either a not-ready or a rank credit,
+   as the class pools did, leaks a rank credit with every not-ready grant
+   (``FAULT_RANK_RETURN``).
 #. The slice's in-flight count relies on the pop being applied before the grant's column
    echo arrives. The pipeline gives at least three cycles of margin. If a later change
    shortens the echo path or lengthens the pop path below that, the count underflows (the
@@ -299,22 +320,62 @@ to them.
 Testbench cases
 ---------------
 
-Each counterexample becomes a directed case of the testbench.
+Each counterexample needs a directed case of the testbench (``tb/snipefish_tb.sv``). The
+table names the case that sets up what the counterexample needs, as far as we can tell from
+reading the case and its descriptor stream. Where no case does, the case is still to be
+written.
 
-* Token (DR-1). Bank group 0 holds a write W and then a younger read R of the same bank and
-  another burst, with the read window open. A force on that bank arrives as W is picked, so
-  the candidate goes W, R, W between pick and pop. W and R must each be granted once.
-* Grant multiplexer (DR-2). A write W enters an empty bank group, and one cycle later a read
-  R enters the other direction of the same bank (or a second bank of the group). W is picked
-  in the cycle in which the candidate register changes to R. The grant must carry W's
-  fields, and R is granted later.
-* Empty rule (DR-3). A read R1 alone in its queue is picked, and in the cycle in which its pop
-  is applied a read R2 for the same queue is enqueued. R2 must be bypassed into the head, and
-  R1 and R2 are each granted once.
-* Blocked demand (DR-6). A write W and then a read R to the same burst of one bank, nothing
-  else queued, read window open. W and then R must be granted within a few cycles, far below
-  the age limit.
-* Echo ordering. The in-flight count of a bank must never be decremented at zero.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Counterexample
+     - What it needs
+     - Case (run)
+   * - Token (DR-1), ``FAULT_TOKEN`` in both models
+     - A write W and then a younger read R of the same bank and another burst, read window
+       open. A force on the bank arrives as W is picked, so the candidate goes W, R, W
+       between pick and pop. W and R must each be granted once.
+     - Still to be written. ``forces_and_preab_in_row_hit_streams`` (pick_race) forces
+       often in mixed streams and meets this only by chance. ``read_behind_older_write``
+       (starve) has W and a younger R in one bank, but the force holds the candidate on W
+       until its pop.
+   * - Grant multiplexer (DR-2), ``FAULT_GRANT_MUX``
+     - W enters an empty bank group and one cycle later R enters another queue of the group
+       and takes the candidate. W is picked in the cycle in which the candidate register
+       changes to R, and the grant must carry W's fields.
+     - ``bypass_into_second_bank_before_pick`` (pick_race). A row-miss read to bank 0 of
+       group 4 is followed 1 to 4 cycles later by a row hit to bank 1, which takes the
+       candidate, or by a row miss to bank 2. The scoreboard checks every grant's fields.
+   * - Empty rule (DR-3), ``FAULT_EMPTY``
+     - R1 alone in its queue is picked, and R2 for the same queue is enqueued in the cycle
+       in which R1's pop is applied (5 cycles after R1). R2 must be bypassed into the head.
+     - ``pop_and_enqueue_on_short_queue`` (pick_race). R2 follows R1 after 2 to 9 cycles,
+       with and without an entry behind R1.
+   * - Blocked demand (DR-6), ``FAULT_DEMAND``
+     - W and then R to the same burst of one bank, nothing else queued, read window open.
+       W and then R must be granted within a few cycles, far below the age limit.
+     - ``read_after_write_same_burst`` (order). The read window is open from reset, the age
+       limit is 256 and every grant must come within 64 cycles.
+   * - Echo ordering, ``ECHO_AFTER_POP`` false
+     - A column echo that reaches the slice before the grant's pop is applied. The bank's
+       in-flight count must never be decremented at zero.
+     - Still to be written. It needs a column echo at the earliest cycle after its grant,
+       followed by a grant to the same bank whose row-hit flag depends on the count.
+   * - Not-ready limit, ``FAULT_NREADY_LIMIT``
+     - Not-ready heads of one rank while the rank already holds N not-ready grants.
+     - ``readiness_with_not_ready_limit_zero`` (banks) for N = 0, where the scoreboard
+       reports a grant of any head that it judges not ready. For N > 0 the testbench does not
+       count a rank's outstanding not-ready grants, so that case is still to be written.
+   * - Rank credit return, ``FAULT_RANK_RETURN``
+     - Many not-ready grants echoed, then a grant that needs every rank credit back.
+     - ``not_ready_counts_return`` (banks). With D = N = 6 each rank takes many not-ready
+       grants. Afterwards, with the default credits, a head that is not ready must be
+       granted exactly 8 cycles after it enters empty queues.
+
+The cases ``write_after_read_same_burst`` and ``columns_inside_one_burst`` (order) check the
+order property itself, with ``read_after_write_same_burst``. No fault switch breaks that
+property, so they stand for no counterexample above.
 
 
 What the models leave out
@@ -325,8 +386,9 @@ The models are cut to finish within five minutes.
 * Sizes. Two descriptors in flight, queues of two entries, two banks. None of the larger
   sizes we tried finished within the limit. With three descriptors the pipeline model reached
   17.6 million states in five minutes, and with a second bank per group 34 million states in
-  ten minutes. With three descriptors the messages model reached 17.6 million states in five
-  minutes, and with two rows 11 million states in two minutes.
+  ten minutes. With rank credits (D = 2, N = 1), the messages model with three descriptors
+  reached 18.7 million states in five minutes on two threads, and with two rows 22.9 million,
+  with more than a million states still queued in each.
 * Timers. Bank timers are not modelled. In the messages model a refresh makes every head not
   ready until the environment ends it. In the pipeline model every head is ready.
 * Class order. Row hit against row miss is not modelled, so the expected row and the grant's
@@ -334,9 +396,10 @@ The models are cut to finish within five minutes.
 * Age matrix. The force request is an environment input, not the oldest aged bank, so the age
   bound is checked only by the testbench.
 * Credits. The pipeline model has no queue credit counters at the top (a descriptor is sent
-  only when its queue has room) and replaces the grant credit pools by an input that stalls
-  the pick. The messages model applies each echo in the step that issues it and returns the
-  queue credit in the pop step.
+  only when its queue has room) and replaces the grant credits by an input that stalls the
+  pick. The messages model applies each echo in the step that issues it and returns the
+  queue credit in the pop step. It has one rank, so a refresh of one rank against grants
+  of the other is left to the testbench case ``not_ready_pool_during_refab``.
 * Echo. RD and WR are one column command, and the auto-precharge forms, PREsb and REFsb are
   left out. Rank-wide commands reach every bank because the model has one rank.
 * Resets, the register port and the hash are outside the protocol and are not modelled.

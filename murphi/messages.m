@@ -7,16 +7,22 @@ const
   ENTRIES: 2;
   ROWS: 1;
   BURSTS: 2;
-  READY_CREDITS: 1;
-  NREADY_CREDITS: 1;
+  -- one rank: grant credits of depth D, of which at most N may be not-ready grants
+  RANK_DEPTH: 2;
+  NREADY_LIMIT: 1;
 
   -- The back end sees a grant only after the slice has applied its pop. The pipeline
   -- gives this by timing (pop applied at edge 8, first column echo at edge 11 or later).
   ECHO_AFTER_POP: true;
 
-  -- Fault switch, false in the checked model.
+  -- Fault switches, false in the checked model.
   -- FAULT_TOKEN: the pick token toggles on every new candidate, not on every pop (DR-1).
+  -- FAULT_NREADY_LIMIT: a not-ready grant does not check the rank's not-ready count.
+  -- FAULT_RANK_RETURN: an echo that ends a not-ready grant returns no rank credit, as the
+  -- class pools did.
   FAULT_TOKEN: false;
+  FAULT_NREADY_LIMIT: false;
+  FAULT_RANK_RETURN: false;
 
 type
   bank_t: 0..BANKS-1;
@@ -25,8 +31,10 @@ type
   row_t: 0..ROWS-1;
   burst_t: 0..BURSTS-1;
   class_t: 0..3;
-  flight_t: 0..READY_CREDITS+NREADY_CREDITS;
-  buffer_index_t: 0..READY_CREDITS+NREADY_CREDITS-1;
+  flight_t: 0..RANK_DEPTH;
+  buffer_index_t: 0..RANK_DEPTH-1;
+  -- room below 0 and above N, so that the invariant sees a count leave its range
+  nready_t: -1..RANK_DEPTH;
   entry_t: scalarset(ENTRIES);
 
   status_t: enum { FREE, SENT, QUEUED, GRANTED };
@@ -91,8 +99,8 @@ var
   -- batch former
   waiting: boolean;
   picked_parity: boolean;
-  ready_out: flight_t;
-  nready_out: flight_t;
+  rank_out: flight_t;
+  nready_out: nready_t;
   nready_bank: array [bank_t] of flight_t;
   pop: pop_t;
 
@@ -155,7 +163,7 @@ procedure hand_to_back_end(b: bank_t; r: row_t);
 var
   o: order_t;
 begin
-  assert buffer_count() < READY_CREDITS + NREADY_CREDITS "grant buffer overflow";
+  assert buffer_count() < RANK_DEPTH "grant buffer overflow";
   o.valid := true;
   o.bank := b;
   o.row := r;
@@ -221,7 +229,7 @@ begin
   undefine pop.dir;
   undefine pop.entry;
   refreshing := false;
-  ready_out := 0;
+  rank_out := 0;
   nready_out := 0;
   for k: buffer_index_t do
     clear_order(buffer[k]);
@@ -320,8 +328,8 @@ end;
 rule "batch former picks"
   candidate.class != 0
   & !(waiting & candidate.parity = picked_parity)
-  & (candidate.class = 1 -> nready_out < NREADY_CREDITS)
-  & (candidate.class != 1 -> ready_out < READY_CREDITS)
+  & rank_out < RANK_DEPTH
+  & (candidate.class = 1 & !FAULT_NREADY_LIMIT -> nready_out < NREADY_LIMIT)
 ==>
 var
   c: candidate_t;
@@ -339,11 +347,10 @@ begin
   waiting := true;
   picked_parity := c.parity;
 
+  rank_out := rank_out + 1;
   if c.class = 1 then
     nready_out := nready_out + 1;
     nready_bank[c.bank] := nready_bank[c.bank] + 1;
-  else
-    ready_out := ready_out + 1;
   end;
   if !ECHO_AFTER_POP then
     hand_to_back_end(c.bank, descriptor[c.entry].row);
@@ -376,7 +383,7 @@ begin
   if !FAULT_TOKEN then
     parity := !parity;
   end;
-  assert bank[b].in_flight < READY_CREDITS + NREADY_CREDITS "in-flight count overflow";
+  assert bank[b].in_flight < RANK_DEPTH "in-flight count overflow";
   bank[b].in_flight := bank[b].in_flight + 1;
   assert queue_credit[b][d] > 0 "queue credit returned twice";
   queue_credit[b][d] := queue_credit[b][d] - 1;
@@ -411,12 +418,15 @@ begin
     assert bank[b].open_row = r "column command to another row";
     assert bank[b].in_flight > 0 "column command for a grant that was never popped";
     bank[b].in_flight := bank[b].in_flight - 1;
+    assert rank_out > 0 "column command without an outstanding grant";
     if nready_bank[b] > 0 then
       nready_bank[b] := nready_bank[b] - 1;
       nready_out := nready_out - 1;
+      if !FAULT_RANK_RETURN then
+        rank_out := rank_out - 1;
+      end;
     else
-      assert ready_out > 0 "column command without an outstanding grant";
-      ready_out := ready_out - 1;
+      rank_out := rank_out - 1;
     end;
   case PREAB:
     for h: bank_t do
@@ -447,11 +457,11 @@ ruleset k: buffer_index_t do
       echo_arrives(PRE, o.bank, o.row);
     else
       for m: buffer_index_t do
-        if m >= k & m < READY_CREDITS + NREADY_CREDITS - 1 then
+        if m >= k & m < RANK_DEPTH - 1 then
           buffer[m] := buffer[m + 1];
         end;
       end;
-      clear_order(buffer[READY_CREDITS + NREADY_CREDITS - 1]);
+      clear_order(buffer[RANK_DEPTH - 1]);
       echo_arrives(COLUMN, o.bank, o.row);
     end;
   end;
@@ -494,9 +504,11 @@ begin
   closed := true;
 end;
 
-invariant "credit pools hold exactly the grants not yet echoed"
-  ready_out + nready_out
-    = buffer_count() + ((ECHO_AFTER_POP & pop.valid) ? 1 : 0);
+invariant "rank credits in use equal the grants not yet echoed"
+  rank_out = buffer_count() + ((ECHO_AFTER_POP & pop.valid) ? 1 : 0);
+
+invariant "not-ready count within 0 and the limit"
+  nready_out >= 0 & nready_out <= NREADY_LIMIT;
 
 invariant "a pick waits for its pop"
   pop.valid -> waiting;
@@ -504,4 +516,4 @@ invariant "a pick waits for its pop"
 liveness "every accepted descriptor is granted and every credit returns"
   !closed
   | (forall i: entry_t do descriptor[i].status = FREE end
-     & ready_out = 0 & nready_out = 0);
+     & rank_out = 0 & nready_out = 0);

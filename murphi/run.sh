@@ -48,7 +48,8 @@ status=0
 if [ "${1:-}" = "faults" ]; then
     for switch in pipeline:FAULT_TOKEN:true pipeline:FAULT_GRANT_MUX:true \
                   pipeline:FAULT_EMPTY:true pipeline:FAULT_DEMAND:true \
-                  messages:FAULT_TOKEN:true messages:ECHO_AFTER_POP:false; do
+                  messages:FAULT_TOKEN:true messages:ECHO_AFTER_POP:false \
+                  messages:FAULT_NREADY_LIMIT:true messages:FAULT_RANK_RETURN:true; do
         model=${switch%%:*}
         rest=${switch#*:}
         fault=${rest%%:*}
