@@ -11,7 +11,8 @@ STAGES := floorplan macros pins pdn scan place
 OPENROAD := openroad -no_init -no_splash -exit
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: ci-flow $(foreach stage,synth $(STAGES) clean,$(addprefix $(stage)-,$(LEVELS))) $(addprefix abstract-,$(PARTITIONS)) FORCE
+.PHONY: ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
+  $(addprefix abstract-,$(PARTITIONS)) FORCE
 .DELETE_ON_ERROR:
 
 # Input stamps
@@ -88,18 +89,33 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).inputs
 	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_lef.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/8_abstract_lef.log; exit 1)
 
-# One corner a session: with both loaded, the fast view gets the slow clock-to-output.
+# One corner a session: with several loaded, the fast view gets the slow clock-to-output.
 $(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/$(1).inputs
 	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=$$* \
 	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_$$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/8_abstract_$$*.log; exit 1)
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).slow.lib $(BUILD)/$(1)/$(1).fast.lib
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1).,slow.lib fast.lib typical.lib)
+endef
+
+# Early sign-off of the constraints
+# The slice is checked on its placed database, the other levels on their netlists. The log
+# is printed whether the check passes or fails.
+early_input_queue_slice := $(BUILD)/queue_slice/7_place.odb
+early_input_batch_former := $(BUILD)/batch_former/1_synth.v
+early_input_snipefish := $(BUILD)/snipefish/1_synth.v
+
+define early_rules
+early-$(1): $(early_input_$(1))
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$< --out $(BUILD)/signoff/$(1).early \
+	  > $(BUILD)/signoff/$(1).early.log 2>&1; status=$$$$?; cat $(BUILD)/signoff/$(1).early.log; exit $$$$status
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 $(BUILD)/queue_slice/2_floorplan.outline: $(BUILD)/queue_slice/2_floorplan.odb ;
 $(BUILD)/queue_slice/4_pins.plan: $(BUILD)/queue_slice/4_pins.odb ;
@@ -110,4 +126,10 @@ $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf $(BUILD)/$(level)))
 # CI
 # The slice through placement. The stages stop on an illegal macro (macros), an unconnected
 # supply (pdn), and a constraint that matches nothing or an unconstrained endpoint (place).
+# The three targets can run side by side, for example make -j 3 THREADS=5 on 15 cores.
 ci-flow: place-queue_slice
+
+ci-early: $(addprefix early-,$(LEVELS))
+
+ci-floorplan: $(BUILD)/queue_slice/7_place.odb
+	LEVEL=queue_slice DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl

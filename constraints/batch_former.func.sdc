@@ -16,9 +16,9 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # Port environment
-# Inputs are driven from the top's channel, and each output drives about 40 um of channel wire
-# and a pin, taken as 8 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Every input, the clock too, is driven from the top's channel, and each output drives about
+# 40 um of channel wire and a pin, taken as 8 fF.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets

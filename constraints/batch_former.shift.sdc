@@ -12,14 +12,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test
-# scan_en is high while shifting, and the top holds the reset inactive.
-set_case_analysis 1 [get_ports scan_en]
+# The top holds the reset inactive while shifting.
 set_case_analysis 1 [get_ports rst_n]
 
 # Port environment
-# Inputs are driven from the top's channel, and each output drives about 40 um of channel wire
-# and a pin, taken as 8 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Every input, the clock too, is driven from the top's channel, and each output drives about
+# 40 um of channel wire and a pin, taken as 8 fF.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets
@@ -45,8 +44,11 @@ set_input_delay {*}$outside -min 0 [get_ports {write_high write_low read_to_writ
 set_output_delay {*}$outside -max 900 [get_ports {grant_valid grant_data}]
 set_output_delay {*}$outside -min 0 [get_ports {grant_valid grant_data}]
 
-# Scan chains
-set_input_delay {*}$outside -max 900 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+# Scan chains and enable
+# scan_en is timed as an input rather than held at 1, because OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1 and leaves the registers behind it untimed. Both
+# the scan and the capture input of every flop are then timed at the shift clock.
+set_input_delay {*}$outside -max 900 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 900 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -17,14 +17,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test
-# scan_en and scan_mode are high while shifting, and both resets are held inactive.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode is high while shifting, and both resets are held inactive.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
@@ -70,11 +69,20 @@ set_input_delay {*}$register -min 0 $register_scan_in
 set_output_delay {*}$register -max 2500 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
 
+# Scan enable
+# scan_en is timed as an input rather than held at 1, because OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1 and leaves the registers behind it untimed. Both
+# the scan and the capture input of every flop are then timed at the shift clock.
+set_input_delay {*}$core -max 2500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
 # Crossings between clk and reg_clk
 # The register port's request and acknowledge cross through sync_bit, and the words they qualify
 # are held until the other side has seen them. One clk period bounds every path between the
-# clocks, as in functional mode. No chain crosses, because chain 10 holds the reg_clk flops alone.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# two clocks' registers, as in functional mode. No chain crosses, because chain 10 holds the
+# reg_clk flops alone. The bounds start at registers, so that scan_en, which the tester drives
+# into both domains, is timed at the shift clock into the reg_clk flops too.
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks reg_clk]

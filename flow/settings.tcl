@@ -13,10 +13,11 @@ set site asap7sc7p5t
 set partitions {queue_slice batch_former}
 
 # Liberty by corner
+# The flow times the slow and fast corners. The typical one only serves the partitions' views,
+# since sign-off reads a hardened block at all three.
 set corners {slow fast}
-set corner_tags {slow SS fast FF}
-foreach corner $corners {
-  set tag [dict get $corner_tags $corner]
+set corner_tags {slow SS fast FF typical TT}
+foreach {corner tag} $corner_tags {
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE} {
@@ -27,7 +28,7 @@ foreach corner $corners {
   }
   dict set liberty $corner $files
 }
-# The SRAM has one typical view, read at both corners and derated 10% in the SDC.
+# The SRAM has one typical view, read at every corner and derated 10% in the SDC.
 set sram_liberty $platform/lib/NLDM/$sram_master.lib
 
 # Synthesis
@@ -81,4 +82,9 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density {queue_slice 0.62 batch_former 0.58 snipefish 0.55}
-set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set slvt_cells *_ASAP7_75t_SL
+set slvt_limit 25
+# Setup repair aims this far above zero, in ps, because legalizing its changes cost up to
+# 23 ps in the top's crowded channels.
+set setup_repair_margin 20

@@ -23,13 +23,13 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "queue_slice"
 lef = "build/queue_slice/queue_slice.lef"
 gds = "build/queue_slice/final.gds"
-lib = { slow = "build/queue_slice/queue_slice.slow.lib", fast = "build/queue_slice/queue_slice.fast.lib" }
+lib = { slow = "build/queue_slice/queue_slice.slow.lib", fast = "build/queue_slice/queue_slice.fast.lib", typical = "build/queue_slice/queue_slice.typical.lib" }
 
 [[macro]]
 name = "batch_former"
 lef = "build/batch_former/batch_former.lef"
 gds = "build/batch_former/final.gds"
-lib = { slow = "build/batch_former/batch_former.slow.lib", fast = "build/batch_former/batch_former.fast.lib" }
+lib = { slow = "build/batch_former/batch_former.slow.lib", fast = "build/batch_former/batch_former.fast.lib", typical = "build/batch_former/batch_former.typical.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,3 +62,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL wires the partition chains and ties the top's own scan_out bits low"
+
+# Scan ports carry nothing in func, but the scan flops keep their SI checks, so they get the
+# descriptor's budget there. In shift every port is timed at the 10 ns shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
