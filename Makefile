@@ -11,7 +11,7 @@ STAGES := floorplan macros pins pdn scan place
 OPENROAD := openroad -no_init -no_splash -exit
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
+.PHONY: ci model cases ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
   $(addprefix abstract-,$(PARTITIONS)) FORCE
 .DELETE_ON_ERROR:
 
@@ -133,3 +133,15 @@ ci-early: $(addprefix early-,$(LEVELS))
 
 ci-floorplan: $(BUILD)/queue_slice/7_place.odb
 	LEVEL=queue_slice DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Everything that CI runs
+ci:
+	scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	sh murphi/run.sh
+
+# Directed case files from the reference model
+cases:
+	python3 model/make_cases.py
