@@ -60,8 +60,6 @@ module batch_former #(
 
   logic         proposed_dir;
   logic         both_write;
-  logic         read_reported;
-  logic         write_reported;
   logic         window_next;
   logic [15:0]  read_offered;
   logic [15:0]  write_offered;
@@ -109,9 +107,7 @@ module batch_former #(
     .window_next        (window_next),
     .window_dir         (window_dir),
     .proposed_dir       (proposed_dir),
-    .both_write         (both_write),
-    .read_reported      (read_reported),
-    .write_reported     (write_reported)
+    .both_write         (both_write)
   );
 
   grant_credits u_credits (
@@ -153,8 +149,8 @@ module batch_former #(
     .force_bank           (force_bank),
     .proposed_dir         (proposed_dir),
     .both_write           (both_write),
-    .read_reported        (read_reported),
-    .write_reported       (write_reported),
+    .read_eligible        (read_eligible_q),
+    .write_eligible       (write_eligible_q),
     .rank_available       (rank_available),
     .not_ready_available  (not_ready_available),
     .read_offered         (read_offered),

@@ -87,8 +87,8 @@ module grant_credits (
   end
 
   // Rank counts
-  // The registers hold every grant up to the one in the grant output register, which is added
-  // here. The availability flags still take this cycle's pick, selected at the flop.
+  // The count registers lag one grant behind, so the grant in the output register is added
+  // here. This cycle's pick reaches only the final multiplexer of each availability flag.
   assign rank_granted = {granted & granted_bank[5], granted & ~granted_bank[5]};
   assign rank_not_ready_granted = {granted_not_ready & granted_bank[5],
                                    granted_not_ready & ~granted_bank[5]};

@@ -13,8 +13,8 @@ module pick_loop (
   input  logic [7:0]   force_bank,
   input  logic         proposed_dir,
   input  logic         both_write,
-  input  logic         read_reported,
-  input  logic         write_reported,
+  input  logic [15:0]  read_eligible,
+  input  logic [15:0]  write_eligible,
   input  logic [1:0]   rank_available,
   input  logic [1:0]   not_ready_available,
   output logic [15:0]  read_offered,
@@ -49,7 +49,6 @@ module pick_loop (
   logic              forced_any;
   logic [15:0][15:0] ahead;
   logic [15:0]       other_wins;
-  logic [15:0]       report_blocks;
   logic [15:0][15:0] blocks;
   logic [15:0]       picked;
   logic              picked_any;
@@ -80,7 +79,9 @@ module pick_loop (
   end
 
   // Qualify
-  // The hold flags are kept per parity, so a held candidate costs one multiplexer after its flop.
+  // A picked group holds every candidate that carries the parity it was picked with, until one
+  // with the other parity shows the pop. The flag is kept per parity, so the hold costs one
+  // multiplexer after the candidate flop.
   for (genvar g = 0; g < 16; g++) begin : qualify
     assign held[g] = cand_parity[g] ? hold_one[g] : hold_zero[g];
     assign not_ready[g] = cand_class[g] == 2'd1;
@@ -118,24 +119,26 @@ module pick_loop (
   end
 
   // Pick
-  // A candidate is taken when no other one blocks it: a forced one, a qualified one of its own
-  // direction that is ahead of it, or any offer of the other direction when that direction would
-  // win the window. We fold the window decision into the same wide NOR as the order, so that it
-  // runs beside the order instead of after it.
+  // A candidate is taken when nothing blocks it: a forced candidate, a qualified one of its own
+  // direction that is ahead of it, or work of the other direction, offered or reported, when
+  // that direction would win the window. We fold the window decision into the same wide NOR as
+  // the order, so that it runs beside the order instead of after it.
   for (genvar g = 0; g < 16; g++) begin : pick
     assign other_wins[g] = cand_dir[g] ? ~both_write : both_write;
-    assign report_blocks[g] = other_wins[g] & (cand_dir[g] ? read_reported : write_reported);
     for (genvar k = 0; k < 16; k++) begin : against
+      logic other_reported;
+      assign other_reported = cand_dir[g] ? read_eligible[k] : write_eligible[k];
       if (k == g) begin : self
-        assign blocks[g][k] = 1'b0;
+        assign blocks[g][k] = other_wins[g] & other_reported;
       end else begin : other
         logic same_dir;
         assign same_dir = cand_dir[k] == cand_dir[g];
         assign blocks[g][k] = forced[k]
-                            | (offered[k] & (same_dir ? credit[k] & ahead[g][k] : other_wins[g]));
+                            | (offered[k] & (same_dir ? credit[k] & ahead[g][k] : other_wins[g]))
+                            | (other_wins[g] & other_reported);
       end
     end
-    assign picked[g] = forced[g] | (qualified[g] & ~report_blocks[g] & ~|blocks[g]);
+    assign picked[g] = forced[g] | (qualified[g] & ~|blocks[g]);
   end
 
   assign picked_any = |picked;

@@ -1,9 +1,8 @@
-// Read/write window direction. The window turns at once when its own direction has no eligible
-// head and the other direction has one, where a bank group counts with its eligible report or
-// with a candidate that is not waiting for a pop. Otherwise the write watermarks decide, once the
-// window has run for the turnaround cost of the switch that started it. A forced pick can still
-// override the proposal, and the final choice comes back as window_next. The pick loop repeats
-// the proposal per candidate from both_write and the eligible reports.
+// Read/write window direction. The window turns at once when its direction has no eligible head
+// and the other one has, counting a group's eligible report or a candidate that is not waiting
+// for a pop. Otherwise the write watermarks decide once the window has run for the cost of the
+// turnaround that started it, and that choice is registered as both_write for the pick loop. A
+// forced pick can still override the proposal, and the final choice comes back as window_next.
 module window_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,14 +18,14 @@ module window_control (
   input  logic        window_next,
   output logic        window_dir,
   output logic        proposed_dir,
-  output logic        both_write,
-  output logic        read_reported,
-  output logic        write_reported
+  output logic        both_write
 );
 
   logic [8:0] write_total;
   logic       above_high;
   logic       below_low;
+  logic       read_reported;
+  logic       write_reported;
   logic       reads_pending;
   logic       writes_pending;
   logic [7:0] window_length;
@@ -44,8 +43,6 @@ module window_control (
   assign below_low = write_total <= write_low;
 
   // Proposed direction
-  // With work in both directions the watermark decides, and the window turns only once it has
-  // run its length.
   assign read_reported = |read_eligible;
   assign write_reported = |write_eligible;
   assign reads_pending = read_reported | (|read_offered);
@@ -68,8 +65,9 @@ module window_control (
   assign length_done = switched ? (cost_switched <= 8'd1) : (length_kept >= cost_kept);
 
   // Direction with work on both sides
-  // It is registered from the watermarks and the length as they will be in the next cycle,
-  // because every candidate's pick gate reads it. This also keeps the adder out of the pick loop.
+  // A watermark turns the window only once it has run its length. The flag is registered from
+  // the watermarks and the length as they will be in the next cycle, because every candidate's
+  // pick gate reads it, and this also keeps the adder out of the pick loop.
   assign turn_due = length_done & (window_next ? below_low : above_high);
 
   always_ff @(posedge clk) begin

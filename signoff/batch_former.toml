@@ -28,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties scan_out low"
+
+# The slices' SRAMs stand in the rest of the RTL that the bench is built from.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
