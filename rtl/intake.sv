@@ -32,6 +32,7 @@ module intake (
   logic        intake_open;
   logic        input_valid;
   logic [55:0] input_data;
+  logic [26:0] input_source;
 
   // The port opens one edge after reset ends, in the cycle of the first credit pulse, so a
   // descriptor driven while the block was still in reset is dropped.
@@ -47,6 +48,14 @@ module intake (
 
   always_ff @(posedge clk) begin
     input_data <= desc_data;
+  end
+
+  // The hash source gets a copy of its own that drives nothing but the hash, because the hash
+  // of a bypassing descriptor starts the longest path of the intake. It loads only with a
+  // descriptor, which also keeps synthesis from merging it into input_data.
+  always_ff @(posedge clk) begin
+    if (desc_valid)
+      input_source <= desc_data[37:11];
   end
 
   // FIFO with head register
@@ -117,7 +126,7 @@ module intake (
   logic [5:0]  refresh_hash;
   logic [5:0]  held_hash;
 
-  assign input_hash = hash_of(input_data[37:11], hash_mask);
+  assign input_hash = hash_of(input_source, hash_mask);
 
   // The held head keeps its hash in a register, so only a descriptor that bypasses the FIFO
   // is hashed in the cycle it is sent. Masks change only while the intake is stopped, and the
@@ -186,26 +195,20 @@ module intake (
   // Queue credit counters
 
   // A send is counted one edge late, from the send register, so that the room check on the
-  // hashed head drives only the send registers, the FIFO and the credit. Until it is counted,
-  // the room of its queue is taken as one entry less.
+  // hashed head drives only the send registers, the FIFO and the credit.
   logic [QUEUES-1:0][2:0] count;
   logic [QUEUES-1:0][2:0] count_next;
   logic [QUEUES-1:0]      pending;
   logic [QUEUES-1:0]      returned;
-  logic [QUEUES-1:0]      room;
   logic                   counters_clear;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       pending[q] = send_valid && send_queue == 7'(q);
       returned[q] = credit_valid[q / 32] && credit_queue[q / 32] == 5'(q % 32);
-      room[q] = count[q] + 3'(pending[q]) < 3'(QUEUE_ENTRIES);
       count_next[q] = count[q] + 3'(pending[q]) - 3'(returned[q]);
     end
   end
-
-  assign held_pop = head_held && !intake_stop && room[held_queue];
-  assign bypass_pop = !head_held && input_valid && !intake_stop && room[input_queue];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,6 +219,32 @@ module intake (
       counters_clear <= count == '0 && !send_valid;
     end
   end
+
+  // Room check
+
+  logic [QUEUES-1:0] room;
+  logic [QUEUES-1:0] room_for_two;
+  logic              held_pending;
+  logic              input_pending;
+  logic              held_room;
+  logic              input_room;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      room[q] = count[q] < 3'(QUEUE_ENTRIES);
+      room_for_two[q] = count[q] < 3'(QUEUE_ENTRIES - 1);
+    end
+  end
+
+  // A send still in the send register is not counted yet, so a head for the same queue needs
+  // room for two. The queue compare runs beside the room multiplexer rather than ahead of it.
+  assign held_pending = send_valid && send_queue == held_queue;
+  assign input_pending = send_valid && send_queue == input_queue;
+  assign held_room = held_pending ? room_for_two[held_queue] : room[held_queue];
+  assign input_room = input_pending ? room_for_two[input_queue] : room[input_queue];
+
+  assign held_pop = head_held && !intake_stop && held_room;
+  assign bypass_pop = !head_held && input_valid && !intake_stop && input_room;
 
   // Credits to the back end
 
