@@ -11,7 +11,7 @@ STAGES := floorplan macros pins pdn scan place
 OPENROAD := openroad -no_init -no_splash -exit
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: ci model cases ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
+.PHONY: ci model cases images ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
   $(addprefix abstract-,$(PARTITIONS)) FORCE
 .DELETE_ON_ERROR:
 
@@ -145,3 +145,8 @@ model:
 # Directed case files from the reference model
 cases:
 	python3 model/make_cases.py
+
+# Layout pictures for the documents, from the placed databases' images (ImageMagick)
+images:
+	mkdir -p doc/images
+	for level in $(LEVELS); do convert $(BUILD)/$$level/7_place.png -resize 800x800 doc/images/$${level}_place.png; done

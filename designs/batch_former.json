@@ -5,7 +5,8 @@
     "rtl/pick_loop.sv",
     "rtl/window_control.sv",
     "rtl/grant_credits.sv",
-    "rtl/age_matrix.sv"
+    "rtl/age_matrix.sv",
+    "rtl/clock_gate.sv"
   ],
   "clocks": [
     {
@@ -35,7 +36,6 @@
       "rtl/bank_group.sv",
       "rtl/bank_queues.sv",
       "rtl/queue_ram.sv",
-      "rtl/clock_gate.sv",
       "rtl/bank_timers.sv",
       "rtl/row_state.sv",
       "rtl/head_age.sv",
@@ -62,6 +62,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
+      "+test=banks",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

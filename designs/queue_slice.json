@@ -62,6 +62,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
+      "+test=banks",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

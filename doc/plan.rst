@@ -161,8 +161,12 @@ therefore covers rank ``s / 2`` and bank groups ``4 * (s % 2)`` to
 
 The top keeps one 3-bit credit counter for each of the 128 bank queues and
 sends a descriptor only when its queue has room. To keep the hash, queue
-select and room check within one cycle, the room check reads a registered
-128-bit vector. A descriptor whose queue is full stays at the head of the FIFO.
+select and room check within one cycle, the counters are updated one edge after
+a send, from the send register, and the room check of the selected queue asks
+for two free places when the send still in the register is for the same queue.
+The hash reads its own copy of the address bits of the port register, so that
+its inputs are lightly loaded. A descriptor whose queue is full stays at the
+head of the FIFO.
 Each slice has a send register, and only the addressed slice sees
 ``enq_valid``.
 
@@ -304,10 +308,15 @@ pick parity, which shows that the slice has applied the pop. In the pick the
 wait is qualified by the candidate input register, so a group picked at edge 6
 can be picked again at edge 10. No candidate is granted twice.
 
-The pick loop is the longest path in the design. Qualification, the four-level
-16-way rotating priority and the multiplexer select come to about 24
-gate levels by our count, against the 25 to 30 that fit in 1.25 ns at SS.
-The first synthesis gives the real depth.
+The pick loop is the longest path in the design. To keep it short, each
+group's one-hot term is formed directly as one wide NOR of what blocks the
+group: a forced candidate elsewhere, a qualified candidate of its direction
+that ranks ahead of it (higher level, or the same level nearer after the
+pointer), or work of the other direction when that direction wins the window.
+What does not depend on this cycle's candidates is registered a cycle ahead:
+a hold flag per parity for each group, the direction that wins when both
+directions have work, and the credit availability of each rank, whose counts
+are updated from the grant register. Run 2 in runs/ gives the placed slack.
 
 Window
 ------
@@ -785,8 +794,8 @@ the matrix, 204 for the grant credits and about 450 for the other inputs,
 outputs and the pick state, together about 3,500. At ``AGE_WIDTH`` 32 the
 matrix drops to 496 flops and its oldest-slot search to a quarter, which is
 why the width moves the size most. The top holds about 2,000 flops: 513 in the
-descriptor register and intake FIFO, 512 in the room vector and queue
-counters, 208 in the send registers, about 420 in the register file and its
+descriptor register and intake FIFO, 384 in the queue counters, 34 in the
+send queue and the hash's copy of the address, 208 in the send registers, about 420 in the register file and its
 fan-out, and the rest in the echo fan-out, the register port and the grant
 port.
 

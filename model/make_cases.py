@@ -25,15 +25,15 @@ class CaseFile:
     def comment(self, text):
         self.lines.append("// " + text)
 
-    # A record is 136 bits: kind [135:132], stream [127:120], idle cycles before it [119:112], then
-    # for a descriptor the age check [111], the row-hit check [110], the grant [109:56] and the
-    # descriptor [55:0].
+    # A record is 136 bits: kind [135:132], forced only [128], stream [127:120], idle cycles before
+    # it [119:112], then for a descriptor the age check [111], the row-hit check [110], the grant
+    # [109:56] and the descriptor [55:0].
     def record(self, kind, stream, gap, payload):
         value = kind << 132 | stream << 120 | gap << 112 | payload
         self.lines.append("%034x" % value)
 
     def send(self, stream, direction, rank, group, bank, row, column, hint=0, gap=0,
-             row_hit=None, age_checked=False):
+             row_hit=None, age_checked=False, forced_only=False):
         tag = self.next_tag
         self.next_tag += 1
         desc = sf.descriptor(direction, tag, hint, rank, group, bank, row, column)
@@ -41,6 +41,7 @@ class CaseFile:
         payload = desc | expected << 56
         payload |= (row_hit is not None) << 110
         payload |= age_checked << 111
+        payload |= forced_only << 128
         self.record(RECORD_DESCRIPTOR, stream, gap, payload)
         return desc
 
@@ -154,6 +155,51 @@ def order():
         cases.send(5, rng.randrange(2), 1, 1 + rng.randrange(2), rng.randrange(2),
                    40 + rng.randrange(2), 16 * rng.randrange(4) + rng.randrange(16),
                    hint=int(rng.random() < 0.2), gap=rng.randrange(4))
+
+    # Each chain adds three entries to one queue of its bank, so four rounds put its entries in
+    # every slot of both queues.
+    cases.comment("streams 6 and 7: a chain of one burst behind another burst, in every bank, four rounds")
+    for stream, first in ((6, sf.WRITE), (7, sf.READ)):
+        second = 1 - first
+        for round_number in range(4):
+            for slot in range(64):
+                rank, group, bank = slot >> 5, slot >> 2 & 7, slot & 3
+                row = 5000 + 64 * round_number + slot
+                cases.send(stream, first, rank, group, bank, row, 0x80)
+                cases.send(stream, first, rank, group, bank, row, 0x40)
+                cases.send(stream, second, rank, group, bank, row, 0x45)
+                cases.send(stream, first, rank, group, bank, row, 0x4A)
+
+    cases.comment("streams 8 and 9: a read that holds the only grant credit of rank 0 and of rank 1")
+    for rank in range(2):
+        cases.send(8 + rank, sf.READ, rank, 0, 0, 6000, 0)
+    cases.comment("streams 10 to 13: two reads and two writes of rank 0 and of rank 1 that keep the window")
+    for rank in range(2):
+        for direction in (sf.READ, sf.WRITE):
+            for group in (6, 7):
+                cases.send(10 + 2 * rank + direction, direction, rank, group, 0, 6010, 0)
+    cases.comment("streams 14 to 29: four queued entries of one direction in each bank group of a rank, then an")
+    cases.comment("entry of the other direction to the burst of the first, second, third or fourth of them")
+    stream = 14
+    for queued, bank in ((sf.WRITE, 3), (sf.READ, 1)):
+        for rank in range(2):
+            for match in range(4):
+                for group in range(8):
+                    for k in range(4):
+                        cases.send(stream, queued, rank, group, bank, 6100 + group, 0x100 * k)
+                for group in range(8):
+                    cases.send(stream, 1 - queued, rank, group, bank, 6100 + group, 0x100 * match + 5)
+                stream += 1
+
+    cases.comment("streams 30 to 61: in each bank of one bank group, a read and a write to one burst, then the same")
+    cases.comment("with the write first")
+    for group in range(16):
+        for first in (sf.READ, sf.WRITE):
+            stream = 30 + 2 * group + first
+            for bank in range(4):
+                row = 6600 + 4 * group + bank
+                cases.send(stream, first, group >> 3, group & 7, bank, row, 0x200)
+                cases.send(stream, 1 - first, group >> 3, group & 7, bank, row, 0x205)
     cases.save()
 
 
@@ -280,6 +326,35 @@ def starve():
             cases.send(2, sf.READ, 0, 5, 1, 961, 0x100, age_checked=True)
         bank = rng.choice(same_rank_flood)
         cases.send(2, sf.READ, *bank, open_row[bank], rng.randrange(2048))
+
+    # Banks alternate like a chess board over bank groups and banks. In each phase one colour has a
+    # lone head of the starved direction and the other carries a flood of row hits in the other
+    # direction, long enough for every lone head to be forced. The flood takes its banks in turn,
+    # because a full queue at the head of the intake would let the others run dry and turn the
+    # window.
+    def location(slot):
+        return slot >> 5, slot >> 2 & 7, slot & 3
+
+    def colour(slot):
+        return ((slot >> 2 & 7) + (slot & 3)) & 1
+
+    cases.comment("stream 3: open a row in every bank")
+    for slot in range(64):
+        cases.send(3, sf.READ, *location(slot), 800 + slot, 0)
+    stream = 4
+    for starved in (sf.WRITE, sf.READ):
+        for lone_colour in (0, 1):
+            cases.comment("stream %d: lone %s on colour %d under a flood of %s" % (
+                stream, "writes" if starved else "reads", lone_colour, "reads" if starved else "writes"))
+            lone = [slot for slot in range(64) if colour(slot) == lone_colour]
+            flood = [slot for slot in range(64) if colour(slot) != lone_colour]
+            for i in range(1100):
+                if 40 <= i < 40 + 2 * len(lone) and i % 2 == 0:
+                    slot = lone[(i - 40) // 2]
+                    cases.send(stream, starved, *location(slot), 900 + slot, 0, age_checked=True, forced_only=True)
+                slot = flood[i % len(flood)]
+                cases.send(stream, 1 - starved, *location(slot), 800 + slot, rng.randrange(2048))
+            stream += 1
     cases.save()
 
 

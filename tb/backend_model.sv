@@ -57,6 +57,7 @@ module backend_model
   // Test controls
   int unsigned rank_depth;
   bit          hold_commands;
+  int unsigned release_columns [2];
   bit          reset_probe;
   bit          idle_noise;
   logic [15:0] measure_first_tag;
@@ -169,6 +170,7 @@ module backend_model
   initial begin
     rank_depth = RANK_DEPTH_MAX;
     hold_commands = 0;
+    release_columns = '{0, 0};
     reset_probe = 0;
     idle_noise = 0;
     measure_first_tag = 16'hFFFF;
@@ -353,7 +355,8 @@ module backend_model
     return 1;
   endfunction
 
-  // Oldest grant of each bank, columns before row commands
+  // Oldest grant of each bank, columns before row commands. While commands are held, a rank with
+  // columns released still issues until that many columns have gone out.
   function automatic bit try_grant(logic [1:0] rank_blocked, output logic [31:0] record);
     bit seen [64];
     int chosen;
@@ -364,8 +367,6 @@ module backend_model
     int b;
     bit is_column;
     record = '0;
-    if (hold_commands)
-      return 0;
     window_end = 4 * cycle + 3;
     chosen = -1;
     chosen_column = 0;
@@ -377,7 +378,7 @@ module backend_model
       if (seen[b])
         continue;
       seen[b] = 1;
-      if (rank_blocked[b >> 5])
+      if (rank_blocked[b >> 5] || hold_commands && release_columns[b >> 5] == 0)
         continue;
       is_column = open_bank[b] && open_row[b] == held[i].row;
       if (is_column)
@@ -401,6 +402,8 @@ module backend_model
       column(b, held[chosen].direction, held[chosen].hint, chosen_time);
       record = echo(held[chosen].direction ? (held[chosen].hint ? WRA : WR) : (held[chosen].hint ? RDA : RD),
                     chosen_time, b, noise[17:0]);
+      if (hold_commands)
+        release_columns[b >> 5]--;
       if (!held[chosen].row_miss && held[chosen].tag >= measure_first_tag && held[chosen].tag <= measure_last_tag) begin
         measured_columns.push_back(chosen_time);
         slowest_measured_column = latest(slowest_measured_column, cycle + 1 - held[chosen].granted_at);

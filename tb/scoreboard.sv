@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Grant checks: exactly once, fields, order, latency, age and reset
+// Grant checks: exactly once, fields, order, latency, age, row-hit flag, readiness and reset
 module scoreboard
   import snipefish_bench_pkg::*;
 (
@@ -12,6 +12,7 @@ module scoreboard
   input  logic        desc_valid,
   input  logic [55:0] desc_data,
   input  logic        credit_return,
+  input  logic [31:0] echo_data,
   input  logic        grant_valid,
   input  logic [53:0] grant_data
 );
@@ -20,6 +21,11 @@ module scoreboard
   localparam int GROUP_SPACING = 4;
   localparam int AGE_MARGIN = 16;
   localparam int FORCED_GRANT_CYCLES = 12;
+  localparam int AGE_ORDER_MARGIN = 4;
+  localparam int ECHO_HORIZON = 9;
+  localparam int TIMER_HORIZON = 11;
+  localparam int UNSETTLED = -1;
+  localparam longint LONG_AGO = -100000;
 
   typedef struct {
     logic [15:0] tag;
@@ -30,7 +36,14 @@ module scoreboard
     bit          probe;
     longint      entered_at;
     longint      full_at_entry;
+    bit          forced_only;
   } pending_t;
+
+  // A timer runs out between two DRAM clocks, which differ only while a timing register is written
+  typedef struct {
+    longint first;
+    longint last;
+  } deadline_t;
 
   int unsigned errors;
   bit          accepting;
@@ -50,6 +63,25 @@ module scoreboard
   int unsigned rows_checked;
   bit          granted_now;
   logic        granted_rank;
+  int unsigned flags_judged;
+  int unsigned hits_judged;
+  int unsigned readiness_judged;
+  bit          ready_only;
+  timings_t    timing_shortest;
+  timings_t    timing_longest;
+
+  // Bank state as the echoes and grants leave it, by hashed bank {rank, group, bank}
+  bit          open_bank [64];
+  logic [17:0] open_row [64];
+  int unsigned in_flight [64];
+  logic [17:0] granted_row [64];
+  bit          granted_hint [64];
+  deadline_t   activate_deadline [64];
+  deadline_t   precharge_deadline [64];
+  deadline_t   column_deadline [64];
+  deadline_t   read_deadline [16];
+  longint      touched [64];
+  longint      rank_written [2];
 
   longint      full_cycles [2];
   int unsigned startup_pulses;
@@ -98,12 +130,163 @@ module scoreboard
     age_checks = 0;
     age_limit = 256;
     rows_checked = 0;
+    flags_judged = 0;
+    hits_judged = 0;
+    readiness_judged = 0;
+    ready_only = 0;
+    timing_shortest = timing_fields(32'h6718_3434, 32'h0042_5A9A, 32'h01A0_03B0);
+    timing_longest = timing_shortest;
     granted_now = 0;
     granted_rank = 0;
     full_cycles = '{0, 0};
     startup_pulses = 0;
     clear_queues();
+    clear_banks();
   end
+
+  // After reset every bank is closed with its timers run out and nothing in flight
+  function automatic void clear_banks();
+    deadline_t expired;
+    expired.first = LONG_AGO;
+    expired.last = LONG_AGO;
+    for (int b = 0; b < 64; b++) begin
+      open_bank[b] = 0;
+      open_row[b] = '0;
+      in_flight[b] = 0;
+      granted_row[b] = '0;
+      granted_hint[b] = 0;
+      activate_deadline[b] = expired;
+      precharge_deadline[b] = expired;
+      column_deadline[b] = expired;
+      touched[b] = LONG_AGO;
+    end
+    foreach (read_deadline[i])
+      read_deadline[i] = expired;
+    rank_written = '{LONG_AGO, LONG_AGO};
+  endfunction
+
+  function automatic longint latest(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // Deadline of a timer that starts at DRAM clock at and runs one timing, or two in turn
+  function automatic deadline_t later(deadline_t deadline, longint at, int timing, int added = -1);
+    deadline_t result;
+    result.first = latest(deadline.first, at + timing_shortest[timing] + (added < 0 ? 0 : timing_shortest[added]));
+    result.last = latest(deadline.last, at + timing_longest[timing] + (added < 0 ? 0 : timing_longest[added]));
+    return result;
+  endfunction
+
+  // 1 when the timer has run out for a grant on the pins now, 0 while it runs, else unsettled
+  function automatic int run_out(deadline_t deadline);
+    if ((deadline.last >>> 2) <= cycle - TIMER_HORIZON)
+      return 1;
+    if ((deadline.first >>> 2) > cycle + 1)
+      return 0;
+    return UNSETTLED;
+  endfunction
+
+  function automatic int both(int first, int second);
+    if (first == 0 || second == 0)
+      return 0;
+    if (first == 1 && second == 1)
+      return 1;
+    return UNSETTLED;
+  endfunction
+
+  function automatic void close_bank(int b, longint at, int timing);
+    open_bank[b] = 0;
+    activate_deadline[b] = later(activate_deadline[b], at, timing);
+    touched[b] = cycle;
+  endfunction
+
+  function automatic void column_done(int b);
+    if (in_flight[b] > 0)
+      in_flight[b]--;
+    touched[b] = cycle;
+  endfunction
+
+  // A write delays reads in its own bank group by one time and in the rest of its rank by the other
+  function automatic void start_write_to_read(int rank, int group, longint at);
+    for (int g = 0; g < 8; g++)
+      read_deadline[rank * 8 + g] = later(read_deadline[rank * 8 + g], at, g == group ? WRITE_READ_SAME : WRITE_READ_OTHER);
+    rank_written[rank] = cycle;
+  endfunction
+
+  function automatic void take_echo(logic [31:0] record);
+    longint at;
+    int rank;
+    int b;
+    at = 4 * cycle + longint'(record[5:4]);
+    rank = int'(record[6]);
+    b = 32 * rank + 4 * int'(record[9:7]) + int'(record[11:10]);
+    case (record[3:0])
+      ACT: begin
+        open_bank[b] = 1;
+        open_row[b] = record[29:12];
+        column_deadline[b] = later(column_deadline[b], at, RCD);
+        precharge_deadline[b] = later(precharge_deadline[b], at, RAS);
+        touched[b] = cycle;
+      end
+      RD: begin
+        precharge_deadline[b] = later(precharge_deadline[b], at, RTP);
+        column_done(b);
+      end
+      RDA: begin
+        close_bank(b, at, RTP);
+        activate_deadline[b] = later(activate_deadline[b], at, RTP, RP);
+        column_done(b);
+      end
+      WR: begin
+        precharge_deadline[b] = later(precharge_deadline[b], at, WRITE_PRECHARGE);
+        start_write_to_read(rank, int'(record[9:7]), at);
+        column_done(b);
+      end
+      WRA: begin
+        close_bank(b, at, WRITE_PRECHARGE);
+        activate_deadline[b] = later(activate_deadline[b], at, WRITE_PRECHARGE, RP);
+        start_write_to_read(rank, int'(record[9:7]), at);
+        column_done(b);
+      end
+      PRE:
+        close_bank(b, at, RP);
+      PREAB, REFAB:
+        for (int k = 32 * rank; k < 32 * rank + 32; k++)
+          close_bank(k, at, record[3:0] == PREAB ? RP : RFC);
+      PRESB, REFSB:
+        for (int k = 32 * rank + int'(record[11:10]); k < 32 * rank + 32; k += 4)
+          close_bank(k, at, record[3:0] == PRESB ? RP : RFCSB);
+      default: ;
+    endcase
+  endfunction
+
+  // The row-hit flag and readiness of a grant on the pins now, each 1, 0 or unsettled. The block
+  // sees an echo some 8 cycles late and a timer that runs out up to 10 cycles late, so a bank
+  // that changed within those horizons is not judged.
+  function automatic void judge(logic [53:0] grant, output int row_hit, output int ready);
+    int b;
+    bit expected_valid;
+    logic [17:0] expected_row;
+    int column_allowed;
+    b = int'(grant_bank(grant));
+    row_hit = UNSETTLED;
+    ready = UNSETTLED;
+    if (touched[b] >= cycle - ECHO_HORIZON || !grant_direction(grant) && rank_written[b >> 5] >= cycle - ECHO_HORIZON)
+      return;
+    expected_valid = in_flight[b] > 0 ? !granted_hint[b] : open_bank[b];
+    expected_row = in_flight[b] > 0 ? granted_row[b] : open_row[b];
+    if (expected_valid && expected_row == grant_row(grant)) begin
+      column_allowed = run_out(column_deadline[b]);
+      if (!grant_direction(grant))
+        column_allowed = both(column_allowed, run_out(read_deadline[b >> 2]));
+      row_hit = column_allowed;
+      ready = column_allowed;
+    end
+    else begin
+      row_hit = 0;
+      ready = run_out(expected_valid ? precharge_deadline[b] : activate_deadline[b]);
+    end
+  endfunction
 
   function automatic void clear_queues();
     foreach (queue_last_grant[i]) begin
@@ -112,6 +295,11 @@ module scoreboard
     end
     foreach (group_last_grant[i])
       group_last_grant[i] = -100;
+  endfunction
+
+  // The cycle in which an entry became its queue's head, as far as the pins show
+  function automatic longint head_start(pending_t entry);
+    return latest(entry.entered_at, queue_last_grant[entry.queue]);
   endfunction
 
   function automatic void check_grant(logic [53:0] grant);
@@ -126,6 +314,8 @@ module scoreboard
     int wait_cycles;
     int allowance;
     int group;
+    int row_hit;
+    int ready;
 
     tag = grant_tag(grant);
     found = -1;
@@ -152,6 +342,24 @@ module scoreboard
     end
     if (expectation[54])
       rows_checked++;
+
+    // Row-hit flag and readiness from the bank state
+    judge(grant, row_hit, ready);
+    if (row_hit != UNSETTLED) begin
+      flags_judged++;
+      if (row_hit == 1)
+        hits_judged++;
+      if (grant[52] != row_hit[0])
+        report($sformatf("tag %h granted with row hit %0d, the bank state gives %0d", tag, grant[52], row_hit));
+    end
+    if (ready_only && ready != UNSETTLED) begin
+      readiness_judged++;
+      if (ready == 0)
+        report($sformatf("tag %h granted before its bank was ready, with a not-ready limit of 0", tag));
+    end
+    in_flight[grant_bank(grant)]++;
+    granted_row[grant_bank(grant)] = grant_row(grant);
+    granted_hint[grant_bank(grant)] = grant_hint(grant);
 
     // Order
     for (int i = 0; i < found; i++) begin
@@ -195,6 +403,16 @@ module scoreboard
           allowance += FORCED_GRANT_CYCLES;
       wait_cycles = int'(cycle - head_since);
       age_checks++;
+      if (entry.forced_only) begin
+        if (wait_cycles < int'(age_limit))
+          report($sformatf("tag %h granted %0d cycles after it became a head, before its age limit %0d, although only a force can serve it",
+                           tag, wait_cycles, age_limit));
+        foreach (pending[i])
+          if (i != found && pending[i].forced_only && head_start(pending[i]) + AGE_ORDER_MARGIN <= head_since
+              && cycle - head_start(pending[i]) >= age_limit + AGE_ORDER_MARGIN)
+            report($sformatf("tag %h forced before tag %h, which became a head %0d cycles earlier", tag,
+                             pending[i].tag, head_since - head_start(pending[i])));
+      end
       if (wait_cycles > worst_age_wait)
         worst_age_wait = wait_cycles;
       if (wait_cycles > allowance)
@@ -243,6 +461,7 @@ module scoreboard
                   && !(granted_now && granted_rank == entry.queue[6]);
     entry.entered_at = cycle;
     entry.full_at_entry = full_cycles[entry.queue[6]];
+    entry.forced_only = expectation[56];
     pending.push_back(entry);
     intake_order.push_back(entry.tag);
     accepted++;
@@ -277,10 +496,13 @@ module scoreboard
       intake_order.delete();
       startup_pulses = 0;
       clear_queues();
+      clear_banks();
     end
     else begin
       if (credit_return)
         note_departure();
+      if (accepting || credit_return)
+        take_echo(echo_data);
       if (desc_valid && (accepting || credit_return))
         take_descriptor(desc_data);
       if (credit_return)

@@ -28,6 +28,34 @@ package snipefish_bench_pkg;
   localparam logic [7:0] CREDIT = 8'h0B;
   localparam logic [7:0] HASH0 = 8'h10;
 
+  // Bank timings in the order of the TIMING0 to TIMING2 fields
+  localparam int RCD = 0;
+  localparam int RP = 1;
+  localparam int RTP = 2;
+  localparam int RAS = 3;
+  localparam int WRITE_PRECHARGE = 4;
+  localparam int WRITE_READ_SAME = 5;
+  localparam int WRITE_READ_OTHER = 6;
+  localparam int RFC = 7;
+  localparam int RFCSB = 8;
+  localparam int TIMINGS = 9;
+
+  typedef int unsigned timings_t [TIMINGS];
+
+  function automatic timings_t timing_fields(logic [31:0] timing0, logic [31:0] timing1, logic [31:0] timing2);
+    timings_t fields;
+    fields[RCD] = timing0[7:0];
+    fields[RP] = timing0[15:8];
+    fields[RTP] = timing0[23:16];
+    fields[RAS] = timing0[31:24];
+    fields[WRITE_PRECHARGE] = timing1[7:0];
+    fields[WRITE_READ_SAME] = timing1[15:8];
+    fields[WRITE_READ_OTHER] = timing1[23:16];
+    fields[RFC] = timing2[9:0];
+    fields[RFCSB] = timing2[25:16];
+    return fields;
+  endfunction
+
   localparam logic [31:0] STATUS_HASH_REFUSED = 32'h1;
   localparam logic [31:0] STATUS_QUEUES_EMPTY = 32'h2;
   localparam logic [31:0] STATUS_INTAKE_STOPPED = 32'h4;
@@ -43,7 +71,8 @@ package snipefish_bench_pkg;
 
   // Case file records (tests/cases/*.hex), written by model/make_cases.py. A register write carries
   // address [7:0], data [39:8] and whether the write is taken [40], a register map entry address
-  // [7:0], reset value [39:8], writable bits [71:40] and write-one-to-clear bits [103:72].
+  // [7:0], reset value [39:8], writable bits [71:40] and write-one-to-clear bits [103:72]. A
+  // descriptor that only a force can serve has bit 128 set.
   localparam int RECORD_BITS = 136;
   localparam logic [3:0] RECORD_END = 4'd0;
   localparam logic [3:0] RECORD_DESCRIPTOR = 4'd1;
@@ -64,11 +93,11 @@ package snipefish_bench_pkg;
     return record[119:112];
   endfunction
 
-  // Expected grant per tag: {age checked, row hit checked, grant}
-  typedef logic [55:0] expectation_t;
+  // Expected grant per tag: {forced only, age checked, row hit checked, grant}
+  typedef logic [56:0] expectation_t;
 
   function automatic expectation_t record_expectation(record_t record);
-    return {record[111], record[110], record[109:56]};
+    return {record[128], record[111], record[110], record[109:56]};
   endfunction
 
   // Descriptor fields

@@ -8,9 +8,10 @@ module snipefish_tb;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam longint STALL_CYCLES = 4000;
   localparam int DRAIN_CYCLES = 20000;
-  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_RECORDS = 8192;
   localparam int REGISTER_MAP_STREAM = 100;
   localparam logic [15:0] GHOST_TAG = 16'hF000;
+  localparam logic [15:0] DIRECTED_TAG = 16'hC000;
   localparam logic [31:0] AGE_DEFAULT = 32'd256;
   localparam logic [31:0] CREDIT_DEFAULT = 32'h0000_0206;
 
@@ -107,6 +108,7 @@ module snipefish_tb;
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .credit_return(credit_return),
+    .echo_data(echo_data),
     .grant_valid(grant_valid),
     .grant_data(grant_data)
   );
@@ -133,6 +135,7 @@ module snipefish_tb;
   logic [63:0] random_state;
   logic [15:0] next_tag;
   bit          stream_done;
+  logic [17:0] opened [64];
 
   function automatic void report(string message);
     errors++;
@@ -175,8 +178,8 @@ module snipefish_tb;
   function automatic void finish();
     if (test == "workload" || test == "latency")
       $display("FIGURE empty_latency_cycles %0d", board.worst_probe_latency);
-    $display("grants %0d, accepted %0d, latency probes %0d, row-hit flags checked %0d, register accesses %0d, acknowledged %0d",
-             board.granted, board.accepted, board.probes, board.rows_checked, registers.accesses, registers.acks);
+    $display("grants %0d, accepted %0d, latency probes %0d, row-hit flags checked %0d and judged from the bank state %0d, register accesses %0d, acknowledged %0d",
+             board.granted, board.accepted, board.probes, board.rows_checked, board.flags_judged, registers.accesses, registers.acks);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else
@@ -206,20 +209,60 @@ module snipefish_tb;
       next_cycle();
   endtask
 
-  task automatic drain();
+  task automatic drain_within(int limit);
     int waited;
     waited = 0;
     next_cycle();
-    while (!(board.empty() && backend.idle()) && waited < DRAIN_CYCLES) begin
+    while (!(board.empty() && backend.idle()) && waited < limit) begin
       next_cycle();
       waited++;
     end
-    if (waited >= DRAIN_CYCLES)
+    if (waited >= limit)
       report($sformatf("%0d descriptors still waiting and %0d grants held after %0d cycles",
-                       board.pending.size(), backend.held_count(), DRAIN_CYCLES));
+                       board.pending.size(), backend.held_count(), limit));
     wait_cycles(8);
     if (driver.credits() != INTAKE_DEPTH)
       report($sformatf("%0d descriptor credits after draining", driver.credits()));
+  endtask
+
+  task automatic drain();
+    drain_within(DRAIN_CYCLES);
+  endtask
+
+  // Directed traffic, built here where the bench steps the back end between descriptors
+  task automatic send(logic direction, int slot, logic [17:0] row, logic hint = 1'b0);
+    logic [55:0] desc;
+    bit sent;
+    desc = make_descriptor(direction, next_tag, hint, 1'(slot >> 5), 3'(slot >> 2), 2'(slot), row, 11'(16 * (next_tag % 64)));
+    next_tag++;
+    board.expect_grant(desc, {3'b000, expected_grant(desc, masks)});
+    driver.send(desc, sent);
+  endtask
+
+  task automatic await_grants(int limit);
+    int waited;
+    waited = 0;
+    next_cycle();
+    while (!board.empty() && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    if (!board.empty())
+      report($sformatf("%0d descriptors not granted within %0d cycles", board.pending.size(), limit));
+  endtask
+
+  // While the back end holds its commands, lets each rank issue commands up to its next column
+  task automatic release_one_column();
+    int waited;
+    backend.release_columns = '{1, 1};
+    waited = 0;
+    while ((backend.release_columns[0] != 0 || backend.release_columns[1] != 0) && waited < 200) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= 200)
+      report("the back end did not issue the released column commands");
+    backend.release_columns = '{0, 0};
   endtask
 
   // Case files
@@ -304,6 +347,9 @@ module snipefish_tb;
     not_ready_limit = 2;
     backend.rank_depth = RANK_DEPTH_MAX;
     board.age_limit = AGE_DEFAULT;
+    board.ready_only = 0;
+    board.timing_shortest = timing_fields(shadow[TIMING0], shadow[TIMING1], shadow[TIMING2]);
+    board.timing_longest = board.timing_shortest;
   endfunction
 
   function automatic bit credit_allowed(logic [31:0] data);
@@ -336,6 +382,11 @@ module snipefish_tb;
       CREDIT: begin
         backend.rank_depth = shadow[CREDIT][3:0];
         not_ready_limit = shadow[CREDIT][11:8];
+        board.ready_only = not_ready_limit == 0;
+      end
+      TIMING0, TIMING1, TIMING2: begin
+        board.timing_shortest = timing_fields(shadow[TIMING0], shadow[TIMING1], shadow[TIMING2]);
+        board.timing_longest = board.timing_shortest;
       end
       default:
         if (address >= HASH0 && address < HASH0 + 6)
@@ -343,14 +394,27 @@ module snipefish_tb;
     endcase
   endfunction
 
-  // A CREDIT write may act before its acknowledge, so the larger depth holds until then
+  // A write may act before its acknowledge, so until then a CREDIT write allows the larger depth
+  // and a timer may start with either timing
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] unused;
     bit acked;
+    timings_t written;
     if (address == CREDIT && credit_allowed(data)) begin
       if (data[3:0] > backend.rank_depth)
         backend.rank_depth = data[3:0];
       not_ready_limit = 0;
+      board.ready_only = 0;
+    end
+    if (address >= TIMING0 && address <= TIMING2) begin
+      written = timing_fields(address == TIMING0 ? data : shadow[TIMING0], address == TIMING1 ? data : shadow[TIMING1],
+                              address == TIMING2 ? data : shadow[TIMING2]);
+      for (int i = 0; i < TIMINGS; i++) begin
+        if (written[i] < board.timing_shortest[i])
+          board.timing_shortest[i] = written[i];
+        if (written[i] > board.timing_longest[i])
+          board.timing_longest[i] = written[i];
+      end
     end
     registers.access(1'b1, address, data, unused, acked);
     if (acked)
@@ -452,7 +516,7 @@ module snipefish_tb;
         wait_cycles(40);
       bank_index = (base + 37 * random(span)) % 64;
       desc = random_descriptor(bank_index, rows, write_share, hint_share);
-      board.expect_grant(desc, {2'b00, expected_grant(desc, masks)});
+      board.expect_grant(desc, {3'b000, expected_grant(desc, masks)});
       wait_cycles(random(gap_limit + 1));
       driver.send(desc, sent);
     end
@@ -632,6 +696,7 @@ module snipefish_tb;
   endtask
 
   task automatic run_order();
+    int slowest;
     load_cases("order");
     order_case("read_after_write_same_burst", 0, 64);
     order_case("write_after_read_same_burst", 1, 64);
@@ -639,6 +704,65 @@ module snipefish_tb;
     order_case("columns_inside_one_burst", 3, 64);
     order_case("alternating_directions_one_burst", 4, 96);
     order_case("crowded_banks", 5, 0);
+
+    begin_case("same_burst_chains_in_every_bank");
+    play_stream(6);
+    drain_within(6000);
+    play_stream(7);
+    drain_within(6000);
+    end_case();
+
+    bypass_meets_each_slot();
+
+    // The watermarks favour the direction of the younger entry of each pair, which is blocked
+    // behind the older one. A blocked head never holds a window, so the older entries go first
+    // and the group drains well inside the age limit.
+    begin_case("blocked_head_leaves_the_window");
+    reg_write(TURNAROUND, 32'h0);
+    slowest = 0;
+    for (int stream = 30; stream < 62; stream++) begin
+      reg_write(WINDOW, stream % 2 ? 32'h0100_0100 : 32'h0000_0000);
+      board.clear_statistics();
+      play_stream(stream);
+      drain();
+      if (board.worst_latency > 64)
+        report($sformatf("bank group %0d: slowest grant took %0d cycles", (stream - 30) / 2, board.worst_latency));
+      if (board.worst_latency > slowest)
+        slowest = board.worst_latency;
+    end
+    $display("slowest grant %0d cycles", slowest);
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    end_case();
+  endtask
+
+  // The queued entries of one rank wait in a window of the other direction, which two entries of
+  // the other rank keep open while a held read takes that rank's only grant credit. An entry of
+  // the window's direction that bypasses into its empty queue is picked at once unless it is
+  // blocked behind the queued entry of its burst.
+  task automatic bypass_meets_each_slot();
+    int queued;
+    int rank;
+    begin_case("bypass_meets_each_slot");
+    reg_write(TURNAROUND, 32'h0);
+    for (int variant = 0; variant < 16; variant++) begin
+      queued = 1 - variant / 8;
+      rank = variant / 4 % 2;
+      reg_write(WINDOW, queued ? 32'h0100_0100 : 32'h0000_0000);
+      reg_write(CREDIT, 32'h0101);
+      backend.hold_commands = 1;
+      play_stream(9 - rank);
+      await_grants(200);
+      play_stream(10 + 2 * (1 - rank) + (1 - queued));
+      play_stream(14 + variant);
+      wait_cycles(24);
+      reg_write(CREDIT, CREDIT_DEFAULT);
+      backend.hold_commands = 0;
+      drain();
+    end
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    end_case();
   endtask
 
   task automatic run_pick_race();
@@ -783,7 +907,123 @@ module snipefish_tb;
     $display("longest wait as a head %0d cycles, age limit 100", board.worst_age_wait);
     end_case();
 
+    // Under the flood the watermarks never give the window to the lone heads, and a turnaround
+    // cost of 0 takes it back right after each forced grant
+    begin_case("aged_heads_in_every_bank");
+    play_stream(3);
+    drain();
+    reg_write(AGE, 1023);
+    reg_write(TURNAROUND, 32'h0);
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_write(WINDOW, phase < 2 ? 32'h0100_0100 : 32'h0000_0000);
+      checks = board.age_checks;
+      board.clear_statistics();
+      play_stream(4 + phase);
+      drain();
+      if (board.age_checks - checks != 32)
+        report($sformatf("age bound checked on %0d of 32 lone heads", board.age_checks - checks));
+      $display("longest wait as a head %0d cycles, age limit 1023", board.worst_age_wait);
+    end
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    end_case();
+
     reg_write(AGE, AGE_DEFAULT);
+    watermark_turns();
+    windows_last_their_cost();
+  endtask
+
+  // Reads and writes wait in 56 banks while the grant credits are held. With watermarks that always
+  // favour a turn, each window runs exactly its turnaround cost of 32 cycles while both directions
+  // have work, so the grants change direction at most once in each 32 cycles. The age limit is
+  // raised so that no forced pick turns a window.
+  task automatic windows_last_their_cost();
+    longint first;
+    longint last;
+    int changes;
+    bit direction;
+    begin_case("windows_last_their_cost");
+    reg_write(AGE, 1023);
+    reg_write(TURNAROUND, 32'h2020);
+    reg_write(WINDOW, 32'h0100_0000);
+    reg_write(CREDIT, 32'h0101);
+    backend.hold_commands = 1;
+    send(1'b0, 31, 18'd730);
+    send(1'b0, 63, 18'd730);
+    await_grants(200);
+    for (int i = 0; i < 56; i++) begin
+      send(1'b0, 32 * (i / 14 % 2) + 4 * (i % 7) + i / 7 % 2, 18'd740);
+      send(1'b1, 32 * (i / 14 % 2) + 4 * (i % 7) + i / 7 % 2 + 2, 18'd750);
+    end
+    wait_cycles(16);
+
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    backend.hold_commands = 0;
+    changes = 0;
+    first = -1;
+    while (!board.empty()) begin
+      next_cycle();
+      if (grant_valid) begin
+        if (first < 0)
+          first = cycle;
+        else if (grant_direction(grant_data) != direction)
+          changes++;
+        direction = grant_direction(grant_data);
+        last = cycle;
+      end
+    end
+    $display("grants changed direction %0d times in %0d cycles", changes, last - first);
+    if (changes > (last - first) / 32 + 2)
+      report($sformatf("grants changed direction %0d times in %0d cycles, with turnaround costs of 32", changes, last - first));
+    drain();
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    reg_write(AGE, AGE_DEFAULT);
+    end_case();
+  endtask
+
+  // Twelve writes of rank 0 open a write window over four reads of rank 1. With one grant credit
+  // per rank the writes go out one at a time, and the reads must follow once the write occupancy
+  // has fallen to the low watermark of 4.
+  task automatic watermark_turns();
+    int writes_left;
+    bit read_seen;
+    begin_case("low_watermark_turns_the_window");
+    next_tag = DIRECTED_TAG;
+    reg_write(TURNAROUND, 32'h0);
+    reg_write(WINDOW, 32'h0004_0008);
+    reg_write(CREDIT, 32'h0101);
+    backend.hold_commands = 1;
+    send(1'b0, 31, 18'd700);
+    send(1'b0, 63, 18'd700);
+    await_grants(200);
+    for (int i = 0; i < 12; i++)
+      send(1'b1, 4 * (i / 2) + i % 2, 18'd710);
+    for (int i = 0; i < 4; i++)
+      send(1'b0, 32 + 4 * i, 18'd720);
+    wait_cycles(16);
+
+    backend.hold_commands = 0;
+    read_seen = 0;
+    writes_left = 0;
+    while (!board.empty() && !read_seen) begin
+      next_cycle();
+      if (grant_valid && !grant_direction(grant_data)) begin
+        read_seen = 1;
+        foreach (board.pending[i])
+          if (board.pending[i].direction)
+            writes_left++;
+      end
+    end
+    $display("first read granted with %0d writes left", writes_left);
+    if (writes_left < 2)
+      report($sformatf("first read granted with %0d writes left, after the occupancy had passed the low watermark of 4",
+                       writes_left));
+    drain();
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    end_case();
   endtask
 
   // Descriptors offered while the block is in reset must all be dropped
@@ -794,7 +1034,7 @@ module snipefish_tb;
     for (int i = 0; i < cycles + 8; i++) begin
       desc = make_descriptor(1'(random(2)), GHOST_TAG + 16'(i), 1'b0, 1'(random(2)), 3'(random(8)),
                              2'(random(4)), 18'(4000 + i), 11'd0);
-      board.expect_grant(desc, {2'b00, expected_grant(desc, default_masks)});
+      board.expect_grant(desc, {3'b000, expected_grant(desc, default_masks)});
       ghosts.push_back(desc);
     end
     backend.reset_probe = 1;
@@ -1112,6 +1352,160 @@ module snipefish_tb;
     end_case();
   endtask
 
+  // Rows of the bank sweeps, one for each bank and pass
+  function automatic logic [17:0] bank_row(int slot, int pass);
+    return 18'(1000 * (pass + 1) + slot);
+  endfunction
+
+  // Each round takes one bank of each rank with a partner in the next bank group. The bank is open
+  // on another row, so the first grant is a miss and the ones after it hit the row in flight. A
+  // column of the partner must not end that, and four grants in flight still set the flag. After
+  // the first column of the bank, the hinted grant in flight keeps the row closed.
+  task automatic flag_round(int slot);
+    int banks [2];
+    int partners [2];
+    banks = '{slot, slot + 32};
+
+    // Same rank and bank, next bank group
+    foreach (banks[r])
+      partners[r] = (banks[r] & 35) | ((banks[r] + 4) & 28);
+
+    backend.hold_commands = 1;
+    foreach (banks[r]) begin
+      send(1'b0, banks[r], bank_row(banks[r], 2));
+      send(1'b0, partners[r], opened[partners[r]]);
+    end
+    await_grants(200);
+    release_one_column();
+    wait_cycles(12);
+
+    for (int n = 0; n < 4; n++)
+      foreach (banks[r])
+        send(1'b0, banks[r], bank_row(banks[r], 2), 1'(n == 3));
+    await_grants(200);
+    release_one_column();
+    wait_cycles(12);
+
+    foreach (banks[r]) begin
+      send(1'b0, banks[r], bank_row(banks[r], 2));
+      opened[banks[r]] = bank_row(banks[r], 2);
+    end
+    await_grants(200);
+    backend.hold_commands = 0;
+    drain();
+  endtask
+
+  // The flag after the back end's own precharge, and with grants in flight in every bank
+  task automatic flags_in_every_bank();
+    int unsigned judged;
+    int unsigned hits;
+    begin_case("row_hit_flag_in_every_bank");
+    judged = board.flags_judged;
+    hits = board.hits_judged;
+    for (int slot = 0; slot < 64; slot++) begin
+      opened[slot] = bank_row(slot, 0);
+      send(1'b0, slot, opened[slot]);
+    end
+    drain();
+    await_maintenance(PRECHARGE_ALL, 1'b0, 2'd0);
+    await_maintenance(PRECHARGE_ALL, 1'b1, 2'd0);
+    for (int slot = 0; slot < 64; slot++)
+      send(1'b0, slot, opened[slot]);
+    drain();
+    for (int slot = 0; slot < 32; slot++)
+      flag_round(slot);
+    $display("row-hit flags judged from the bank state %0d, of them hits %0d", board.flags_judged - judged,
+             board.hits_judged - hits);
+    if (board.flags_judged - judged < 500 || board.hits_judged - hits < 250)
+      report("too few row-hit flags judged");
+    end_case();
+  endtask
+
+  // With a not-ready limit of 0 only ready heads are granted. Long timings keep the heads waiting
+  // for each timer in turn: tRP after PREab, tRAS after an ACT and write to read after a WR.
+  task automatic readiness_in_every_bank();
+    int unsigned judged;
+    begin_case("readiness_with_not_ready_limit_zero");
+    judged = board.readiness_judged;
+    reg_write(TIMING0, {8'd237, 8'd24, 8'd255, 8'd52});
+    reg_write(TIMING1, {8'd0, 8'd255, 8'd255, 8'd154});
+    reg_write(CREDIT, 32'h0006);
+
+    await_maintenance(PRECHARGE_ALL, 1'b0, 2'd0);
+    await_maintenance(PRECHARGE_ALL, 1'b1, 2'd0);
+    for (int slot = 0; slot < 64; slot++)
+      send(1'b0, slot, bank_row(slot, 0));
+    drain_within(2000);
+
+    for (int batch = 0; batch < 8; batch++) begin
+      for (int slot = batch; slot < 64; slot += 8)
+        send(1'b0, slot, bank_row(slot, 1));
+      drain_within(1000);
+      for (int slot = batch; slot < 64; slot += 8)
+        send(1'b0, slot, bank_row(slot, 2));
+      drain_within(1000);
+    end
+
+    for (int writer = 0; writer < 4; writer++) begin
+      send(1'b1, 32 * (writer / 2) + 4 * (writer % 2), bank_row(32 * (writer / 2) + 4 * (writer % 2), 2));
+      drain_within(1000);
+      for (int group = 0; group < 8; group++)
+        send(1'b0, 32 * (writer / 2) + 4 * group + 1, bank_row(32 * (writer / 2) + 4 * group + 1, 2));
+      drain_within(1000);
+    end
+
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    reg_write(TIMING0, reset_value[TIMING0]);
+    reg_write(TIMING1, reset_value[TIMING1]);
+    $display("readiness judged on %0d grants", board.readiness_judged - judged);
+    if (board.readiness_judged - judged < 150)
+      report("too few grants judged for readiness");
+    end_case();
+  endtask
+
+  // Heads in tRP after PREab are not ready, so with a limit of 6 each rank takes many not-ready
+  // grants, one or two to each bank. A hinted grant in flight keeps the bank closed, so the head
+  // behind it waits for tRP as well. Once all are echoed, a head that is not ready goes into empty
+  // queues in 8 cycles.
+  task automatic not_ready_counts_return();
+    int unsigned probes;
+    begin_case("not_ready_counts_return");
+    reg_write(TIMING0, {8'd103, 8'd24, 8'd255, 8'd52});
+    reg_write(CREDIT, 32'h0606);
+    for (int batch = 0; batch < 8; batch++) begin
+      await_maintenance(PRECHARGE_ALL, 1'b0, 2'd0);
+      await_maintenance(PRECHARGE_ALL, 1'b1, 2'd0);
+      for (int slot = batch; slot < 64; slot += 8) begin
+        if (slot & 8)
+          send(1'b0, slot, bank_row(slot, 3), 1'b1);
+        send(1'b0, slot, bank_row(slot, 3));
+      end
+      drain();
+    end
+    for (int slot = 0; slot < 64; slot++)
+      send(1'b0, slot, bank_row(slot, 3));
+    drain();
+
+    reg_write(CREDIT, CREDIT_DEFAULT);
+    probes = board.probes;
+    for (int rank = 0; rank < 2; rank++) begin
+      await_maintenance(PRECHARGE_ALL, 1'(rank), 2'd0);
+      send(1'b0, 32 * rank + 9, bank_row(32 * rank + 9, 4));
+      drain();
+    end
+    if (board.probes - probes != 2)
+      report($sformatf("%0d of 2 probes met empty queues", board.probes - probes));
+    reg_write(TIMING0, reset_value[TIMING0]);
+    end_case();
+  endtask
+
+  task automatic run_banks();
+    next_tag = DIRECTED_TAG;
+    flags_in_every_bank();
+    readiness_in_every_bank();
+    not_ready_counts_return();
+  endtask
+
   // Run
   initial begin
     errors = 0;
@@ -1168,6 +1562,7 @@ module snipefish_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "registers": run_registers();
+      "banks": run_banks();
       "random": run_random();
       default: report({"unknown test ", test});
     endcase
