@@ -183,3 +183,59 @@ run (``+test=NAME``) and directed case (``CASE name`` in its log), the protocol 
      - minor
      - CREDIT writes outside the legal ranges are refused with a status bit.
      - ``registers``: ``credit_write_refused``.
+   * - DR-25
+     - A head on a rank in refresh passes the age limit while its rank has no free credit (or
+       is at its not-ready limit). The force switches the window to its direction, the forced
+       candidate cannot qualify, and the other rank's row hits of the old direction wait for
+       the whole tRFC.
+     - serious
+     - Open. Proposed: force a slot only when its candidate could be granted now, and never
+       switch the window for a forced candidate that cannot qualify.
+     - None yet. Listed in signoff/pending.
+   * - DR-26
+     - With a rank in refresh and N not-ready grants of that rank outstanding, a further
+       not-ready descriptor into empty queues waits for an echo after tRFC, past the 9-cycle
+       bound, while credits of the rank are free.
+     - serious
+     - The interface states the bound only for a rank with no grant held by the back end, which
+       excludes this case. Whether the not-ready limit should stay (or default to the depth) is
+       open.
+     - ``latency`` (within the stated conditions). Listed in signoff/pending.
+   * - DR-27
+     - The credit round trip is 6 cycles plus the back end's echo delay, and one column every two
+       cycles on one rank needs twice the depth to cover it. During REFsb the refreshing bank's
+       not-ready grants hold two of the six credits, so a back end slower than 2 cycles drops
+       below the required rate.
+     - serious
+     - Open. Proposed: bound the back end's echo delay in the interface and derive D and N from
+       the round trip; add REFsb to the workload run.
+     - None yet (the workload run has no refresh). Listed in signoff/pending.
+   * - DR-28
+     - A column echo of a ready grant to a bank that also has a not-ready grant outstanding
+       releases the not-ready count early, so N is only a soft limit.
+     - minor
+     - Open. Proposed: a per-bank in-order bit per grant in flight.
+     - None yet.
+   * - DR-29
+     - The eligibility report registered at the pop edge is computed before the pop, and a
+       pending refill counts even when the incoming entry is blocked, so the window can hold a
+       direction with no grantable work for one or two cycles.
+     - minor
+     - Open. Proposed: mask the popped bank in that report, and report a pending refill only for
+       an entry with no older opposite-direction entries.
+     - None yet.
+   * - DR-30
+     - With two grants in flight to one bank, the first with the precharge hint and the second
+       without, the expected row reads closed, so a third entry of the same row loses its row-hit
+       class.
+     - minor
+     - Open. Proposed: the expected row follows the last granted entry only.
+     - None yet.
+   * - DR-31
+     - An access raised while rst_n is asserted is performed once when the clk side leaves reset
+       and again after the reg_clk side reissues it. This is correct only because every register
+       access is idempotent.
+     - minor
+     - The interface states that every register is read/write or write-1-to-clear, without read
+       side effects. A bench case of the double access is still to be written.
+     - ``reset_core``: ``acknowledge_across_core_reset`` (the reset points across an access).
