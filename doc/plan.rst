@@ -840,9 +840,57 @@ port.
      - 291 x 144 um
 
 The slice's 6,500 um² fits its 6,480 um² outline to within 1%, and the batch
-former's 5,380 um² leaves about 4% of its outline for its long pin edges. The
-first synthesis gives the real cell and flop counts of each level, which
-replace this table.
+former's 5,380 um² leaves about 4% of its outline for its long pin edges.
+
+Synthesis and placement
+-----------------------
+
+The first synthesis and placement (runs 1 and 2 in runs/) replace the estimates.
+Cells are counted after the scan swap, without the synthesis buffers, and the
+outline of each partition is sized from that logic area at its utilization
+target (the slice with a 1.8 to 1 aspect, the batch former at the height of two
+slices and a channel).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 14 14 14 14
+
+   * - Level
+     - Cells (floorplan)
+     - Flops
+     - Logic area
+     - Utilization
+     - Cells placed
+     - Outline
+   * - ``queue_slice``
+     - 27,665
+     - 5,136
+     - 4,270 um²
+     - 54.0%
+     - 29,660
+     - 127.0 x 71.7 um
+   * - ``batch_former``
+     - 14,206
+     - 3,500
+     - 2,298 um²
+     - 49.5%
+     - 16,522
+     - 32.8 x 153.4 um
+   * - ``snipefish`` own cells
+     - 7,911
+     - 1,745
+     - 1,252 um²
+     - in channels
+     - 8,918
+     - 318.8 x 167.2 um
+
+The slice comes out 32% over its estimate of 21,000 cells at the floorplan,
+mostly in the order state and head comparisons, and the batch former 29% under
+its 20,000 at ``AGE_WIDTH`` 64. Since 64 is the largest width allowed and the
+smaller width would take the batch former further from its estimate (about
+half the matrix logic), we keep ``AGE_WIDTH`` at 64. The die is 318.8 x 167.2 um,
+a ratio of 1.91, with 9.9 um channels and an 11.7 um south channel. The outline
+is fixed at RTL freeze.
 
 
 Floorplan
@@ -884,8 +932,8 @@ width of twice the height give *h* = 60.4 um, so we take 108 x 60 um:
 * height = 1 + 12 + 60 + 10 + 60 + 1 = 144 um, of which the batch former
   takes 60 + 10 + 60 = 130 um
 
-The ratio is 2.02. The outline is fixed at RTL freeze from the first
-placement of each partition.
+The ratio is 2.02. The first placement gives the outline that is used now
+(see Synthesis and placement above), and the outline is fixed at RTL freeze.
 
 Channels
 --------

@@ -16,10 +16,10 @@ tree, routing, GDS and a whole `signoff run` are the next work.
 
 ## Targets and results
 
-Figures come from the RTL of commit 0ee192d with the testbench that follows it: the bench and
-mutant figures from `signoff run --only lock,design,bench,coverage,mutants` on the top level, the layout figures from run 2
-(runs/002_placement_closed.rst, placement at SS with 5% derates and 38 ps of uncertainty,
-ideal clocks).
+Figures come from commit bc8a558. The bench, coverage and mutant figures are from `make ci` in
+a clean clone (`signoff run --only lock,design,bench,coverage,mutants` on the top level), the
+layout figures from run 2 (runs/002_placement_closed.rst: placement at SS with 5% derates,
+38 ps of uncertainty and ideal clocks).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -37,10 +37,14 @@ ideal clocks).
 | Layers | partitions M1-M6, top M1-M7, M8/M9 power | set in the flow | not checked after routing |
 | Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | not measured | open |
 | Coverage | 90% lines and branches | passes the coverage check | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 100% (20 of 20) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20), `make ci` in a clean clone of commit bc8a558 | met |
 | Sign-off | SIGNOFF PASS at every level, flat timing at both corners | not run | open |
 
-Open items stand in signoff/pending.
+Open items stand in signoff/pending. Besides the layout work, they include findings DR-25 to
+DR-30 of doc/design_review.rst, which have no RTL fix yet: a force on a rank without a free
+credit can hold the window through a refresh, the not-ready limit can hold a descriptor past
+the latency bound while that rank's grants are outstanding, and the credit round trip during
+REFsb needs a bound on the back end's echo delay.
 
 ## Layout
 
