@@ -189,9 +189,11 @@ run (``+test=NAME``) and directed case (``CASE name`` in its log), the protocol 
        candidate cannot qualify, and the other rank's row hits of the old direction wait for
        the whole tRFC.
      - serious
-     - Open. Proposed: force a slot only when its candidate could be granted now, and never
-       switch the window for a forced candidate that cannot qualify.
-     - None yet. Listed in signoff/pending.
+     - The pick loop already counts a candidate as forced only while it qualifies (credit and
+       not-ready limit), so such a force neither turns the window nor holds other groups back.
+       The plan now says so. The group that holds the forced head offers nothing else until
+       its rank has a credit, which is still open.
+     - No directed case yet. Listed in signoff/pending.
    * - DR-26
      - With a rank in refresh and N not-ready grants of that rank outstanding, a further
        not-ready descriptor into empty queues waits for an echo after tRFC, past the 9-cycle

@@ -363,7 +363,10 @@ A slot whose bank reports an aged head is forced. The oldest forced slot is
 found one cycle ahead of the pick loop, registered, and sent to its slice as a
 force request (at 32 the lower bank of the pair with an aged head). The pick
 loop treats the candidate of that group and bank as forced and serves it
-first. The oldest-slot search is a 63-input check per slot and sits next to
+first, but only while it qualifies: a forced candidate whose rank has no free
+credit, or is at its not-ready limit, neither turns the window nor holds other
+groups back, and its own group offers nothing else until its rank has a
+credit again. The oldest-slot search is a 63-input check per slot and sits next to
 the pick loop, so it is kept in a separate cycle.
 
 Grant credits

@@ -42,7 +42,7 @@ layout figures from run 2 (runs/002_placement_closed.rst: placement at SS with 5
 
 Open items stand in signoff/pending. Besides the layout work, they include findings DR-25 to
 DR-30 of doc/design_review.rst, which have no RTL fix yet: a force on a rank without a free
-credit can hold the window through a refresh, the not-ready limit can hold a descriptor past
+credit holds its own bank group through a refresh, the not-ready limit can hold a descriptor past
 the latency bound while that rank's grants are outstanding, and the credit round trip during
 REFsb needs a bound on the back end's echo delay.
 
