@@ -80,6 +80,17 @@ A stage is redone when the content of its inputs changes.
   rumur (Debian package, for `make model`), and the ASAP7 platform of OpenROAD-flow-scripts
   in `$FLOW_HOME`.
 
+## Own checks
+
+| Check | What it holds | Seen to fail on |
+|---|---|---|
+| scripts/xcheck.sh | no control output unknown after reset (Icarus, four-state) | an X forced on `credit_return` |
+| scripts/check_floorplan.tcl | utilization, halos, pin sides, macro orientation, scan chains, layers of a placed database | a slice database with one SRAM turned to R0 |
+| flow/place.tcl | no unconstrained endpoint, SLVT at most 25% of cells | credit output delays removed; a database with every third cell swapped to SLVT |
+| flow/pdn.tcl, flow/macros.tcl | no unconnected supply, legal macros | a buffer without supply; a macro outside the core |
+
+These were each run once on a bad copy in a scratch folder, not in CI.
+
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls. It runs
