@@ -300,10 +300,11 @@ grant carried the precharge hint, the second would carry row hit 0.
 The flag is a hint. Refresh and the back end's own precharges can close the
 row in between, so the back end must check its open-row state before it
 issues the column command. The flag takes into account every earlier grant to
-the same bank, every echo sampled at least 8 cycles before the grant is on
-the pins, and no echo sampled later. A testbench can therefore check the flag
-exactly when no echo to the bank and no expiry of its column timers falls in
-the 8 cycles before the grant is on the pins.
+the same bank and every echo sampled at least 9 cycles before the grant is on
+the pins, and a column timer counts as run out once it ran out at least 11
+cycles before. A testbench can therefore check the flag exactly when no echo
+to the bank falls in the 9 cycles before the grant is on the pins and no expiry
+of its column timers in the 11 cycles before.
 
 Grant credits
 -------------
@@ -610,7 +611,8 @@ The fields mean the following.
 * The rank depth is the number of grants that each rank may have
   outstanding, 1 to 6. The not-ready limit is the number of them that may be
   for heads that are not ready, 0 to the rank depth. A limit of 0 grants only
-  ready heads.
+  ready heads, where readiness is judged from the same echoes and timers, with
+  the same delays, as the row-hit flag.
 
 A write to CREDIT with a rank depth of 0 or above 6, or with a not-ready limit
 above its rank depth, is refused. CREDIT keeps its value and

@@ -1218,7 +1218,8 @@ prints a ``CASE name PASS`` or ``FAIL`` line for each directed case.
      - latency into empty queues after each direction, during tRAS and tRFC
    * - ``order``
      - same-burst reads and writes in both orders, same row in another burst,
-       columns inside one burst
+       columns inside one burst, same-burst chains through every queue slot,
+       a blocked head that must not hold its window
    * - ``pick_race``
      - forces and PREab during row-hit streams, a bypass into a second bank of
        a group one cycle before its pick, pop and enqueue on a one-entry queue
@@ -1227,7 +1228,12 @@ prints a ``CASE name PASS`` or ``FAIL`` line for each directed case.
        credits during REFab with row hits to the other rank, the row-hit flag
        with grants in flight and with the precharge hint
    * - ``starve``
-     - the age bound at ``AGE_WIDTH`` 64 and 32
+     - the age bound at ``AGE_WIDTH`` 64 (the width built), aged heads in
+       every bank, the low watermark and the minimum window length
+   * - ``banks``
+     - the row-hit flag in every bank after PREab and with grants in flight,
+       readiness with a not-ready limit of 0 (tRP, tRAS, write to read in the
+       own and another bank group), the return of not-ready counts
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, an access on each port in the first
        cycle after it, the acknowledge crossing at ``rst_n``, the back end's
