@@ -6,13 +6,13 @@ RTL ?= $(wildcard rtl/*.sv)
 
 LEVELS := queue_slice batch_former snipefish
 PARTITIONS := queue_slice batch_former
-STAGES := floorplan macros pins pdn scan place
+STAGES := floorplan macros pins pdn scan place cts route detail final
 
 OPENROAD := openroad -no_init -no_splash -exit
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: ci model cases images ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) early clean,$(addprefix $(stage)-,$(LEVELS))) \
-  $(addprefix abstract-,$(PARTITIONS)) FORCE
+.PHONY: ci signoff flat model cases images ci-flow ci-early ci-floorplan $(foreach stage,synth $(STAGES) gds early clean,$(addprefix $(stage)-,$(LEVELS))) \
+  $(addprefix abstract-,$(PARTITIONS)) $(addprefix views-,$(PARTITIONS)) $(addprefix scan-shift-,$(LEVELS)) FORCE
 .DELETE_ON_ERROR:
 
 # Input stamps
@@ -32,21 +32,32 @@ checkpoint_pins := 4_pins.odb
 checkpoint_pdn := 5_pdn.odb
 checkpoint_scan := 6_scan.odb
 checkpoint_place := 7_place.odb
+checkpoint_cts := 8_cts.odb
+checkpoint_route := 9_route.odb
+checkpoint_detail := 10_detail.odb
+checkpoint_final := final.odb
 previous_floorplan := synth
 previous_macros := floorplan
 previous_pins := macros
 previous_pdn := pins
 previous_scan := pdn
 previous_place := scan
+previous_cts := place
+previous_route := cts
+previous_detail := route
+previous_final := detail
 
 # Inputs beyond a stage's script and previous checkpoint
 # The batch former takes its height and its slice pins from the slice, and the top its
 # partitions from their views.
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/repair.tcl
 VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef .slow.lib .fast.lib))
 inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_place = $(BUILD)/$(1)/1_synth.modules constraints/$(1).func.sdc
+inputs_cts = $(BUILD)/$(1)/1_synth.modules constraints/$(1).func.sdc
+inputs_route = $(inputs_cts)
+inputs_final = $(inputs_cts)
 inputs_batch_former_floorplan := $(BUILD)/queue_slice/2_floorplan.outline
 inputs_batch_former_pins := $(BUILD)/queue_slice/2_floorplan.outline $(BUILD)/queue_slice/4_pins.plan
 $(foreach stage,$(STAGES),$(eval inputs_snipefish_$(stage) := $(VIEWS)))
@@ -79,23 +90,55 @@ $(BUILD)/$(1)/$(checkpoint_$(2)): $(BUILD)/$(1)/$(checkpoint_$(2)).inputs
 $(2)-$(1): $(BUILD)/$(1)/$(checkpoint_$(2))
 endef
 
+# GDS
+# The top's stream takes in the partitions' own.
+gds_inputs_snipefish := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds $(BUILD)/$(partition)/views/$(partition).lef)
+
+define gds_rules
+$(BUILD)/$(1)/final.gds.inputs: flow/gds.sh $(BUILD)/$(1)/final.odb $(gds_inputs_$(1)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) BUILDS=$$(abspath $(BUILD)) \
+	  PARTITION_VIEWS="$(if $(filter $(1),$(PARTITIONS)),,$(PARTITIONS))" \
+	  flow/gds.sh > $(BUILD)/$(1)/final_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final_gds.log; exit 1)
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+
 # Partition views for the top
+# Early views come from the globally routed partition and are what the top is built on. The
+# hand-off views in views/ come from the final database and are what sign-off times the top
+# with. One corner a session: with several loaded, the fast view gets the slow clock-to-output.
 define abstract_rules
-$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/7_place.odb constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/9_route.odb constraints/$(1).func.sdc FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).inputs
-	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=lef \
-	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_lef.log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/8_abstract_lef.log; exit 1)
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=lef VIEW_SOURCE=early \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/9_abstract_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/9_abstract_lef.log; exit 1)
 
-# One corner a session: with several loaded, the fast view gets the slow clock-to-output.
 $(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/$(1).inputs
-	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=$$* \
-	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/8_abstract_$$*.log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/8_abstract_$$*.log; exit 1)
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=$$* VIEW_SOURCE=early \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/9_abstract_$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/9_abstract_$$*.log; exit 1)
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1).,slow.lib fast.lib typical.lib)
+$(BUILD)/$(1)/views/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=lef VIEW_SOURCE=final \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/views_lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/views_lef.log; exit 1)
+
+$(BUILD)/$(1)/views/$(1).%.lib: $(BUILD)/$(1)/views/$(1).inputs
+	LEVEL=$(1) BUILD=$$(abspath $(BUILD)/$(1)) THREADS=$(THREADS) VIEW=$$* VIEW_SOURCE=final \
+	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1)
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1).,slow.lib fast.lib)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(addprefix $(BUILD)/$(1)/views/$(1).,slow.lib fast.lib typical.lib)
 endef
 
 # Early sign-off of the constraints
@@ -115,6 +158,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 $(BUILD)/queue_slice/2_floorplan.outline: $(BUILD)/queue_slice/2_floorplan.odb ;
@@ -137,6 +181,26 @@ ci-floorplan: $(BUILD)/queue_slice/7_place.odb
 # Everything that CI runs
 ci:
 	scripts/ci.sh
+
+# Sign-off
+# Every level is built and run whole in both modes, partitions first, followed by the project's
+# own checks. Sign-off's configurations name build/, so this target takes no other BUILD.
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
+
+# Own checks on the final layouts
+targets-%: $(BUILD)/%/final.odb
+	LEVEL=$* DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+scan-shift-queue_slice scan-shift-batch_former: scan-shift-%: $(BUILD)/%/final.odb
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/scan_shift.sh $* $(BUILD)/$*/final.v
+
+scan-shift-snipefish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/scan_shift.sh snipefish $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+
+# Flat timing across both levels, from each level's sign-off folder
+flat:
+	FLAT_LOGS=$(BUILD)/flat scripts/flat_timing.sh $(BUILD)/signoff/snipefish $(BUILD)/signoff/queue_slice $(BUILD)/signoff/batch_former
 
 # Protocol models, outside CI
 model:

@@ -1,15 +1,30 @@
-# Partition views for the top: the abstract LEF, or the Liberty of one corner
+# Partition views: the abstract LEF, or the Liberty of one corner
+# Early views come from the globally routed database and let the top start while the
+# partition is detail-routed. The hand-off views in views/ come from the final database and
+# its extracted parasitics, and sign-off times the top with those.
 set view $::env(VIEW)
+set source $::env(VIEW_SOURCE)
 if {$view ne "lef"} {
   set view_corners [list $view]
 }
-set checkpoint 7_place.odb
+set checkpoint [expr {$source eq "early" ? "9_route.odb" : "final.odb"}]
 source [file dirname [info script]]/open.tcl
+set folder [expr {$source eq "early" ? $build : "$build/views"}]
+file mkdir $folder
 
 # Abstract
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$level.lef
   exit
+}
+
+# Parasitics
+if {$source eq "early"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_estimate_layer
+  estimate_parasitics -placement
+} else {
+  read_spef $build/final.spef
 }
 
 # Constraints without the input drivers
@@ -18,12 +33,12 @@ if {$view eq "lef"} {
 set file [open [file dirname [info script]]/../constraints/$level.func.sdc]
 set lines [split [read $file] "\n"]
 close $file
-set file [open $build/8_abstract.sdc w]
+set file [open $folder/$level.abstract.sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $file
-read_constraints $build/8_abstract.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $folder/$level.abstract.sdc
+set_propagated_clock [all_clocks]
 
 # Timing model
-write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $build/$level.$view.lib
+write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $folder/$level.$view.lib

@@ -88,3 +88,27 @@ set slvt_limit 25
 # Setup repair aims this far above zero, in ps, because legalizing its changes cost up to
 # 23 ps in the top's crowded channels.
 set setup_repair_margin 20
+
+# Clock tree
+# The platform estimates clock wire at M3's resistance. Trees are routed on M4 and up, so the
+# estimate takes M5's.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_estimate_layer M5
+set clock_bottom_layer M4
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold inside a block reads a few ps worse in flat timing than alone, so the blocks keep 10 ps.
+set hold_repair_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set antenna_iterations 5
+set filler_cells {}
+foreach tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+set rcx_rules $platform/rcx_patterns.rules
+# The platform gives M8 and M9 no resistance. These are the extraction rules' values.
+set upper_layer_rc {M8 {8.4e-3} M9 {8.9e-3}}

@@ -1,6 +1,9 @@
-# Floorplan and scan targets, held against the flow settings and the placed DATABASE of LEVEL
+# Floorplan, scan and layout targets, held against the flow settings and the placed or final DATABASE of LEVEL
 source [file dirname [info script]]/../flow/settings.tcl
 set level $::env(LEVEL)
+if {$level ni {queue_slice batch_former snipefish}} {
+  error "no targets for level $level"
+}
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,11 +32,21 @@ if {$partition_top_layer ne "M6" || $top_layer ne "M7"} {
 if {$scan_chains ne {queue_slice 2 batch_former 2 snipefish 11}} {
   miss "settings: scan chains $scan_chains"
 }
+if {$slvt_limit > 25} {
+  miss "settings: SLVT limit $slvt_limit%, the target is 25%"
+}
 
 # Utilization
+# Cells, taps and macros over the core. Fillers and decaps (LEF class CORE SPACER) are left out,
+# so a final database is measured like a placed one, with its tree and hold buffers.
 set area 0.0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core [$block getCoreArea]
@@ -45,7 +58,29 @@ if {[dict exists $targets $level]} {
     miss [format "utilization %.3f, the target is %.2f (-0.02 +0.08 after repair)" $placed $target]
   }
 }
-puts [format "utilization %.3f" $placed]
+puts [format "utilization %.3f, %d fillers and decaps left out" $placed $fillers]
+
+# Vt mix
+# Every standard cell counts but taps, fillers and decaps. The top counts its own cells only,
+# as each partition is held to the same share at its own level.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$cells == 0} {
+  miss "no standard cells to count"
+} elseif {$slvt > 0.25 * $cells} {
+  miss [format "slvt %.1f%% of %d cells, the target is at most 25%%" [expr {100.0 * $slvt / $cells}] $cells]
+}
+puts [format "slvt %d of %d cells (%.1f%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 # Macros: orientation and keep-outs
 # Slice SRAMs are mirrored with pins to the east and a soft blockage in front of each column.
@@ -111,6 +146,129 @@ foreach macro $macros {
 }
 puts "macros [llength $macros]"
 
+# Channels
+# At the top every gap that carries the top's cells and wires is a channel: the west channel,
+# the channels on each side of the batch former, the one between the slices of each column
+# and the south channel. Edge gaps are measured from the die edge.
+if {$level eq "snipefish"} {
+  set die [$block getDieArea]
+  set boxes [dict create \
+    die_west [list [$die xMin] [$die yMin] [$die xMin] [$die yMax]] \
+    die_south [list [$die xMin] [$die yMin] [$die xMax] [$die yMin]]]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    dict set boxes [$macro getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set widest 0.0
+  foreach {axis from to} {
+    x die_west u_slice0   x die_west u_slice2
+    x u_slice0 u_batch    x u_slice2 u_batch
+    x u_batch u_slice1    x u_batch u_slice3
+    y u_slice0 u_slice2   y u_slice1 u_slice3
+    y die_south u_slice0  y die_south u_batch  y die_south u_slice1
+  } {
+    if {![dict exists $boxes $from] || ![dict exists $boxes $to]} {
+      miss "no partition instance for the channel from $from to $to"
+      continue
+    }
+    set from_x [lindex [dict get $boxes $from] 2]
+    set from_y [lindex [dict get $boxes $from] 3]
+    lassign [dict get $boxes $to] to_x to_y
+    set width [um [expr {$axis eq "x" ? $to_x - $from_x : $to_y - $from_y}]]
+    set widest [expr {max($widest, $width)}]
+    if {$width > 12.0} {
+      miss [format "channel from %s to %s is %.3f um, the target is at most 12 um" $from $to $width]
+    }
+    puts [format "channel %s to %s %.3f um" $from $to $width]
+  }
+  puts [format "channels at most %.3f um" $widest]
+}
+
+# Pin plan
+# Each edge lists its pins in order, south to north on the west and east edges and west to
+# east on the south edge. Every bus runs up in bit order.
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![regexp {^([^\[]+)\[(\d+)\]$} $name -> base index]} {
+    set base $name
+    set index 0
+  }
+  dict lappend ports $base [list $index $name]
+}
+
+# Bits of a port from its first bit on, in index order
+proc bits {base {first 0} {count 1000000}} {
+  upvar #0 ports ports
+  if {![dict exists $ports $base]} {
+    miss "port $base of the pin plan is missing"
+    return {}
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 [dict get $ports $base]] {
+    lappend names [lindex $bit 1]
+  }
+  return [lrange $names $first [expr {$first + $count - 1}]]
+}
+
+proc all_bits {bases} {
+  set names {}
+  foreach base $bases {
+    lappend names {*}[bits $base]
+  }
+  return $names
+}
+
+# Pins of one slice that face the batch former: each bank group's candidate, pop and bank
+# reports, then the slice's counts, eligible bits and force request. In the batch former, bit
+# k of slice s is bit k + s * (slice port width) of the port.
+proc former_side {slice} {
+  set names {}
+  foreach local {0 1 2 3} {
+    set group [expr {4 * $slice + $local}]
+    lappend names {*}[bits cand [expr {52 * $group}] 52] {*}[bits pop_valid $group 1] \
+      {*}[bits pop_bank [expr {2 * $group}] 2] {*}[bits pop_dir $group 1] \
+      {*}[bits bank_aged [expr {4 * $group}] 4] {*}[bits head_changed [expr {4 * $group}] 4]
+  }
+  lappend names {*}[bits read_count [expr {7 * $slice}] 7] {*}[bits write_count [expr {7 * $slice}] 7] \
+    {*}[bits read_eligible [expr {4 * $slice}] 4] {*}[bits write_eligible [expr {4 * $slice}] 4] \
+    {*}[bits force_valid $slice 1] {*}[bits force_group [expr {2 * $slice}] 2] \
+    {*}[bits force_bank [expr {2 * $slice}] 2]
+  return $names
+}
+
+switch $level {
+  queue_slice {
+    # The top's interfaces at the south end, the clock at mid-height, the batch former's above
+    set east [all_bits {credit_valid credit_queue enq_valid enq_dir enq_group enq_bank enq_entry
+                        echo_code echo_phase echo_own echo_group echo_bank echo_row
+                        rst_n scan_en scan_in scan_out
+                        timing_rcd timing_rp timing_rtp timing_ras timing_wr timing_wtr_l timing_wtr_s
+                        timing_rfc timing_rfcsb age_limit clk}]
+    lappend east {*}[former_side 0] {*}[bits window_dir]
+    set plan [dict create east $east]
+  }
+  batch_former {
+    # Each slice's pins at the height of the slice, configuration and echo west of the clock on
+    # the south edge, the grant east of it
+    set plan [dict create \
+      west [concat [former_side 0] [former_side 2]] \
+      east [concat [former_side 1] [former_side 3]] \
+      south [all_bits {write_high write_low read_to_write_cost write_to_read_cost grant_credits
+                       nready_credits rst_n scan_en scan_in scan_out echo_column echo_rank echo_group
+                       echo_bank clk window_dir grant_valid grant_data}]]
+  }
+  snipefish {
+    set plan [dict create \
+      south [all_bits {desc_valid desc_data credit_return clk rst_n echo_data grant_valid grant_data}] \
+      west [all_bits {cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata reg_clk reg_rst_n
+                      scan_en scan_mode scan_in scan_out}]]
+  }
+}
+
 # Pin sides
 proc edge_of {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -122,64 +280,74 @@ proc edge_of {bterm} {
   return inside
 }
 
-proc planned_edge {name} {
-  upvar #0 level level
-  regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index
-  switch $level {
-    queue_slice {
-      return east
-    }
-    batch_former {
-      # Bit k of a slice bus belongs to slice k / (bus width / 4).
-      if {$base ni {cand bank_aged head_changed read_count write_count read_eligible write_eligible
-                    pop_valid pop_bank pop_dir force_valid force_group force_bank}} {
-        return south
-      }
-      set width 0
-      foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp "^$base\\\[" [$bterm getName]]} {
-          incr width
-        }
-      }
-      set slice [expr {$index / ($width / 4)}]
-      return [expr {$slice % 2 ? "east" : "west"}]
-    }
-    snipefish {
-      if {$base in {desc_valid desc_data credit_return clk rst_n echo_data grant_valid grant_data}} {
-        return south
-      }
-      return west
-    }
+set planned_edge {}
+dict for {edge names} $plan {
+  foreach name $names {
+    dict set planned_edge $name $edge
   }
 }
-
-set order {}
+set placed {}
+set pins 0
+set misplaced 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
+  incr pins
+  if {![dict exists $planned_edge $name]} {
+    incr misplaced
+    miss "pin $name has no place in the pin plan"
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    incr misplaced
+    miss "pin $name is not placed"
+    continue
+  }
   set edge [edge_of $bterm]
-  if {$edge ne [planned_edge $name]} {
-    miss "pin $name is on the $edge edge, the plan has [planned_edge $name]"
+  if {$edge ne [dict get $planned_edge $name]} {
+    incr misplaced
+    miss "pin $name is on the $edge edge, the plan has [dict get $planned_edge $name]"
+    continue
   }
-  if {$level eq "snipefish" && $edge eq "south"} {
-    lappend order [list [[lindex [$bterm getBPins] 0] getBBox] $name]
-  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set position [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+  dict lappend placed $edge [list $position $name]
 }
-if {$level eq "snipefish"} {
-  set groups {}
-  foreach item [lsort -integer -command {apply {{a b} {expr {[[lindex $a 0] xMin] - [[lindex $b 0] xMin]}}}} $order] {
-    set group [string map {desc_valid desc desc_data desc credit_return credit clk clock rst_n clock
-                           echo_data echo grant_valid grant grant_data grant} [regsub {\[\d+\]$} [lindex $item 1] {}]]
-    if {[lindex $groups end] ne $group} {
-      lappend groups $group
+
+# Pin order
+# Pins on their planned edge are compared place by place with the plan, so a swapped pair
+# gives two misses and a bus out of place gives one for each pin that it displaces.
+set unordered 0
+dict for {edge names} $plan {
+  set found [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]
+  set actual {}
+  foreach pin [lsort -integer -index 0 $found] {
+    lappend actual [lindex $pin 1]
+  }
+  set expected {}
+  foreach name $names {
+    if {$name in $actual} {
+      lappend expected $name
     }
   }
-  if {$groups ne {desc credit clock echo grant}} {
-    miss "south edge runs $groups from west to east"
+  set start [expr {$edge in {west east} ? "south" : "west"}]
+  set place 0
+  foreach name $actual wanted $expected {
+    incr place
+    if {$name ne $wanted} {
+      incr unordered
+      if {$unordered <= 20} {
+        miss "$edge edge, place $place from the $start: $name, the plan has $wanted"
+      }
+    }
   }
 }
+if {$unordered > 20} {
+  miss "[expr {$unordered - 20}] more pins out of the planned order"
+}
+puts "pins $pins, $misplaced off their planned edge, $unordered out of the planned order"
 
 # Layers
 # Signal pins stay on the level's routing layers and supply pins on its grid's top layer.

@@ -21,15 +21,15 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "queue_slice"
-lef = "build/queue_slice/queue_slice.lef"
+lef = "build/queue_slice/views/queue_slice.lef"
 gds = "build/queue_slice/final.gds"
-lib = { slow = "build/queue_slice/queue_slice.slow.lib", fast = "build/queue_slice/queue_slice.fast.lib", typical = "build/queue_slice/queue_slice.typical.lib" }
+lib = { slow = "build/queue_slice/views/queue_slice.slow.lib", fast = "build/queue_slice/views/queue_slice.fast.lib", typical = "build/queue_slice/views/queue_slice.typical.lib" }
 
 [[macro]]
 name = "batch_former"
-lef = "build/batch_former/batch_former.lef"
+lef = "build/batch_former/views/batch_former.lef"
 gds = "build/batch_former/final.gds"
-lib = { slow = "build/batch_former/batch_former.slow.lib", fast = "build/batch_former/batch_former.fast.lib", typical = "build/batch_former/batch_former.typical.lib" }
+lib = { slow = "build/batch_former/views/batch_former.slow.lib", fast = "build/batch_former/views/batch_former.fast.lib", typical = "build/batch_former/views/batch_former.typical.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,3 +86,14 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Outline fixed at RTL freeze (doc/plan.rst, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 53301
+
+[[goal]]
+figure = "outline_ratio"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2

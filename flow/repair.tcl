@@ -1,0 +1,198 @@
+# Timing repair shared by the stages from placement on
+
+# Cells and Vt mix
+proc vt_mix {} {
+  set mix {cells 0 flops 0 area 0.0 R 0 L 0 SL 0}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set mix area [expr {[dict get $mix area] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    dict incr mix cells
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      dict incr mix flops
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr mix $vt
+    }
+  }
+  return $mix
+}
+
+# Slack in ps, cell count and SLVT count after each repair step
+set ::repairs {}
+proc record_repair {step} {
+  set mix [vt_mix]
+  lappend ::repairs [format "%-12s %8.1f %10.1f %8.1f %6d %6d" $step \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict get $mix cells] [dict get $mix SL]]
+}
+
+proc repair_table {} {
+  return "timing repair (step, wns_ps, tns_ps, hold_ps, cells, slvt)\n[join $::repairs "\n"]"
+}
+
+# Setup repair
+# Setup is repaired in RVT and LVT first, and only what they leave gets SLVT. The specification
+# holds SLVT at 25% of the level's cells, so the stage stops above that.
+proc repair_setup {step} {
+  global placement_dont_use slvt_cells setup_repair_margin slvt_limit level
+  set_dont_use $placement_dont_use
+  set_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  record_repair $step
+  if {[sta::worst_slack_cmd max] < 0} {
+    unset_dont_use $slvt_cells
+    set_dont_use $placement_dont_use
+
+    # OpenROAD keeps the Vt alternatives that it found for a cell in the first pass, where SLVT
+    # was barred. Reporting those of each usable SLVT cell renews the list of its group.
+    foreach cell [get_lib_cells */$slvt_cells] {
+      set kept_out 0
+      foreach pattern $placement_dont_use {
+        if {[string match $pattern [get_name $cell]]} {
+          set kept_out 1
+        }
+      }
+      if {!$kept_out} {
+        tee -quiet -variable unused [list report_equiv_cells -vt $cell]
+      }
+    }
+
+    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+    set_dont_use $slvt_cells
+    record_repair $step.slvt
+  }
+  check_slvt_share
+}
+
+proc check_slvt_share {} {
+  global slvt_limit level
+  set mix [vt_mix]
+  set share [expr {100.0 * [dict get $mix SL] / [dict get $mix cells]}]
+  if {$share > $slvt_limit} {
+    error [format "%s: SLVT is %.1f%% of %d cells, above %d%%" $level $share [dict get $mix cells] $slvt_limit]
+  }
+}
+
+# Hold repair
+# The platform bars the HB delay cells with every *xp* cell. Hold repair alone may use them,
+# because a chain of buffers takes several times their area for the same delay.
+proc repair_hold {step} {
+  global placement_dont_use slvt_cells hold_cells hold_repair_margin
+  set_dont_use $placement_dont_use
+  set_dont_use $slvt_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_repair_margin -repair_tns 100
+  set_dont_use $hold_cells
+  record_repair $step
+}
+
+# Worst paths by RTL module
+# Each end is given the module of the longest instance path in the synthesis map that holds it.
+proc read_modules {file} {
+  set channel [open $file]
+  set ::modules {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line path module
+    dict set ::modules $path $module
+  }
+  close $channel
+}
+
+proc module_of {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set found $::level
+  set longest 0
+  dict for {path module} $::modules {
+    if {[string first "$path." $name] == 0 && [string length $path] > $longest} {
+      set found $module
+      set longest [string length $path]
+    }
+  }
+  return $found
+}
+
+proc worst_paths {report delay scene count} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  puts $report "worst $delay paths at $scene (slack ps, start, start module, end, end module)"
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $report [format "%8.1f  %s  (%s)  ->  %s  (%s)" [get_property $path slack] \
+      [get_full_name $start] [module_of $start] [get_full_name $end] [module_of $end]]
+  }
+}
+
+# Size, utilization and Vt mix
+proc size_report {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mix [vt_mix]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set cells [dict get $mix cells]
+  puts $report [format "cells %d\nflops %d\nrvt %d\nlvt %d\nslvt %d (%.1f%%)" $cells [dict get $mix flops] \
+    [dict get $mix R] [dict get $mix L] [dict get $mix SL] [expr {100.0 * [dict get $mix SL] / $cells}]]
+  set die [$block getDieArea]
+  puts $report [format "die_um %.3f x %.3f\nutilization %.3f" [expr {[$die dx] / double($dbu)}] \
+    [expr {[$die dy] / double($dbu)}] [expr {[dict get $mix area] / $core_area}]]
+}
+
+# Picture, 1600 pixels along the longer side
+proc picture {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set resolution [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron]) / 1600}]
+  save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $file
+}
+
+# Constraints on a built tree
+# The port budgets count from the registers' mean clock arrival, which the SDC measures once
+# the tree is marked built. M8 and M9 have no resistance in the platform, so the extraction
+# rules' values are set for the top's grid.
+set sdc [file normalize [file dirname [info script]]/../constraints/$level.func.sdc]
+proc read_built_constraints {} {
+  global sdc platform upper_layer_rc
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  dict for {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+# Stage report: paths, slack by module, size and repair steps
+proc stage_report {stage {timing_extra {}} {report_extra {}}} {
+  global build
+  set timing $build/$stage.timing
+  tee -file $timing {report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1}
+  tee -file $timing -append {report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1}
+  foreach command $timing_extra {
+    tee -file $timing -append $command
+  }
+  read_modules $build/1_synth.modules
+  set report [open $build/$stage.report w]
+  worst_paths $report max slow 20
+  worst_paths $report min fast 10
+  size_report $report
+  puts $report [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  foreach line $report_extra {
+    puts $report $line
+  }
+  if {[llength $::repairs]} {
+    puts $report "\n[repair_table]"
+  }
+  close $report
+  puts [exec cat $build/$stage.report]
+  picture $build/$stage.png
+}
