@@ -177,6 +177,7 @@ ci-early: $(addprefix early-,$(LEVELS))
 
 ci-floorplan: $(BUILD)/queue_slice/7_place.odb
 	LEVEL=queue_slice DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=queue_slice DATABASE=$< $(OPENROAD) scripts/check_floorplan_bad.tcl
 
 # Everything that CI runs
 ci:
@@ -210,7 +211,8 @@ model:
 cases:
 	python3 model/make_cases.py
 
-# Layout pictures for the documents, from the placed databases' images (ImageMagick)
+# Layout pictures for the documents, from each level's placed and final images (ImageMagick)
 images:
 	mkdir -p doc/images
-	for level in $(LEVELS); do convert $(BUILD)/$$level/7_place.png -resize 800x800 doc/images/$${level}_place.png; done
+	for level in $(LEVELS); do for stage in 7_place final; do \
+	  convert $(BUILD)/$$level/$$stage.png -resize 800x800 doc/images/$${level}_$${stage#7_}.png; done; done

@@ -892,8 +892,58 @@ mostly in the order state and head comparisons, and the batch former 29% under
 its 20,000 at ``AGE_WIDTH`` 64. Since 64 is the largest width allowed and the
 smaller width would take the batch former further from its estimate (about
 half the matrix logic), we keep ``AGE_WIDTH`` at 64. The die is 318.8 x 167.2 um,
-a ratio of 1.91, with 9.9 um channels and an 11.7 um south channel. The outline
-is fixed at RTL freeze.
+a ratio of 1.91, with 9.9 um channels and an 11.7 um south channel.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0ee192d, the last change to rtl/. The first full
+pass (run 3 in runs/) took every level to routing and GDS on it without an RTL
+change. Global routing reached zero overflow at every level with layer settings
+alone, while detailed routing of the batch former still leaves thousands of
+violations over the age matrix (see run 3). ``AGE_WIDTH`` 32, which the
+specification allows, would take three quarters of the matrix away, and is the
+first change to weigh if a wider outline does not settle it. From here on an
+RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit.
+
+The outline follows from the utilization targets on the synthesized netlists of
+that commit. Areas are those of the floorplan stage (after the scan swap,
+without synthesis buffers), and every size is rounded up to the 0.432 um grid
+of the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 14 34
+
+   * - Level
+     - Logic area
+     - Macro area
+     - Target
+     - Outline
+   * - ``queue_slice``
+     - 4,270.2 um²
+     - 408.6 um²
+     - 54%
+     - core 8,663 um² at an aspect of 1.8 with a 1.08 um margin,
+       127.008 x 71.712 um
+   * - ``batch_former``
+     - 2,297.5 um²
+     - none
+     - 50%
+     - two slices and a channel high (153.360 um), 32.832 um wide
+   * - ``snipefish``
+     - 1,252.0 um²
+     - the five partitions
+     - channels
+     - 318.816 x 167.184 um
+
+The die width is three 9.936 um channels, two slices, the batch former and a
+2.16 um east margin (3 x 9.936 + 2 x 127.008 + 32.832 + 2.16 = 318.816 um). The
+height is the 11.664 um south channel, the batch former and a 2.16 um north
+margin (11.664 + 153.360 + 2.16 = 167.184 um). The die area is 53,301 um² and the
+ratio 1.91. These figures are the outline goal (``die_area_um2`` of the top
+level at 53,301 um²).
 
 
 Floorplan
@@ -935,8 +985,8 @@ width of twice the height give *h* = 60.4 um, so we take 108 x 60 um:
 * height = 1 + 12 + 60 + 10 + 60 + 1 = 144 um, of which the batch former
   takes 60 + 10 + 60 = 130 um
 
-The ratio is 2.02. The first placement gives the outline that is used now
-(see Synthesis and placement above), and the outline is fixed at RTL freeze.
+The ratio is 2.02. The first placement replaced these estimates, and the
+outline fixed at RTL freeze is derived under RTL freeze above.
 
 Channels
 --------

@@ -1,0 +1,105 @@
+Run 3: first full pass to GDS
+=============================
+
+Flow of commit 9065275 and after on the RTL of commit 0ee192d, in the main build folder. Both
+partitions and the top ran clock tree synthesis, timing repair at SS and FF on propagated
+clocks, global routing with repair, detailed routing, fill, extraction and GDS. Stages ran at
+4 threads, detailed routing of the batch former and the top at 5.
+
+Clock tree and hold
+-------------------
+
+The tree builder met setup at every level after repair. Hold repair is the larger job. Every
+partition input has a -min delay of 0 at the registers' mean clock arrival (the budget's
+lower bound), and the SRAM pins need about 50 ps at every corner, so the slice took 1,900 hold
+buffers and the batch former 1,330. From ``8_cts.report``::
+
+    queue_slice   tree          -63.4     -168.4    -45.3  30994      0
+                  legalized      13.4        0.0      6.2  32890      0
+    batch_former  tree           10.0        0.0    -36.6  17183      0
+                  legalized      28.4        0.0      7.5  18516      0
+
+The batch former's registers arrive within 17 ps of each other at SS (241.6 to 258.8 ps) and
+the slice's within 34 ps of their mean.
+
+A first trial of the top on the views written from placement failed badly. Those views carry
+the unbuffered clock net of the placed partition as a 5.95 ns clock-tree path, so the tree
+builder chained 300 delay buffers (6.2 ns) into the top's register tree to balance them and
+setup failed by 5.3 ns. The top is now built on early views written after the partitions'
+global routing, whose clock-tree paths are 197 to 341 ps.
+
+Batch former congestion
+-----------------------
+
+With the platform's 25% derate on every layer, global routing of the batch former stopped with
+11,268 overflow in 4,349 gcells, all but one of them vertical, between 60 and 130 um above the
+south edge, which is where the age matrix sits (most listed nets are ``u_age.older``). M4 and
+M6 were under 40% used. The block is 33 um wide and 153 um tall, so the matrix's row and column
+reductions run north to south.
+
+Letting the placer see the derate (``set_global_routing_layer_adjustment`` ahead of
+``global_placement``) made it worse, 13,604 overflow over a taller band. Full capacity on M3
+and M5, with 15% on the other layers, routed with no overflow, M3 at 64% and M5 at 47%. That
+is the setting in flow/route.tcl. The detailed router then found some 23,000 violations after
+its first pass and took about 50 minutes an iteration at 4 threads, so the batch former's
+detailed routing is capped at five iterations for this pass.
+
+Top crossing demand
+-------------------
+
+The top's global routing overflowed by 19,143 at the 25% derate, nearly all of it horizontal
+over the batch former, whose abstract blocks M1 to M6. Counting nets with pins on both sides
+gave 502 that cross the batch former, against the plan's estimate of about 360, and the south
+channel is the only horizontal path under it. A north channel of 9.9 um (a trial floorplan,
+not kept) still overflowed after 50 iterations, as did full capacity on M4, M6 and M7 alone.
+Full capacity on every layer routed with no overflow after 14 iterations in 3 minutes, every
+layer under 16% used over the die, and the top keeps that setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (global routing)
+     - Overflow
+   * - batch former, 25% on all layers
+     - 11,268
+   * - batch former, derate seen by the placer
+     - 13,604
+   * - batch former, M3 and M5 at 0, others 15%
+     - 0
+   * - top, 25% on all layers
+     - 19,143 (3 iterations)
+   * - top with a north channel, 25%
+     - still overflowing at 50 iterations
+   * - top, M4, M6, M7 at 0
+     - still overflowing at 50 iterations
+   * - top, 0 on all layers
+     - 0
+
+Detailed routing
+----------------
+
+Detailed routing is where this pass ran out of time. The first iteration took 45 minutes at
+the top, 27 at the batch former and about 70 at the slice (5 threads), and left thousands of
+violations at every level, so the router stops after its third iteration (``-droute_end_iter
+2``) and the rest is counted. From each level's log (``Number of violations`` after each
+iteration)::
+
+    snipefish     7911  3289  2606
+    batch_former 23257 13643 14289
+    queue_slice  15503  2628
+
+Timing after routing
+--------------------
+
+Setup held at global routing on every level (+22.2 ps slice, +25.0 ps batch former, +4.7 ps
+top) and was lost in detailed routing and extraction. In the batch former the worst path runs
+from ``write_eligible_q[9]`` into the pick loop's grant register (-70.4 ps at SS, 49
+endpoints), where the detours around unresolved violations over the age matrix add wire.
+
+At the top, hold fell from +9.9 ps to -72.3 ps at FF. The cause is the clock tree, not the
+data paths: the leaf buffer ``clkbuf_leaf_28_clk_regs`` in the south channel takes 220 ps at
+FF after detailed routing, against 87 ps for its neighbour, because its net was routed around
+the crowded channel. The top's setup misses (-102.8 ps, the intake's held hash into its own
+owed counts and enqueue valids) start on the same leaves. Routing the top at full capacity let
+global routing close, but left the channel's clock nets to detour; the next pass keeps a derate
+on the top's lower layers where its cells sit, or routes the clock nets first.

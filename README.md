@@ -49,27 +49,36 @@ REFsb needs a bound on the back end's echo delay.
 ## Layout
 
 ```
-make place-snipefish THREADS=4     # both partitions, their views, then the top, through placement
-make place-queue_slice             # one level; stages: synth floorplan macros pins pdn scan place
+make gds-snipefish THREADS=4       # both partitions, their early views, then the top, to GDS
+make views-queue_slice             # a partition's hand-off views (LEF, Liberty at SS, FF, TT)
+make final-queue_slice             # one level; stages: synth floorplan macros pins pdn scan
+                                   #   place cts route detail final, then gds
+make signoff THREADS=4             # every level built and run whole in both modes, then own checks
+make flat                          # flat timing from the three sign-off folders
 make model                         # the two Murphi protocol models (outside CI)
 make cases                         # regenerate tests/cases from the reference model
 make ci                            # what CI runs
 ```
 
-`build/` holds every checkpoint (`build/<level>/1_synth.v`, `2_floorplan.odb` ... `7_place.odb`).
-A stage is redone when the content of its inputs changes.
+`build/` holds every checkpoint (`build/<level>/1_synth.v`, `2_floorplan.odb` ... `9_route.odb`,
+`10_detail.odb`, `final.odb`, `final.gds`, `final.spef`, `final.v`). A stage is redone when the
+content of its inputs changes. The top is built on early partition views written after the
+partitions' global routing (`build/<partition>/<partition>.lef`, `.slow.lib`, `.fast.lib`);
+sign-off times it with the hand-off views in `build/<partition>/views/`, written from the final
+database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
+since the sign-off configurations name it.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | self-checking testbench, SRAM and clock-gate simulation models |
+| tb/ | self-checking testbench, scan shift testbench, SRAM and clock-gate simulation models |
 | model/ | reference model and the generator of tests/cases |
 | murphi/ | protocol models of the queue and pick pipeline |
 | constraints/ | SDC by level and mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the GDS merge |
 | signoff/, designs/ | sign-off configuration by level |
-| scripts/ | the project's own checks |
-| doc/ | specification (plan.rst), interface, design review, protocol models |
+| scripts/ | the project's own checks and the sign-off driver |
+| doc/ | specification (plan.rst), interface, design review, protocol models, layout pictures |
 | runs/ | run table and run records |
 
 ## Required tools
@@ -82,18 +91,21 @@ A stage is redone when the content of its inputs changes.
 
 ## Own checks
 
+These cover what `signoff` does not judge. Each was run once on a damaged input and failed.
+
 | Check | What it holds | Seen to fail on |
 |---|---|---|
 | scripts/xcheck.sh | no control output unknown after reset (Icarus, four-state) | an X forced on `credit_return` |
-| scripts/check_floorplan.tcl | utilization, halos, pin sides, macro orientation, scan chains, layers of a placed database | a slice database with one SRAM turned to R0 |
-| flow/place.tcl | no unconstrained endpoint, SLVT at most 25% of cells | credit output delays removed; a database with every third cell swapped to SLVT |
+| scripts/check_floorplan.tcl | utilization against 54% and 50% (-2 to +8 points), SLVT at most 25% of cells, top channels at most 12 um, pin sides and order against the plan, halos, macro orientation, scan chains, layers; placed or final database | scripts/check_floorplan_bad.tcl: a bus with two bits swapped, 3 cells in 10 turned to SLVT, a slice moved 3 um (run in CI) |
+| scripts/scan_shift.sh | a random pattern through every scan chain of a level's netlist, with the length and inversion of each chain (Verilator) | a slice netlist with one chain link cut (`SCAN_SHIFT_CUT=1`) |
+| scripts/flat_timing.sh | setup at SS and hold at FF across both levels (sta, every instance's SPEF by `-path`), per-instance port slack, every loaded net annotated | a missing slice SPEF; a slice SPEF with three nets cut out |
+| flow/place.tcl, flow/repair.tcl | no unconstrained endpoint, SLVT at most 25% of cells after every repair | credit output delays removed; a database with every third cell swapped to SLVT |
 | flow/pdn.tcl, flow/macros.tcl | no unconnected supply, legal macros | a buffer without supply; a macro outside the core |
-
-These were each run once on a bad copy in a scratch folder, not in CI.
 
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on the top level, the flow of
-`queue_slice` through global placement, `signoff run --early` on every level, the floorplan and
-scan target check, and the four-state check.
+`queue_slice` through placement, `signoff run --early` on every level, the floorplan and scan
+target check with its bad-input run, and the four-state check. Routing, GDS and the whole
+sign-off runs take hours and are not part of CI.
