@@ -103,3 +103,41 @@ the crowded channel. The top's setup misses (-102.8 ps, the intake's held hash i
 owed counts and enqueue valids) start on the same leaves. Routing the top at full capacity let
 global routing close, but left the channel's clock nets to detour; the next pass keeps a derate
 on the top's lower layers where its cells sit, or routes the clock nets first.
+
+Report excerpts
+---------------
+
+Worst setup paths after extraction, from each level's ``final.report`` (slack in ps)::
+
+    batch_former
+       -70.4  write_eligible_q[9]$_DFF_P_/QN  (batch_former)  ->  u_pick.grant_data[21]$_DFF_P_/D  (pick_loop)
+       -59.8  write_eligible_q[9]$_DFF_P_/QN  (batch_former)  ->  u_pick.grant_data[40]$_DFF_P_/D  (pick_loop)
+       -54.8  write_eligible_q[9]$_DFF_P_/QN  (batch_former)  ->  u_pick.grant_data[45]$_DFF_P_/D  (pick_loop)
+       -50.8  write_eligible_q[9]$_DFF_P_/QN  (batch_former)  ->  u_pick.grant_data[8]$_DFF_P_/D  (pick_loop)
+       -46.8  write_eligible_q[9]$_DFF_P_/QN  (batch_former)  ->  u_pick.grant_data[33]$_DFF_P_/D  (pick_loop)
+    snipefish
+      -102.8  u_intake.held_hash[0]$_DFFE_PP_/QN  (intake)  ->  _14352_/ENA  (snipefish)
+      -100.6  u_intake.held_hash[0]$_DFFE_PP_/QN  (intake)  ->  u_intake.owed[2]$_SDFFE_PN0P_/D  (intake)
+       -75.9  u_intake.held_hash[0]$_DFFE_PP_/QN  (intake)  ->  u_intake.owed[1]$_SDFFE_PN0P_/D  (intake)
+       -75.3  u_intake.held_hash[0]$_DFFE_PP_/QN  (intake)  ->  u_intake.credit_return$_SDFF_PN0_/D  (intake)
+       -71.0  u_intake.send_queue[1]$_DFFE_PP_/QN  (intake)  ->  u_intake.count[338]$_SDFF_PN0_/D  (intake)
+
+The batch former's whole sign-off run (``build/signoff/batch_former/report.json``)::
+
+    fail shorts: 234 shorts: VDD to VSS to _00203_ to _00266_, cand[359] to net3523 to net4425, cand[372] to net1493, _01005_ to cand[461] to net2
+    fail setup/func/SS: -0.070399 ns (at least 0), write_eligible_q[9]$_DFF_P_/QN to u_pick.grant_data[21]$_DFF_P_/D; 49 of 7002 endpoints miss, b
+    fail hold/shift/FF: -0.006097 ns (at least 0), scan_en to echo_target_q[5]$_DFF_P_/SE; 5 of 10503 endpoints miss, by 0.02038 ns in all [open: 
+    fail rule/V1.M2.EN.2: 6824 of 'enclosure of V1 by M2 on one side : 5nm' at (15.42, 104.14) in batch_former, (15.53, 104.61) in batch_former, (
+    SIGNOFF FAIL batch_former (not signed off): 8 passed; failed: mutants, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, corners, pa
+
+Of the checks that the batch former's run lists as failed, fourteen failed only because
+signoff/pending still held rows from before routing, under which nothing failed: equivalence,
+the RTL comparison, crossings, placement, macros, grid, antenna, power (4.53 mW on the
+workload), IR drop (0.24%), corners, parasitics, clocks (port skew 20 ps, clock slew 27.5 ps),
+rebuilt and record. The rows are now replaced by the real misses. The real misses are the
+mutants (23 of 30 and 12 of 20), gate-level simulation, 28 unread inputs, routing, DRC and LVS
+from the unfinished detailed routing, setup at SS, hold in shift mode and 38 slew misses.
+
+The own checks on the batch former's final layout: scripts/check_floorplan.tcl misses on
+utilization alone (60.6% against 50%), and scripts/scan_shift.sh shifts both chains of 1,750
+flops on the final netlist.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row per level and run. Hold, overflow and DRC count come from routing, which no run has
-reached yet. Each run has its record beside this table.
+One row per level and run. WNS and TNS are setup at SS, hold is at FF, overflow is global
+routing's and DRC the detailed router's violation count. Each run has its record beside this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,30 @@ reached yet. Each run has its record beside this table.
      - not routed
      - not run
      - 53,300
+   * - 3
+     - queue_slice
+     - global routing (detailed routing running)
+     - +22.2
+     - 0
+     - +3.1
+     - 0
+     - 2,628 after two iterations
+     - 9,108
+   * - 3
+     - batch_former
+     - final, sign-off run (SIGNOFF FAIL)
+     - -70.4
+     - -1,124
+     - -6.1 (shift), +2.8 (func)
+     - 0
+     - 14,289
+     - 5,035
+   * - 3
+     - snipefish
+     - final (flow report)
+     - -102.8
+     - -979.6
+     - -72.3
+     - 0
+     - 2,606
+     - 53,301

@@ -1,0 +1,15 @@
+name,figure,value
+batch_former,bench_column_interval_cycles,2
+batch_former,bench_empty_latency_cycles,8
+batch_former,cell_area_um2,2767.31
+batch_former,core_area_um2,4637.61
+batch_former,die_area_um2,5035.12
+batch_former,excepted_endpoints,0
+batch_former,exceptions,2
+batch_former,hold_slack_ns,-0.006097
+batch_former,period_ns,1.25
+batch_former,power_mw,4.52528
+batch_former,setup_slack_ns,-0.070399
+batch_former,synth_cells,15373
+batch_former,timed_endpoints,17789
+batch_former,wire_length_um,202161

@@ -9,42 +9,44 @@ follow the DRAM. The block is built in ASAP7 at 800 MHz as a top level (`snipefi
 hardened partitions: the queue slice (`queue_slice`, placed four times) and the batch former
 (`batch_former`).
 
-![Placed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_place.png)
+![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-The design is **not signed off**. It has been taken through placement at every level; clock
-tree, routing, GDS and a whole `signoff run` are the next work.
+The design is **not signed off**. Run 3 (runs/003_first_full_pass.rst) took every level through
+clock tree, timing repair, global and detailed routing, fill, extraction and GDS. Detailed
+routing stops after three iterations in this pass and leaves violations at every level. The
+batch former has had its whole `signoff run` in both modes (SIGNOFF FAIL); the slice and the
+top had not finished theirs at this commit. Each miss stands in signoff/pending with its figure.
+
+The RTL is frozen at commit 0ee192d, and the outline derived from it is 318.816 x 167.184 um
+(doc/plan.rst, RTL freeze). An RTL change now needs a reason from a report, a review finding
+or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from commit bc8a558. The bench, coverage and mutant figures are from `make ci` in
-a clean clone (`signoff run --only lock,design,bench,coverage,mutants` on the top level), the
-layout figures from run 2 (runs/002_placement_closed.rst: placement at SS with 5% derates,
-38 ps of uncertainty and ideal clocks).
+Figures come from run 3: the flow of commits 9065275 and b244b4b and, for the batch former,
+its whole sign-off run (SS and FF with extracted parasitics, 5% derates, propagated clocks).
+The top's and the slice's timing figures are the flow's own reports.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (run 3) | Status |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C | placed WNS +17.2 ps (slice), +24.8 (batch former), +63.3 (top) | met at placement; no clock tree or routing yet |
-| Hold at SS and FF | met | not timed (ideal clocks) | not measured |
-| reg_clk, scan shift | 100 MHz | crossings bounded at 1.25 ns in the SDC; early checks pass | not measured after routing |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | batch former -70.4 ps (sign-off); top -102.8 ps (flow, after routing); slice +22.2 ps at global routing | missed after detailed routing |
+| Hold at FF | met | batch former -6.1 ps in shift mode (scan enable), +2.8 ps in func; top -72.3 ps (flow); slice +3.1 ps at global routing | missed |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.0 | met (bench, workload run) |
-| Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met (bench, workload and latency runs) |
-| Pick loop | one cycle | one cycle, placed | met at placement |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 29,660, 16,522 and 8,918 placed (154,080 in all) | slice over the estimate |
-| Utilization | 54% slices, 50% batch former | 54.0% and 49.6% at the floorplan, 57.0% and 55.2% placed | met at the floorplan |
-| Outline | about twice as wide as tall | 318.8 x 167.2 um (1.91) | met; fixed at RTL freeze |
-| Channels | at most 12 um | 9.9 um, south channel 11.7 um | met in the floorplan |
-| SLVT share | at most 25% of cells | 0% at every level | met at placement |
-| Layers | partitions M1-M6, top M1-M7, M8/M9 power | set in the flow | not checked after routing |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | not measured | open |
-| Coverage | 90% lines and branches | passes the coverage check | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30) and 100% (20 of 20), `make ci` in a clean clone of commit bc8a558 | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | not run | open |
+| Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met (bench) |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 32,943, 18,552 and 10,981 after repair | slice over the estimate |
+| Utilization | 54% slices, 50% batch former | 62.8% and 60.6% after routing (54.0% and 49.5% at the floorplan) | batch former over its +8 point window |
+| Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
+| Channels | at most 12 um | 9.936 um, south channel 11.664 um | met |
+| SLVT share | at most 25% of cells | 0% at every level | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | batch former 0.24% | slice and top not measured |
+| Routing, DRC, LVS | clean | detailed-router violations: batch former 14,289, top 2,606, slice 2,628 after two iterations | missed |
+| Coverage | 90% lines and branches | 100% and 100% (batch former's run) | met |
+| Mutants | 85% of 30, 70% of 20 in control | batch former 76.7% and 60%; top 93.3% and 100% (CI of commit bc8a558) | batch former missed |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | batch former SIGNOFF FAIL; slice, top and flat timing not finished | open |
 
 Open items stand in signoff/pending. Besides the layout work, they include findings DR-25 to
-DR-30 of doc/design_review.rst, which have no RTL fix yet: a force on a rank without a free
-credit holds its own bank group through a refresh, the not-ready limit can hold a descriptor past
-the latency bound while that rank's grants are outstanding, and the credit round trip during
-REFsb needs a bound on the back end's echo delay.
+DR-30 of doc/design_review.rst, which have no RTL fix yet, and a gate-level simulation that
+stops at the first clock edge on a protocol assertion whose reset guard starts random.
 
 ## Layout
 
