@@ -86,13 +86,15 @@ iteration)::
 
     snipefish     7911  3289  2606
     batch_former 23257 13643 14289
-    queue_slice  15503  2628
+    queue_slice  15503  2628  1927
 
 Timing after routing
 --------------------
 
 Setup held at global routing on every level (+22.2 ps slice, +25.0 ps batch former, +4.7 ps
-top) and was lost in detailed routing and extraction. In the batch former the worst path runs
+top) and was lost in detailed routing and extraction. The slice misses by 7.7 and 1.6 ps on
+two ``cand`` outputs only (TNS -9.3 ps, hold +1.1 ps), which an ECO on the routed database can
+take. In the batch former the worst path runs
 from ``write_eligible_q[9]`` into the pick loop's grant register (-70.4 ps at SS, 49
 endpoints), where the detours around unresolved violations over the age matrix add wire.
 
@@ -141,3 +143,37 @@ from the unfinished detailed routing, setup at SS, hold in shift mode and 38 sle
 The own checks on the batch former's final layout: scripts/check_floorplan.tcl misses on
 utilization alone (60.6% against 50%), and scripts/scan_shift.sh shifts both chains of 1,750
 flops on the final netlist.
+
+The slice's whole sign-off run ends SIGNOFF FAIL on mutants (23 of 30, control 19 of 20),
+routing, DRC and LVS from the capped routing (1,927 router violations, 83 shorts in the GDS),
+-6.9 ps on two ``cand`` outputs at SS, -17.1 ps of shift-mode hold from ``scan_en`` and 40 slew
+misses on the SRAM read clock gates (0.384 ns). Its gate-level runs pass, power is 13.98 mW on
+the workload, IR drop 0.23%, port skew 34 ps and clock skew 50 ps. Like the batch former's, its
+other failed checks failed only on stale pending rows.
+
+Flat timing and own checks
+--------------------------
+
+``scripts/flat_timing.sh`` on the three sign-off folders, every net annotated::
+
+    (ps)        setup WNS    setup TNS   hold WNS     hold TNS
+    SS             -100.0      -2036.3      -65.3        -79.1
+    FF              302.2          0.0      -72.3      -2922.5
+
+    ports at FF   in hold   out hold
+    u_slice0         33.3       11.8
+    u_slice1          7.3       54.4
+    u_slice2         34.8      -18.1
+    u_slice3         17.4      -45.9
+    u_batch          53.8       14.6
+
+The flat figures follow the top's own: the intake's paths in the south channel for setup and the
+detoured clock leaves for hold. Two slices miss hold on paths out of their ports into the top's
+registers, which the top's sign-off, timed with the partitions' views, cannot show on its own.
+
+``scripts/scan_shift.sh`` passes on every final netlist: two chains of 2,568 in the slice, two
+of 1,750 in the batch former, and the top's eleven chains through the partitions (2,732 each
+for chains 0 to 7, 1,914 and 1,906 through the batch former, 113 on ``reg_clk``).
+``scripts/check_floorplan.tcl`` on the final databases misses on utilization alone (slice
+62.8% against 54%, batch former 60.6% against 50%); the top passes (channels 9.936 and 11.664
+um, pins in plan order, 0% SLVT at every level).

@@ -73,12 +73,12 @@ table.
      - 53,300
    * - 3
      - queue_slice
-     - global routing (detailed routing running)
-     - +22.2
+     - final, sign-off run (SIGNOFF FAIL)
+     - -6.9
+     - -9.3 (flow)
+     - -17.1 (shift), +0.4 (func)
      - 0
-     - +3.1
-     - 0
-     - 2,628 after two iterations
+     - 1,927
      - 9,108
    * - 3
      - batch_former

@@ -13,3 +13,17 @@ batch_former,setup_slack_ns,-0.070399
 batch_former,synth_cells,15373
 batch_former,timed_endpoints,17789
 batch_former,wire_length_um,202161
+queue_slice,bench_column_interval_cycles,2
+queue_slice,bench_empty_latency_cycles,8
+queue_slice,cell_area_um2,4995.87
+queue_slice,core_area_um2,8663.2
+queue_slice,die_area_um2,9108
+queue_slice,excepted_endpoints,0
+queue_slice,exceptions,2
+queue_slice,hold_slack_ns,-0.017059
+queue_slice,period_ns,1.25
+queue_slice,power_mw,13.9833
+queue_slice,setup_slack_ns,-0.006852
+queue_slice,synth_cells,30313
+queue_slice,timed_endpoints,27187
+queue_slice,wire_length_um,238580
