@@ -177,3 +177,24 @@ for chains 0 to 7, 1,914 and 1,906 through the batch former, 113 on ``reg_clk``)
 ``scripts/check_floorplan.tcl`` on the final databases misses on utilization alone (slice
 62.8% against 54%, batch former 60.6% against 50%); the top passes (channels 9.936 and 11.664
 um, pins in plan order, 0% SLVT at every level).
+
+The top's whole sign-off run ends SIGNOFF FAIL: setup -100.0 ps at SS (19 endpoints), hold
+-72.3 ps at FF (103 endpoints), port skew 142 ps against 62.5 ps and 229 slew misses at the
+inputs of the detoured clock leaves, the capped routing (2,606 router violations, 80 GDS
+shorts), the slice's one-pop assertion in every gate-level run, the ten partition ``scan_in``
+pins that the flow restitches (equivalence and RTL comparison), two unread ``echo_data``
+bits, the early slice abstract's obstructions against the hand-off LEF, and the levels check
+on the partitions' failed runs. The outline goals pass (53,301 um², ratio 1.91), IR drop is
+1.30% against 1.4%, mutants 30 of 30 and 20 of 20 at the top, and the top's own cells draw
+8.76 mW on the workload.
+
+Next pass
+---------
+
+The top's clock tree needs its leaves kept out of the crowded south channel (a derate on the
+lower layers there, or clock nets routed first) before its data paths can be judged. The batch
+former's age matrix does not route clean in its outline at ``AGE_WIDTH`` 64; ``AGE_WIDTH`` 32
+or a wider batch former is the decision to take. Detailed routing then needs its full
+iteration count, shift-mode hold from ``scan_en`` needs repair with the enable free, the
+protocol assertions need a reset guard that rests on no register, and the surviving mutants of
+both partitions need directed cases.

@@ -91,9 +91,9 @@ table.
      - 5,035
    * - 3
      - snipefish
-     - final (flow report)
-     - -102.8
-     - -979.6
+     - final, sign-off run (SIGNOFF FAIL)
+     - -100.0
+     - -925.5
      - -72.3
      - 0
      - 2,606

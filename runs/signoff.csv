@@ -27,3 +27,19 @@ queue_slice,setup_slack_ns,-0.006852
 queue_slice,synth_cells,30313
 queue_slice,timed_endpoints,27187
 queue_slice,wire_length_um,238580
+snipefish,bench_column_interval_cycles,2
+snipefish,bench_empty_latency_cycles,8
+snipefish,cell_area_um2,1643.5
+snipefish,core_area_um2,52238.7
+snipefish,die_area_um2,53300.9
+snipefish,excepted_endpoints,1452
+snipefish,exceptions,15
+snipefish,hold_slack_ns,-0.072265
+snipefish,max_delays_ns,1.25
+snipefish,outline_ratio,1.90698
+snipefish,period_ns,1.25
+snipefish,power_mw,8.75585
+snipefish,setup_slack_ns,-0.100005
+snipefish,synth_cells,8461
+snipefish,timed_endpoints,12684
+snipefish,wire_length_um,183100

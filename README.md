@@ -14,8 +14,8 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 The design is **not signed off**. Run 3 (runs/003_first_full_pass.rst) took every level through
 clock tree, timing repair, global and detailed routing, fill, extraction and GDS. Detailed
 routing stops after three iterations in this pass and leaves violations at every level. The
-partitions have had their whole `signoff run` in both modes (SIGNOFF FAIL), and flat timing
-across both levels fails at both corners. Each miss stands in signoff/pending with its figure.
+three levels have had their whole `signoff run` in both modes, each ending SIGNOFF FAIL, and
+flat timing across both levels fails at both corners. Each miss stands in signoff/pending with its figure.
 
 The RTL is frozen at commit 0ee192d, and the outline derived from it is 318.816 x 167.184 um
 (doc/plan.rst, RTL freeze). An RTL change now needs a reason from a report, a review finding
@@ -23,15 +23,14 @@ or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from run 3: the flow of commits 9065275 to 3063ca1, the partitions' whole
-sign-off runs (SS and FF with extracted parasitics, 5% derates, propagated clocks) and
-scripts/flat_timing.sh on the three sign-off folders. The top's own figures are the flow's
-report.
+Figures come from run 3: the flow of commits 9065275 to 3063ca1, each level's whole
+sign-off run (SS and FF with extracted parasitics, 5% derates, propagated clocks) and
+scripts/flat_timing.sh on the three sign-off folders.
 
 | Target | Specification | Measured (run 3) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice -6.9 ps (two outputs), batch former -70.4 ps, top -102.8 ps (flow); flat -100.0 ps | missed after detailed routing (met at global routing) |
-| Hold at FF | met | slice +0.4 ps and batch former +2.8 ps in func, -17.1 and -6.1 ps in shift (scan enable); top -72.3 ps (flow); flat -72.3 ps | missed |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice -6.9 ps (two outputs), batch former -70.4 ps, top -100.0 ps; flat -100.0 ps | missed after detailed routing (met at global routing) |
+| Hold at FF | met | slice +0.4 ps and batch former +2.8 ps in func, -17.1 and -6.1 ps in shift (scan enable); top -72.3 ps; flat -72.3 ps | missed |
 | Scan shift | every chain | all chains of every level shift on the final netlists (scripts/scan_shift.sh) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.0 | met (bench, workload run) |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met (bench) |
@@ -40,12 +39,13 @@ report.
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 9.936 um, south channel 11.664 um | met |
 | SLVT share | at most 25% of cells | 0% at every level | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.23%, batch former 0.24% | partitions met; top not judged yet |
-| Power | no limit | slice 13.98 mW, batch former 4.53 mW on the workload | measured |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.23%, batch former 0.24%, top 1.30% | met |
+| Power | no limit | slice 13.98 mW, batch former 4.53 mW, top 8.76 mW (own cells) on the workload | measured |
+| Port skew | within 62.5 ps of the mean | slice 34 ps, batch former 20 ps, top 142 ps | top missed |
 | Routing, DRC, LVS | clean | detailed-router violations: slice 1,927, batch former 14,289, top 2,606 | missed |
 | Coverage | 90% lines and branches | 100% and 100% (partitions' runs) | met |
 | Mutants | 85% of 30, 70% of 20 in control | slice 76.7% and 95%, batch former 76.7% and 60%; top 93.3% and 100% (CI of commit bc8a558) | partitions missed |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | SIGNOFF FAIL at both partitions; top run not finished at this commit; flat timing FAIL at SS and FF | open |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | SIGNOFF FAIL at every level; flat timing FAIL at SS and FF | open |
 
 Open items stand in signoff/pending. Besides the layout work, they include findings DR-25 to
 DR-30 of doc/design_review.rst, which have no RTL fix yet, and a gate-level simulation that
