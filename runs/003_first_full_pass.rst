@@ -4,7 +4,10 @@ Run 3: first full pass to GDS
 Flow of commit 9065275 and after on the RTL of commit 0ee192d, in the main build folder. Both
 partitions and the top ran clock tree synthesis, timing repair at SS and FF on propagated
 clocks, global routing with repair, detailed routing, fill, extraction and GDS. Stages ran at
-4 threads, detailed routing of the batch former and the top at 5.
+4 threads, detailed routing of the batch former and the top at 5. The stages ran one make
+target at a time rather than as one ``make signoff``. Where a shared script changed only in
+what the top reads (its routing layer settings, the report procedures), the partitions'
+checkpoints were kept and their input stamps renewed by hand; a clean build reruns them.
 
 Clock tree and hold
 -------------------
