@@ -55,11 +55,13 @@ previous_final := eco
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 # Only the stages that repair timing read the shared repair procedures.
 REPAIR := flow/repair.tcl
+# A partition's functional SDC sources its port budget set.
+sdc = constraints/$(1).func.sdc $(wildcard constraints/budgets/$(1).rebudget.tcl)
 VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef .slow.lib .fast.lib))
 inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
-inputs_place = $(BUILD)/$(1)/1_synth.modules constraints/$(1).func.sdc $(REPAIR)
-inputs_cts = $(BUILD)/$(1)/1_synth.modules constraints/$(1).func.sdc $(REPAIR)
+inputs_place = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
+inputs_cts = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
 inputs_route = $(inputs_cts)
 inputs_eco = $(inputs_cts)
 inputs_final = $(inputs_cts)
@@ -119,7 +121,7 @@ endef
 # with. The hand-off LEF is checked against the early one, so it is made after it. One corner
 # a session: with several loaded, the fast view gets the slow clock-to-output.
 define abstract_rules
-$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/9_route.odb constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/9_route.odb $(call sdc,$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).inputs
@@ -132,7 +134,7 @@ $(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/$(1).inputs
 	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/9_abstract_$$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/9_abstract_$$*.log; exit 1)
 
-$(BUILD)/$(1)/views/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb constraints/$(1).func.sdc \
+$(BUILD)/$(1)/views/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb $(call sdc,$(1)) \
     $(BUILD)/$(1)/$(1).lef FORCE
 	$$(stamp)
 

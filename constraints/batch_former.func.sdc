@@ -29,33 +29,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets
-# Every port is registered on both sides of the channel. Of the cycle each side keeps 350 ps
-# and the channel wiring gets 512 ps, so a port sees 900 ps outside.
+# The rebudget set: each port group takes the latest and earliest delay that the top delivers
+# to any instance in flat timing, with 25 ps of setup and 20 ps of hold margin, counted from the
+# mean register clock arrival. The first set (900 ps outside and a minimum of 0) and the
+# delivered delays that the rebudget rests on stand beside it in budgets/.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# Slices
-set_input_delay {*}$outside -max 900 [get_ports {cand bank_aged head_changed write_count read_eligible write_eligible}]
-set_input_delay {*}$outside -min 0 [get_ports {cand bank_aged head_changed write_count read_eligible write_eligible}]
-set_output_delay {*}$outside -max 900 [get_ports {window_dir pop_* force_*}]
-set_output_delay {*}$outside -min 0 [get_ports {window_dir pop_* force_*}]
-
-# Command echo and reset, from the top
-set_input_delay {*}$outside -max 900 [get_ports {echo_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {echo_* rst_n}]
-
-# Configuration, from the register file
-set_input_delay {*}$outside -max 900 [get_ports {write_high write_low read_to_write_cost write_to_read_cost grant_credits nready_credits}]
-set_input_delay {*}$outside -min 0 [get_ports {write_high write_low read_to_write_cost write_to_read_cost grant_credits nready_credits}]
-
-# Grant, to the grant port register
-set_output_delay {*}$outside -max 900 [get_ports {grant_valid grant_data}]
-set_output_delay {*}$outside -min 0 [get_ports {grant_valid grant_data}]
-
-# Scan
-# The chains pass through the top's flops and the other partitions like any channel signal,
-# so scan_in and scan_out take the same budget.
-set_input_delay {*}$outside -max 900 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 900 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+source [file join [file dirname [file normalize [info script]]] budgets batch_former.rebudget.tcl]

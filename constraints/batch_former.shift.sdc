@@ -22,33 +22,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets
-# The functional budgets stand, well inside the 10 ns shift cycle.
+# The functional budgets stand, well inside the 10 ns shift cycle. scan_en is timed as an
+# input rather than held at 1, because OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1 and leaves the registers behind it untimed. Both the scan and the
+# capture input of every flop are then timed at the shift clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# Slices
-set_input_delay {*}$outside -max 900 [get_ports {cand bank_aged head_changed write_count read_eligible write_eligible}]
-set_input_delay {*}$outside -min 0 [get_ports {cand bank_aged head_changed write_count read_eligible write_eligible}]
-set_output_delay {*}$outside -max 900 [get_ports {window_dir pop_* force_*}]
-set_output_delay {*}$outside -min 0 [get_ports {window_dir pop_* force_*}]
-
-# Command echo, from the top
-set_input_delay {*}$outside -max 900 [get_ports echo_*]
-set_input_delay {*}$outside -min 0 [get_ports echo_*]
-
-# Configuration, from the register file
-set_input_delay {*}$outside -max 900 [get_ports {write_high write_low read_to_write_cost write_to_read_cost grant_credits nready_credits}]
-set_input_delay {*}$outside -min 0 [get_ports {write_high write_low read_to_write_cost write_to_read_cost grant_credits nready_credits}]
-
-# Grant, to the grant port register
-set_output_delay {*}$outside -max 900 [get_ports {grant_valid grant_data}]
-set_output_delay {*}$outside -min 0 [get_ports {grant_valid grant_data}]
-
-# Scan chains and enable
-# scan_en is timed as an input rather than held at 1, because OpenSTA passes no rising edge
-# through a clock gate whose SE is held at 1 and leaves the registers behind it untimed. Both
-# the scan and the capture input of every flop are then timed at the shift clock.
-set_input_delay {*}$outside -max 900 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 900 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+source [file join [file dirname [file normalize [info script]]] budgets batch_former.rebudget.tcl]

@@ -32,38 +32,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets
-# Every port is registered on both sides of the channel. Of the cycle each side keeps 350 ps
-# and the channel wiring gets 512 ps, so a port sees 900 ps outside.
+# The rebudget set: each port group takes the latest and earliest delay that the top delivers
+# to any instance in flat timing, with 25 ps of setup and 20 ps of hold margin, counted from the
+# mean register clock arrival. The first set (900 ps outside and a minimum of 0) and the
+# delivered delays that the rebudget rests on stand beside it in budgets/.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# Enqueue and reset, from the intake
-set_input_delay {*}$outside -max 900 [get_ports {enq_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {enq_* rst_n}]
-
-# Command echo, from the echo fan-out
-set_input_delay {*}$outside -max 900 [get_ports echo_*]
-set_input_delay {*}$outside -min 0 [get_ports echo_*]
-
-# Configuration write bus, from the register file
-# Every write is a single-cycle transfer, so the bus takes the channel budget like any other input.
-set_input_delay {*}$outside -max 900 [get_ports config_*]
-set_input_delay {*}$outside -min 0 [get_ports config_*]
-
-# Queue credits, to the intake
-set_output_delay {*}$outside -max 900 [get_ports credit_*]
-set_output_delay {*}$outside -min 0 [get_ports credit_*]
-
-# Batch former
-set_input_delay {*}$outside -max 900 [get_ports {window_dir pop_* force_*}]
-set_input_delay {*}$outside -min 0 [get_ports {window_dir pop_* force_*}]
-set_output_delay {*}$outside -max 900 [get_ports {cand bank_aged head_changed read_* write_*}]
-set_output_delay {*}$outside -min 0 [get_ports {cand bank_aged head_changed read_* write_*}]
-
-# Scan
-# The chains pass through the top's flops and the other partitions like any channel signal,
-# so scan_in and scan_out take the same budget.
-set_input_delay {*}$outside -max 900 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 900 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+source [file join [file dirname [file normalize [info script]]] budgets queue_slice.rebudget.tcl]

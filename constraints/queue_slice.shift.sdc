@@ -25,38 +25,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # Port budgets
-# The functional budgets stand, well inside the 10 ns shift cycle.
+# The functional budgets stand, well inside the 10 ns shift cycle. scan_en is timed as an
+# input rather than held at 1, because OpenSTA passes no rising edge through a clock gate
+# whose SE is held at 1 and leaves the registers behind it untimed. Both the scan and the
+# capture input of every flop are then timed at the shift clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-
-# Enqueue, from the intake
-set_input_delay {*}$outside -max 900 [get_ports enq_*]
-set_input_delay {*}$outside -min 0 [get_ports enq_*]
-
-# Command echo, from the echo fan-out
-set_input_delay {*}$outside -max 900 [get_ports echo_*]
-set_input_delay {*}$outside -min 0 [get_ports echo_*]
-
-# Configuration write bus, from the register file
-# Every write is a single-cycle transfer, so the bus takes the channel budget like any other input.
-set_input_delay {*}$outside -max 900 [get_ports config_*]
-set_input_delay {*}$outside -min 0 [get_ports config_*]
-
-# Queue credits, to the intake
-set_output_delay {*}$outside -max 900 [get_ports credit_*]
-set_output_delay {*}$outside -min 0 [get_ports credit_*]
-
-# Batch former
-set_input_delay {*}$outside -max 900 [get_ports {window_dir pop_* force_*}]
-set_input_delay {*}$outside -min 0 [get_ports {window_dir pop_* force_*}]
-set_output_delay {*}$outside -max 900 [get_ports {cand bank_aged head_changed read_* write_*}]
-set_output_delay {*}$outside -min 0 [get_ports {cand bank_aged head_changed read_* write_*}]
-
-# Scan chains and enable
-# scan_en is timed as an input rather than held at 1, because OpenSTA passes no rising edge
-# through a clock gate whose SE is held at 1 and leaves the registers behind it untimed. Both
-# the scan and the capture input of every flop are then timed at the shift clock.
-set_input_delay {*}$outside -max 900 [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 900 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+source [file join [file dirname [file normalize [info script]]] budgets queue_slice.rebudget.tcl]

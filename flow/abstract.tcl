@@ -23,16 +23,45 @@ if {$view eq "lef"} {
   odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 
-  # Hand-off view against the early one
-  # Obstructions on implant layers are left out of the comparison, since no router reads them.
-  # The ECO stage can bring the first SLVT cell, whose implant layers then join the view.
-  if {$source eq "final"} {
-    set routed {}
-    foreach layer [[[ord::get_db] getTech] getLayers] {
-      if {[$layer getType] in {ROUTING CUT}} {
-        lappend routed [$layer getName]
-      }
+  # Obstructions on implant layers
+  # An SLVT cell brings obstructions on SLVTN and SLVTP, which no router reads and the early view
+  # may not have, so the view keeps obstructions on routing and cut layers only.
+  set routed {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend routed [$layer getName]
     }
+  }
+  set file [open $folder/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      set skip [expr {$layer ni $routed}]
+    }
+    if {$skip} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  set file [open $folder/$level.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "abstract: $dropped lines of obstructions on other than routing and cut layers left out"
+
+  # Hand-off view against the early one
+  # The comparison reads routing and cut layers only, as both views now hold no others.
+  if {$source eq "final"} {
     foreach {name path} [list final $folder/$level.lef early $build/$level.lef] {
       set file [open $path]
       set kept {}
@@ -77,8 +106,19 @@ if {$source eq "early"} {
 set file [open [file dirname [info script]]/../constraints/$level.func.sdc]
 set lines [split [read $file] "\n"]
 close $file
+# The port budget set that the SDC sources from constraints/budgets/ is written in line.
+set expanded {}
+foreach line [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)}] {
+  if {[regexp {^\s*source .* budgets (\S+)\]\s*$} $line -> budget]} {
+    set file [open [file dirname [info script]]/../constraints/budgets/$budget]
+    lappend expanded {*}[split [string trimright [read $file] "\n"] "\n"]
+    close $file
+  } else {
+    lappend expanded $line
+  }
+}
 set file [open $folder/$level.abstract.sdc w]
-puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)}] "\n"]
+puts $file [join $expanded "\n"]
 close $file
 set ::clock_tree_built 1
 # The views are functional: the scan enable is held at 0 as in sign-off's func mode.

@@ -31,6 +31,28 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 size_sram_clock_gates
 pad_clock_buffers
+
+# Clock root at a partition's pin
+# The tree builder starts the register tree and the clock gates' tree each at the clock port, so
+# in the top the two part on the top's wire into the pin. In run 6's flat timing at FF that wire
+# took 173 ps to one root and 210 ps to the other inside u_slice3, none of it common to both, and
+# the derates on it cost the slice's hold paths 16 ps against the slice alone (-14.2 ps flat, +2.4
+# alone). A buffer beside the pin drives both trees, so the top's wire ends on one input and every
+# path inside shares it, at the top and alone.
+if {$level in $partitions} {
+  set clock_port [$block findBTerm clk]
+  set box [$clock_port getBBox]
+  insert_buffer -buffer_cell $clock_root_buffer -net [[$clock_port getNet] getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name clkbuf_pin -net_name clk_pin
+  set loads [[$clock_port getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "clock root: the clk pin still has [llength $loads] loads"
+  }
+  set root [[lindex $loads 0] getInst]
+  puts "clock root: [$root getName] beside the clk pin drives\
+    [expr {[llength [[[$root findITerm Y] getNet] getITerms]] - 1}] pins"
+}
 detailed_placement
 
 # Scan chains by clock leaf

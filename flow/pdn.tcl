@@ -41,14 +41,17 @@ if {$level in $partitions} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   # Vias through V6 and V8 are spaced out, because pdngen's default arrays break the deck's cut spacing there.
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+  # A stack's pads on M6 and M7 take the size of its array, and the deck allows M6 640 nm across
+  # its direction (M6.W.2), so the M5 to M8 stack under a 1.6 um M8 strap keeps to 6 rows.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # Partition grid
   # A partition's supply pins are horizontal M6 straps, so they are joined to the vertical M9
   # straps that cross them, through stacked vias spaced for V8.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -grid_over_boundary
-  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+  # The M7 pad of each stack is held to 640 nm across its direction (M7.W.2): 4 columns give 630 nm.
+  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 }
 pdngen
 

@@ -14,6 +14,15 @@ if {[regexp -line {^.*unconstrained endpoints.*$} $setup_log found]} {
 set_dont_use $placement_dont_use
 set_dont_use $slvt_cells
 
+# Tie cells
+# Synthesis gives each level one tie cell of each kind, and a tie's drive does not grow with its
+# threshold voltage. One tie beside each load keeps its pin within the slew limit (run 6's top
+# had one TIEHI on six pins of its port reset synchronizers, at 0.699 ns against 0.32).
+foreach {cell port} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # Unit fences of the top
 # Each unit of the top is fenced into its own part of the channels, so that only the buses
 # that must cross under the batch former do so. Synthesis keeps the unit's name on flops only.
