@@ -1314,28 +1314,32 @@ Run 6 was that first flat run. We measure, at each partition port, the delay
 that the top actually delivers, counted as the partition's constraints count
 it from the instance's mean register clock arrival, and take the latest at SS
 and the earliest at FF over the four slices. The rebudget set adds 25 ps to
-the latest and takes 20 ps off the earliest, since a partition's own
+the latest and takes 10 ps off the earliest, since a partition's own
 extraction reads hold 4 to 6 ps better than flat timing and a rebuilt
-partition moves its input cells. The main changes against the first set are
-below (ps, from ``constraints/budgets/``).
+partition moves its input cells. The partition's hold repair keeps another
+10 ps. We first took 20 ps off the earliest, but then the slice's enqueue
+inputs (878 ps latest, -12 ps earliest) left no room between setup and hold
+for the delay cells, which are about three times slower at SS than at FF,
+and hold after the clock tree came out at -15.6 ps. The main changes against
+the first set are below (ps, from ``constraints/budgets/``).
 
 ========================================================  =========  ========
 Port group                                                First set  Rebudget
 ========================================================  =========  ========
-Slice ``config_*``, min                                   0          63
+Slice ``config_*``, min                                   0          73
 Slice ``config_*``, max                                   900        692
-Slice ``window_dir``, ``pop_*``, ``force_*``, min         0          -26
+Slice ``window_dir``, ``pop_*``, ``force_*``, min         0          -16
 Slice ``enq_*``, max                                      900        878
 Slice ``cand`` and flags, outputs, max                    900        401
-Batch former configuration, min                           0          83
-Batch former ``cand`` and flags, min                      0          4
+Batch former configuration, min                           0          93
+Batch former ``cand`` and flags, min                      0          14
 Batch former ``cand`` and flags, max                      900        397
-Batch former ``window_dir``, ``pop_*``, ``force_*`` out   0          -52
+Batch former ``window_dir``, ``pop_*``, ``force_*`` out   0          -42
 ========================================================  =========  ========
 
 A negative minimum means the top delivers the data ahead of the partition's
 mean clock arrival, so the rebudget asks more hold padding there than the
-first set did. No layout is built on the rebudget set yet.
+first set did. Run 7 is the first layout built on the rebudget set.
 
 
 Throughput

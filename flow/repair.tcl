@@ -45,7 +45,14 @@ proc repair_setup {step} {
   global placement_dont_use slvt_cells setup_repair_margin slvt_limit level
   set_dont_use $placement_dont_use
   set_dont_use $slvt_cells
-  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  # After hold repair, removing buffers would take out the hold cells that it has just placed:
+  # on the slice under the rebudget's minimum input delays that left hold at -15.9 ps after the
+  # tree. Setup is then repaired by the other moves.
+  set options {}
+  if {[string match *after_hold $step]} {
+    set options -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 {*}$options
   record_repair $step
   if {[sta::worst_slack_cmd max] < 0} {
     unset_dont_use $slvt_cells
@@ -65,7 +72,7 @@ proc repair_setup {step} {
       }
     }
 
-    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 {*}$options
     set_dont_use $slvt_cells
     record_repair $step.slvt
   }

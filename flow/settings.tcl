@@ -97,6 +97,11 @@ set setup_repair_margin 20
 # estimate takes M5's.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Port registers within this share of the period of their clock's mean arrival at the slow corner
+# after the tree (sign-off allows 5%), and the buffer that delays a leaf net whose registers come
+# earlier.
+set port_skew_target 0.02
+set port_skew_buffer BUFx4_ASAP7_75t_L
 set clock_estimate_layer M5
 set clock_bottom_layer M4
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -23,9 +23,12 @@ INSTANCES = {
 
 # Margins
 # A partition's own extraction read hold 4 to 6 ps better than flat timing, and rebuilding it
-# moves its input buffers, so the earliest delivered delay is held 20 ps earlier. The latest is
+# moves its input buffers, so the earliest delivered delay is held 10 ps earlier, on top of the
+# 10 ps that the partition's hold repair keeps. With 20 ps here the slice's enqueue inputs had no
+# room left between setup and hold for the delay cells, which are three times slower at SS than
+# at FF (hold -15.6 ps after the tree, once setup repair had taken back its margin). The latest is
 # held 25 ps later for the top's own repair after the partitions change.
-MIN_MARGIN = 20.0
+MIN_MARGIN = 10.0
 MAX_MARGIN = 25.0
 
 DELAY = re.compile(r"^(set_(input|output)_delay) \{\*\}\$outside -(max|min) (-?[\d.]+) \[get_ports (\{[^}]*\}|\S+)\]\s*$")
