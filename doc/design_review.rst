@@ -377,3 +377,42 @@ reviewed from the requirements and the changed plan only.
      - minor
      - The plan says "can".
      - None needed.
+
+Window turns against the interface
+----------------------------------
+
+While the watermark bound was derived from the RTL, a directed probe showed that the interface
+had stated more than the plan and the RTL do. The plan turns the window when its own direction
+has no eligible head, and eligibility comes from the slices, which do not see the grant
+credits. This finding is a correction of the interface, not a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-43
+     - The interface said that the window turns within 2 cycles when no head of its
+       direction can be granted, a missing grant credit included, and that a rank out of
+       credits never holds back the other rank. In a read window whose reads of rank 1 have
+       no credit, a write of rank 0 with a free credit waits until those reads are granted.
+     - minor
+     - The interface now separates an eligible head from one that can be granted, and states
+       that an eligible head holds the window while its rank waits for credits. The wait is
+       bounded by the back end's echo delay, since each echoed column returns a credit.
+     - None in this build. The probe ran outside the testbench, and no directed case checks
+       the wait yet.
+   * - DR-44
+     - The interface gave no bound on how soon a watermark crossing turns a window that has
+       run its cost.
+     - minor
+     - The interface gives the cycles from the write grant that reaches the low watermark to
+       the first read grant (5), from the write that reaches the high watermark to the first
+       write grant (8), and what lengthens them.
+     - ``starve``: ``low_watermark_turns_the_window`` and
+       ``write_window_holds_above_low_watermark`` check the 5 cycles. The 8 cycles and the
+       longer cases were seen only in probes outside the testbench.

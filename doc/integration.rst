@@ -663,9 +663,6 @@ measured it, and otherwise that of the run named with it.
      - batch former 62.3% against 50%, over the window of 8 points above
        target (floorplan check, run 6). The slice's 61.5% against 54% is
        inside it
-   * - Watermark
-     - the interface gives no bound on how soon a watermark crossing turns a
-       window that has run its cost
 
 Run 6 shows nothing failing under six more of the top's rows in
 signoff/pending, which carry the figures of runs 3 and 4: routing (no

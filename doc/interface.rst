@@ -553,15 +553,24 @@ column follows the forced one by 4 cycles.
 Window turns
 ------------
 
-The block grants in windows of one direction. When no head of the window's
-direction can be granted and a head of the other direction can, at most 2
-cycles without a grant pass before the block grants in the other direction.
-A head can be granted here when it is a queue head, not held back by an older
-same-burst entry or by an aged head (see Age bound), its rank has a credit
-for it, and its bank group is past the spacing under Throughput. The 2 cycles
-come from the work reports of the slices, in which a queue whose next entry is
-on its way from the queue memory counts as work even when that entry turns out
-to be held back by an older same-burst entry.
+The block grants in windows of one direction. A head is eligible when it is a
+queue head that is not held back by an older same-burst entry or by an aged
+head (see Age bound), and it can be granted when it is eligible, its rank has
+a credit for it, and its bank group is past the spacing under Throughput.
+When no head of the window's direction is eligible and a head of the other
+direction can be granted, at most 2 cycles without a grant pass before the
+block grants in the other direction. The 2 cycles come from the work reports
+of the slices, in which a queue whose next entry is on its way from the queue
+memory counts as work even when that entry turns out to be held back by an
+older same-burst entry.
+
+An eligible head holds the window even while its rank has no credit for it,
+because the slices report eligibility and only the batch former sees the
+credits. The other direction then waits until that rank's column echoes
+bring credits back and the head is granted, or until a watermark turns the
+window once it has run its cost. For example, in a read window whose reads
+of rank 1 are out of credits, a write of rank 0 waits for those reads,
+although rank 0 has a credit for it.
 
 Age bound
 ---------
@@ -788,6 +797,37 @@ The fields mean the following.
 * The watermarks count write entries in the whole block (0 to 256). The
   turnaround costs are in ``clk`` cycles and set how long a window must run
   before a watermark may turn it. The age limit is in ``clk`` cycles.
+
+  For a grant on the pins in cycle *T*, the block judges the watermarks from
+  the writes that left the intake FIFO up to edge *T* - 7, less the write
+  grants on the pins up to cycle *T* - 5. The count is kept in the slices and
+  passes the batch former's input register and its window register before
+  the pick, and the grant takes two more registers to the pins. Once the
+  window has run its cost, the first grant of the other direction is
+  therefore on the pins 5 cycles after the write grant that brings the count
+  down to the low watermark. A write driven in cycle 0 that brings the count
+  up to the high watermark, and passes the FIFO at once, is followed by the
+  first write grant in cycle 8. For example, with a low watermark of 4, a
+  write grant in cycle 100 that leaves 4 writes is followed by a read in
+  cycle 105. Up to four more writes can be granted in cycles 101 to 104, so a
+  write window can end below its low watermark.
+
+  A window runs its cost from its first cycle, which comes at least 2 cycles
+  before its first grant is on the pins. For a window whose first grant is on
+  the pins in cycle *W* and whose cost is *c* cycles, the first grant of the
+  other direction is due by cycle *W* + *c*, or by the cycle given above if
+  that is later.
+
+  These cycles hold when a head of the other direction can be granted, as
+  defined under Window turns. While none can, for example because its rank has
+  no grant credit for it, the grant waits, and no head of the old direction is
+  granted meanwhile. A head is also offered late when its bank group still
+  holds heads of the old direction, because a bank group offers the window's
+  direction first and sees the new window 2 cycles after the turn. Such a head
+  reaches the pick 4 cycles late. When every head of the new direction waits
+  in this way, the first of them is on the pins 4 cycles later than above (9
+  cycles after the write grant at the low watermark), and no grant is made in
+  the 4 cycles before it. Forced grants (see Age bound) go ahead of the turn.
 * The rank depth is the number of grants that each rank may have
   outstanding, 1 to 6. The not-ready limit is the number of them that may be
   for heads that are not ready, 0 to the rank depth. A limit of 0 grants only
@@ -930,7 +970,9 @@ in which descriptors are sampled at the pins.
    * - Grant credits
      - A grant and a returning column echo of one rank in the same cycle both
        count. A rank that is out of credits or at its not-ready limit does
-       not hold back the other rank, and a rank at its not-ready limit is
+       not hold back the other rank's heads of the window's direction, but
+       its eligible heads still hold the window (see Window turns). A rank at
+       its not-ready limit is
        still granted ready heads. While an aged head that is not ready waits
        for its rank's not-ready limit, no other not-ready head of that rank is
        granted (see Age bound). An echo lowers the not-ready counts when its

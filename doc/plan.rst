@@ -1240,7 +1240,16 @@ Clocks
 
 ``clk`` enters under the batch former, and each slice has its clock pin at
 mid-height on its edge facing the batch former, so the top's tree is a short
-symmetric trunk, balanced to the partitions' clock-pin latencies. Uncertainty
+symmetric trunk, balanced to the partitions' clock-pin latencies. Inside each
+partition a single clock buffer sits beside the clock pin and drives the
+register tree and the clock gates' tree. Without it the two trees part on the
+top's wire into the pin, and the derates on that wire are pessimism that no
+common path takes back (run 6's flat timing at FF found 173 ps and 210 ps on
+the wire to the two roots in one slice, and 16 ps less hold than the slice
+alone). The registers on the top's own port paths are kept within 2% of the
+period of their mean arrival after the tree. A leaf whose registers arrive
+earlier than that gets a buffer, because the tree builder balances the
+branches behind clock gates only coarsely. Uncertainty
 is 38 ps for setup and 8 ps for hold on all clocks. Derates are 5% early and
 late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only.
 Setup is closed at SS (0.63 V, 100 C), and hold at SS and FF.
@@ -1418,6 +1427,10 @@ follow from it.
      - grid on M8 and M9, whose straps are its supply pins
 
 Inside the slices, M5 straps over the SRAMs reach their M4 supply pins.
+At the top, the via stacks from M5 to M8 and from the partitions' M6 pins to
+M9 leave pads on M6 and M7 as large as the array of cuts. The rules allow
+640 nm across each layer's direction, so the M5 stack keeps to 6 rows (a
+444 nm pad) and the partition stack to 4 columns (a 630 nm pad).
 
 SLVT cells stay at or below 25% of the cells of each level, because the
 leakage budget covers 24 copies of the block. Synthesis maps to RVT and LVT

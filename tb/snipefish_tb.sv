@@ -18,6 +18,7 @@ module snipefish_tb;
   localparam int EMPTY_LATENCY = 8;
   localparam int FORCE_RESEND = 8;
   localparam int GROUP_SPACING = 4;
+  localparam int WATERMARK_TURN = 5;
   localparam int AGE_ORDER_MARGIN = 4;
   localparam int LOST_SLOT_RELEASE = 3;
   localparam int FILL_GROUPS [5] = '{5, 6, 7, 0, 1};
@@ -1955,10 +1956,15 @@ module snipefish_tb;
 
   // Twelve writes of rank 0 open a write window over four reads of rank 1, by the high watermark or
   // because no read is waiting. With one grant credit per rank the writes go out one at a time, and
-  // the reads must follow once the write occupancy has fallen to the low watermark of 4, and not
-  // before. The window has by then run far longer than its turnaround cost.
+  // the first read must follow within 5 cycles of the write grant that leaves the low watermark of 4
+  // writes, and not before it. The window has by then run far longer than its turnaround cost.
   task automatic watermark_turns(string name, logic [31:0] window, logic [31:0] turnaround);
     int writes_left;
+    int occupancy;
+    longint window_start;
+    longint crossed;
+    longint turned;
+    longint bound;
     bit read_seen;
     begin_case(name);
     next_tag = DIRECTED_TAG;
@@ -1975,25 +1981,51 @@ module snipefish_tb;
       send(1'b0, 32 + 4 * i, 18'd720);
     wait_cycles(16);
 
+    // Occupancy from the grants
+    // The write occupancy is not seen at the pins. Every write has reached its queue by now and
+    // none is granted yet, so we start from the writes waiting on the board and take one off for
+    // each write grant.
+    occupancy = 0;
+    foreach (board.pending[i])
+      if (board.pending[i].direction)
+        occupancy++;
     backend.hold_commands = 0;
     read_seen = 0;
     writes_left = 0;
+    window_start = -1;
+    crossed = -1;
+    turned = -1;
     while (!board.empty() && !read_seen) begin
       next_cycle();
+      if (grant_valid && grant_direction(grant_data)) begin
+        if (window_start < 0)
+          window_start = cycle;
+        occupancy--;
+        if (crossed < 0 && occupancy <= int'(window[24:16]))
+          crossed = cycle;
+      end
       if (grant_valid && !grant_direction(grant_data)) begin
         read_seen = 1;
+        turned = cycle;
         foreach (board.pending[i])
           if (board.pending[i].direction)
             writes_left++;
       end
     end
-    $display("first read granted with %0d writes left", writes_left);
-    if (writes_left < 2)
-      report($sformatf("first read granted with %0d writes left, after the occupancy had passed the low watermark of %0d",
-                       writes_left, window[24:16]));
-    if (writes_left > int'(window[24:16]) + 1)
+
+    // The window's cost runs from its first cycle, at least 2 cycles before its first grant on the
+    // pins, so the first write grant plus the cost is a safe limit for it.
+    if (crossed < 0) begin
       report($sformatf("first read granted with %0d writes left, above the low watermark of %0d", writes_left,
                        window[24:16]));
+    end else begin
+      bound = latest(crossed + WATERMARK_TURN, window_start + longint'(turnaround[7:0]));
+      $display("first read granted with %0d writes left, %0d cycles after the write grant that reached the low watermark",
+               writes_left, turned - crossed);
+      if (turned > bound)
+        report($sformatf("first read granted %0d cycles after the write grant that reached the low watermark of %0d, bound %0d",
+                         turned - crossed, window[24:16], bound - crossed));
+    end
     drain();
     reg_write(CREDIT, reset_value[CREDIT]);
     reg_write(WINDOW, reset_value[WINDOW]);

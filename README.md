@@ -58,10 +58,10 @@ rebudget: constraints/budgets/ holds the partitions' rebudget set, generated fro
 timing by scripts/rebudget.py, which no layout has been built on yet. The batch former's final
 utilization (62.3% against 50% and 8 points of window) comes from its port hold cells under the
 first budget set. The ECO stage's rerouting path does not yet converge, so the stage now keeps
-the routing whenever threshold-voltage swaps meet setup and hold. The watermark bound in the
-interface is still open. `make handoff RUN=6` built every hand-off file (handoff/manifest.tsv),
-and its read, GDS and pin checks pass, but the Liberty views read port slack up to 53.5 ps more
-optimistic than sign-off, since they leave out the 5% derates (handoff/checks.txt).
+the routing whenever threshold-voltage swaps meet setup and hold. `make handoff RUN=6` built
+every hand-off file (handoff/manifest.tsv), and its read, GDS and pin checks pass, but the
+Liberty views read port slack up to 53.5 ps more optimistic than sign-off, since they leave out
+the 5% derates (handoff/checks.txt).
 
 ## Layout
 
