@@ -1,19 +1,11 @@
-include = "signoff/batch_former.limits.toml"
+# The port budgets are the rebudget set's, in a file that scripts/rebudget.py writes.
+include = ["signoff/batch_former.limits.toml", "signoff/batch_former.budgets.toml"]
 design = "designs/batch_former.json"
 
 [files]
 synth = "build/batch_former/1_synth.v"
 odb = "build/batch_former/final.odb"
 gds = "build/batch_former/final.gds"
-
-# First budget set: every partition port is registered inside, and the top's channel wiring
-# gets what the two sides leave of the cycle.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8
 
 [[mode]]
 name = "func"

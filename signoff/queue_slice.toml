@@ -1,19 +1,11 @@
-include = "signoff/queue_slice.limits.toml"
+# The port budgets are the rebudget set's, in a file that scripts/rebudget.py writes.
+include = ["signoff/queue_slice.limits.toml", "signoff/queue_slice.budgets.toml"]
 design = "designs/queue_slice.json"
 
 [files]
 synth = "build/queue_slice/1_synth.v"
 odb = "build/queue_slice/final.odb"
 gds = "build/queue_slice/final.gds"
-
-# First budget set: every partition port is registered inside, and the top's channel wiring
-# gets what the two sides leave of the cycle.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8
 
 [[mode]]
 name = "func"
