@@ -404,8 +404,10 @@ credits. This finding is a correction of the interface, not a change of the desi
      - The interface now separates an eligible head from one that can be granted, and states
        that an eligible head holds the window while its rank waits for credits. The wait is
        bounded by the back end's echo delay, since each echoed column returns a credit.
-     - None in this build. The probe ran outside the testbench, and no directed case checks
-       the wait yet.
+     - ``starve``: ``credit_held_read_window_holds_the_write`` (the write waits for the reads
+       and follows the last of them within 2 cycles without a grant) and
+       ``high_watermark_turns_the_credit_held_window`` (the high watermark turns the window while
+       the reads wait).
    * - DR-44
      - The interface gave no bound on how soon a watermark crossing turns a window that has
        run its cost.
@@ -414,5 +416,8 @@ credits. This finding is a correction of the interface, not a change of the desi
        the first read grant (5), from the write that reaches the high watermark to the first
        write grant (8), and what lengthens them.
      - ``starve``: ``low_watermark_turns_the_window`` and
-       ``write_window_holds_above_low_watermark`` check the 5 cycles. The 8 cycles and the
-       longer cases were seen only in probes outside the testbench.
+       ``write_window_holds_above_low_watermark`` check the 5 cycles, and
+       ``high_watermark_turns_the_read_window``, ``high_watermark_turns_the_credit_held_window``
+       and ``high_watermark_waits_for_the_read_window_cost`` the 8 cycles and the window's cost.
+       The 4 cycles of a head whose bank group still holds heads of the old direction are seen
+       only in a probe outside the testbench.

@@ -19,6 +19,8 @@ module snipefish_tb;
   localparam int FORCE_RESEND = 8;
   localparam int GROUP_SPACING = 4;
   localparam int WATERMARK_TURN = 5;
+  localparam int HIGH_WATERMARK_TURN = 8;
+  localparam int TURN_IDLE_CYCLES = 2;
   localparam int AGE_ORDER_MARGIN = 4;
   localparam int LOST_SLOT_RELEASE = 3;
   localparam int FILL_GROUPS [5] = '{5, 6, 7, 0, 1};
@@ -328,6 +330,43 @@ module snipefish_tb;
         return collected_at[i];
     return -1;
   endfunction
+
+  // Cycle of the first collected grant of a direction, or -1
+  function automatic longint first_granted(logic direction);
+    foreach (collected[i])
+      if (grant_direction(collected[i]) == direction)
+        return collected_at[i];
+    return -1;
+  endfunction
+
+  // Collected grants of a direction on the pins before a cycle, and the last of them
+  function automatic int granted_before(logic direction, longint upto, output longint last);
+    int n;
+    n = 0;
+    last = -1;
+    foreach (collected[i])
+      if (grant_direction(collected[i]) == direction && collected_at[i] < upto) begin
+        n++;
+        last = collected_at[i];
+      end
+    return n;
+  endfunction
+
+  task automatic await_direction(logic direction, int limit);
+    int waited;
+    waited = 0;
+    while (first_granted(direction) < 0 && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+  endtask
+
+  // A descriptor passes the intake FIFO at once when its credit is on the pins 2 cycles after it
+  task automatic check_intake_passed(string what);
+    wait_cycles(2);
+    if (driver.credits() != INTAKE_DEPTH)
+      report($sformatf("%s held in the intake FIFO, %0d descriptor credits 2 cycles after it", what, driver.credits()));
+  endtask
 
   // Cycle in which the descriptor just sent was sampled
   function automatic longint sent_cycle();
@@ -1538,6 +1577,10 @@ module snipefish_tb;
     write_behind_read_candidates();
     watermark_turns("low_watermark_turns_the_window", 32'h0004_0008, 32'h0);
     watermark_turns("write_window_holds_above_low_watermark", 32'h0004_0030, 32'h0404);
+    high_watermark_turns("high_watermark_turns_the_read_window", 32'h0000, 18'd760);
+    high_watermark_turns("high_watermark_waits_for_the_read_window_cost", 32'h3000, 18'd764);
+    credit_held_read_window("credit_held_read_window_holds_the_write", 1'b0);
+    credit_held_read_window("high_watermark_turns_the_credit_held_window", 1'b1);
     windows_last_their_cost();
   endtask
 
@@ -2030,6 +2073,169 @@ module snipefish_tb;
     reg_write(CREDIT, reset_value[CREDIT]);
     reg_write(WINDOW, reset_value[WINDOW]);
     reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    end_case();
+  endtask
+
+  // A lone write leaves a write window, sixteen reads of rank 1 turn it to reads, and eight writes of
+  // rank 0 then come one a cycle into bank groups without reads, up to the high watermark of 8.
+  // Two grant credits a rank, and reads to rows that their banks do not hold open, keep reads
+  // waiting well past the turn. A write driven in cycle S passes eight registers before a grant
+  // that counts it is on the pins: the intake's port and send registers, the slice's input
+  // register and write count, the batch former's input register and both_write, the grant register
+  // and the port register. So no write may be on the pins before S + 8, and the first one is due
+  // by S + 8, or by the first read grant plus the read window's cost if that is later.
+  task automatic high_watermark_turns(string name, logic [31:0] turnaround, logic [17:0] read_row);
+    int reads;
+    int high;
+    int reads_left;
+    longint window_start;
+    longint crossed;
+    longint first_write;
+    longint last_read;
+    longint bound;
+    begin_case(name);
+    next_tag = DIRECTED_TAG;
+    reads = 16;
+    high = 8;
+    reg_write(AGE, 1023);
+    reg_write(TURNAROUND, turnaround);
+    reg_write(WINDOW, 32'(high));
+    reg_write(CREDIT, 32'h0102);
+    send(1'b1, 28, 18'd750);
+    await_grants(200);
+
+    start_collecting();
+    for (int i = 0; i < reads; i++)
+      send(1'b0, 32 + 2 * i, read_row);
+    for (int i = 0; i < high; i++)
+      send(1'b1, 4 * (i % 4) + i / 4, 18'd770);
+    crossed = sent_cycle();
+    check_intake_passed("the write that reached the high watermark was");
+    await_direction(1'b1, 400);
+    collecting = 0;
+
+    window_start = first_granted(1'b0);
+    first_write = first_granted(1'b1);
+    if (first_write < 0) begin
+      report("no write granted within 400 cycles of reaching the high watermark");
+    end else begin
+      reads_left = reads - granted_before(1'b0, first_write, last_read);
+      bound = latest(crossed + HIGH_WATERMARK_TURN, window_start + longint'(turnaround[15:8]));
+      $display("first write granted %0d cycles after the write that reached the high watermark, %0d reads waiting, bound %0d",
+               first_write - crossed, reads_left, bound - crossed);
+      if (reads_left == 0)
+        report("every read was granted before the first write, so the high watermark was not what turned the window");
+      else if (first_write < crossed + HIGH_WATERMARK_TURN)
+        report($sformatf("write granted %0d cycles after the write that reached the high watermark, before the count can be seen, with %0d reads waiting",
+                         first_write - crossed, reads_left));
+      if (first_write > bound)
+        report($sformatf("first write granted %0d cycles after the write that reached the high watermark of %0d, bound %0d",
+                         first_write - crossed, high, bound - crossed));
+    end
+    drain();
+    restore_window_registers();
+    end_case();
+  endtask
+
+  task automatic restore_window_registers();
+    reg_write(CREDIT, reset_value[CREDIT]);
+    reg_write(WINDOW, reset_value[WINDOW]);
+    reg_write(TURNAROUND, reset_value[TURNAROUND]);
+    reg_write(AGE, AGE_DEFAULT);
+  endtask
+
+  // With one grant credit a rank and the back end holding its commands, a read of rank 1 takes its
+  // rank's credit and three more reads of rank 1 hold a read window without one. A write of rank 0,
+  // whose credit is free, must wait behind them while the occupancy stays below the high watermark
+  // of 4. Without a watermark, the back end then issues its commands, the reads go out one per
+  // echo, and the write must follow the last read with at most 2 cycles without a grant. The last
+  // read stops being eligible when it is picked, and both grants pass the grant register and the
+  // port register after their picks, so the cycles between them at the pins are those between the
+  // picks. With a watermark, three more writes raise the occupancy to 4 during the wait, and the
+  // first write is due 8 cycles after the last of them is driven, with the reads still waiting and
+  // the window's cost of 32 long run.
+  task automatic credit_held_read_window(string name, bit raise_to_high);
+    logic [31:0] turnaround;
+    int high;
+    longint write_sent;
+    longint window_start;
+    longint crossed;
+    longint first_write;
+    longint last_read;
+    longint bound;
+    int reads_before;
+    begin_case(name);
+    next_tag = DIRECTED_TAG;
+    turnaround = 32'h2008;
+    high = 4;
+    reg_write(AGE, 1023);
+    reg_write(TURNAROUND, turnaround);
+    reg_write(WINDOW, 32'(high));
+    reg_write(CREDIT, 32'h0101);
+    backend.hold_commands = 1;
+    start_collecting();
+    send(1'b0, 63, 18'd780);
+    await_grants(200);
+    for (int i = 0; i < 3; i++)
+      send(1'b0, 32 + 4 * i, 18'd780);
+    wait_cycles(16);
+    send(1'b1, 0, 18'd790);
+    write_sent = sent_cycle();
+    wait_cycles(64);
+
+    // Wait without credits
+    window_start = first_granted(1'b0);
+    if (first_granted(1'b1) >= 0)
+      report($sformatf("write of rank 0 granted %0d cycles after it was sent, while the reads of rank 1 held the window without a credit",
+                       first_granted(1'b1) - write_sent));
+    reads_before = granted_before(1'b0, cycle + 1, last_read);
+    if (reads_before != 1)
+      report($sformatf("%0d reads of rank 1 granted while their rank had no credit", reads_before - 1));
+
+    if (raise_to_high) begin
+      for (int i = 1; i < high; i++)
+        send(1'b1, 4 * i, 18'd790);
+      crossed = sent_cycle();
+      check_intake_passed("the write that reached the high watermark was");
+      await_direction(1'b1, 200);
+      first_write = first_granted(1'b1);
+      reads_before = granted_before(1'b0, first_write, last_read);
+      bound = latest(crossed + HIGH_WATERMARK_TURN, window_start + longint'(turnaround[15:8]));
+      if (first_write < 0) begin
+        report("no write granted within 200 cycles of reaching the high watermark while reads held the window without a credit");
+      end else begin
+        $display("first write granted %0d cycles after the write that reached the high watermark, bound %0d",
+                 first_write - crossed, bound - crossed);
+        if (first_write < crossed + HIGH_WATERMARK_TURN)
+          report($sformatf("write granted %0d cycles after the write that reached the high watermark, before the count can be seen",
+                           first_write - crossed));
+        if (first_write > bound)
+          report($sformatf("first write granted %0d cycles after the write that reached the high watermark of %0d, bound %0d",
+                           first_write - crossed, high, bound - crossed));
+        if (reads_before != 1)
+          report($sformatf("%0d reads of rank 1 granted without a credit before the write", reads_before - 1));
+      end
+      backend.hold_commands = 0;
+    end else begin
+      backend.hold_commands = 0;
+      await_direction(1'b1, 400);
+      first_write = first_granted(1'b1);
+      reads_before = granted_before(1'b0, first_write, last_read);
+      if (first_write < 0) begin
+        report("no write granted within 400 cycles of the back end issuing its commands");
+      end else begin
+        $display("write granted after %0d of 4 reads, %0d cycles after the last of them", reads_before,
+                 first_write - last_read);
+        if (reads_before != 4)
+          report($sformatf("write granted with %0d reads of rank 1 waiting for credits", 4 - reads_before));
+        else if (first_write - last_read - 1 > TURN_IDLE_CYCLES)
+          report($sformatf("%0d cycles without a grant between the last read and the write, at most %0d",
+                           first_write - last_read - 1, TURN_IDLE_CYCLES));
+      end
+    end
+    collecting = 0;
+    drain();
+    restore_window_registers();
     end_case();
   endtask
 
