@@ -38,6 +38,147 @@ proc put_back_wires {{rerouted {}}} {
   }
 }
 
+# Layout of a cell
+# The threshold voltage variants of a cell share its layout, so a swap between them leaves the
+# cell as it was.
+proc layout {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} cell
+  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Extracted parasitics, read again at every corner
+proc read_extracted_again {} {
+  global corners build sdc
+  foreach corner $corners {
+    read_spef -corner $corner $build/11_eco.spef
+  }
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Second session: rerouting
+# The swaps of the first session are applied before the incremental global routing opens, so that
+# they keep every wire, and its parasitics hold for these wires.
+if {[info exists ::env(ECO_REROUTE)]} {
+  set file [open $build/11_eco.swaps]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line ne ""} {
+      lassign $line name master
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  close $file
+  read_extracted_again
+  record_repair vt_swap
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [layout $inst]
+  }
+  global_route -start_incremental
+  # Repair
+  # Repair estimates each net that it changes from placement, and the others keep their extracted
+  # parasitics. Without an estimate source it keeps the extracted network of a changed net, whose
+  # pins no longer match it.
+  estimate_parasitics -placement
+  read_extracted_again
+  size_sram_clock_gates
+  repair_design
+  repair_setup setup
+  repair_hold hold
+  repair_setup setup_after_hold
+
+  # Legalization
+  # Cells whose layout repair left alone are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [layout $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  pad_clock_buffers
+  detailed_placement -max_displacement $repair_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of changed nets
+  # A net keeps its wire only if its pins and their cells' layouts are as before, because the
+  # router takes an existing wire as it is.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [layout $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $pins_before $name]
+        || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$level: [dict size $changed] nets rerouted"
+  global_route -end_incremental -congestion_report_file $build/11_eco.congestion
+
+  # Detailed routing
+  # The router can stop with DRT-1231 on a pin without an access point on a net that repair did
+  # not touch. That net's wire is then removed as well and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $build/11_eco.drc -verbose 1]} message]} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have} $route_log -> pin_name]} {
+      error "$level: detailed routing stopped ($message)"
+    }
+    # The database keeps the router's escapes in the name, as in \[21\].
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "$level: detailed routing stopped at $pin_name, which is not in the database"
+    }
+    set net [$iterm getNet]
+    puts "$level: $pin_name has no access point, rerouting [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # Violations left at convergence are carried on, as after the first detailed routing.
+  set violations [drt::detailed_route_num_drvs]
+  puts "$level: $violations routing violations at convergence, listed in $build/11_eco.drc"
+
+  # Database, written ahead of extraction
+  write_db $build/11_eco.odb
+
+  # Extraction of the repaired design
+  read_extracted_parasitics $build/11_eco.spef
+  record_repair rerouted
+
+  # Report
+  stage_report 11_eco {{report_check_types -max_slew -max_capacitance -max_fanout -violators}}
+  exit
+}
+
 # Extraction
 keep_wires
 define_process_corner -ext_model_index 0 X
@@ -69,21 +210,17 @@ if {![misses extracted]} {
   finish_without_routing
 }
 
-# Pins of every net and the layout of every cell before repair
-# The threshold voltage variants of a cell share its layout, so a swap between them leaves the
-# cell as it was.
-proc layout {inst} {
-  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} cell
-  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
-}
 
+# Pins of every net and the layout of every cell before repair
 set pins_before {}
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 set cells_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [layout $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair crashes in the global router's callback (signal 11) unless an incremental global
@@ -153,124 +290,37 @@ foreach {from to} {R L L SL} {
   }
 }
 
-# The swapped cells' wires are put back, and with them the extracted parasitics.
-proc read_extracted_again {} {
-  global corners build sdc
-  foreach corner $corners {
-    read_spef -corner $corner $build/11_eco.spef
-  }
-  read_constraints $sdc
-  set_propagated_clock [all_clocks]
-}
 
+# The swapped cells' wires are put back, and with them the extracted parasitics.
 put_back_wires
 read_extracted_again
 record_repair vt_swap
 check_slvt_share
-# Slew and capacitance misses alone keep the routing and go to sign-off as they are. The
-# rerouting path below is not yet sound on these databases. On run 6 it stalled at 72 violations
-# on the batch former, and on the top, whose only misses were the six pins of one tie net, it
-# still had 794 in its second iteration when it was stopped.
+# Slew and capacitance misses alone keep the routing and go to sign-off as they are. Rerouting
+# for them alone did not converge on run 7's slice: six scan enable pins at 0.324 ns behind a
+# BUFx16f already at SLVT needed one buffer on one net, and the router, in a fresh session on
+# the slice's own routed database, went from 1,037 to 987 violations of M1 and M2 spacing away
+# from the two nets it had changed, as it had on the session's restored wires (1,037, 987, 986).
 if {![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0)} {
   finish_without_routing
 }
 
-# Repair
-# Repair estimates each net that it changes from placement, and the others keep their extracted
-# parasitics. Without an estimate source it keeps the extracted network of a changed net, whose
-# pins no longer match it.
-estimate_parasitics -placement
-read_extracted_again
-size_sram_clock_gates
-repair_design
-repair_setup setup
-repair_hold hold
-repair_setup setup_after_hold
-
-# Legalization
-# Cells whose layout repair left alone are locked, so that only new and resized cells move.
-set locked {}
+# Rerouting in a fresh session
+# Extraction in this session has rewritten every wire, and the wires put back from their copies
+# are not the router's own: on run 7's top, rerouting on them found 919 violations after its
+# first iteration, and the same repair in a fresh session 65. A second session therefore opens
+# the routed database as the router left it, applies the swaps of this one and reads its
+# parasitics, and repairs and reroutes from there.
+set file [open $build/11_eco.swaps w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [layout $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+    puts $file [list $name [[$inst getMaster] getName]]
   }
 }
-pad_clock_buffers
-detailed_placement -max_displacement $repair_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+close $file
+puts "$level: rerouting in a second session"
+if {[catch {exec env ECO_REROUTE=1 openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr} message]} {
+  error "$level: rerouting session failed ($message)"
 }
-check_placement -verbose
-
-# Wires of changed nets
-# A net keeps its wire only if its pins and their cells' layouts are as before, because the
-# router takes an existing wire as it is.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [layout $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $pins_before $name]
-      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-    dict set changed $name $net
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "$level: [dict size $changed] nets rerouted"
-keep_wires
-global_route -end_incremental -congestion_report_file $build/11_eco.congestion
-put_back_wires $changed
-
-# Detailed routing
-# The router can stop with DRT-1231 on a pin without an access point on a net that repair did
-# not touch. That net's wire is then removed as well and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $build/11_eco.drc -verbose 1]} message]} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have} $route_log -> pin_name]} {
-    error "$level: detailed routing stopped ($message)"
-  }
-  # The database keeps the router's escapes in the name, as in \[21\].
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error "$level: detailed routing stopped at $pin_name, which is not in the database"
-  }
-  set net [$iterm getNet]
-  puts "$level: $pin_name has no access point, rerouting [$net getName]"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# Violations left at convergence are carried on, as after the first detailed routing.
-set violations [drt::detailed_route_num_drvs]
-puts "$level: $violations routing violations at convergence, listed in $build/11_eco.drc"
-
-# Database, written ahead of extraction
-write_db $build/11_eco.odb
-
-# Extraction of the repaired design
-read_extracted_parasitics $build/11_eco.spef
-record_repair rerouted
-
-# Report
-stage_report 11_eco {{report_check_types -max_slew -max_capacitance -max_fanout -violators}}
+exit
