@@ -8,10 +8,11 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**The design is not signed off.** The figures below come from run 6, which
-built every level from a clean checkout and ran ``make signoff`` on it at
-commit bce1e79. Both partitions end SIGNOFF PASS and the top ends SIGNOFF
-FAIL. Where run 6 has not measured a figure yet, the text says so. The misses
+**The design is not signed off.** The figures below come from run 7, which
+built every level from a clean checkout on the rebudget set and ran ``make
+signoff`` on it at commit ace810d. The batch former ends SIGNOFF PASS, and
+the slice and the top end SIGNOFF OPEN. A figure that is still run 6's says
+so. The misses
 are listed under Open items. Figures that rest on a partition's abstract or
 Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
@@ -24,7 +25,7 @@ former stands full height in the middle with two slices on each side. The
 top's own logic sits in the three vertical channels, each 11.664 um wide, in
 the 11.664 um south channel and in the 9.936 um channel between the lower and
 upper slices. The east margin is 8.208 um and the north margin 2.160 um. In
-run 6 the slice is 127.440 x 71.712 um and the batch former 20.736 x 153.360
+run 7 the slice is 127.440 x 71.712 um and the batch former 20.736 x 153.360
 um, as derived in the Snipefish-MCS specification, section Changes after the
 first full pass.
 
@@ -232,28 +233,28 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 6)
-     - IR drop (run 6)
+     - Power (run 7)
+     - IR drop (run 7)
      - Limit
    * - ``queue_slice``, each of four
-     - 14.35 mW, estimate (7.24 mW of it comes from the SRAMs'
+     - 14.50 mW, estimate (7.24 mW of it comes from the SRAMs'
        typical-only model)
-     - 0.26% (1.82 mV on ``VDD``), estimate for the same reason
+     - 0.25% (1.75 mV), estimate for the same reason
      - 0.6%
    * - ``batch_former``
-     - 3.41 mW
-     - 0.26% (1.83 mV on ``VSS``)
+     - 3.40 mW
+     - 0.25% (1.78 mV)
      - 0.6%
    * - ``snipefish`` top
-     - 64.67 mW for the block, estimate (60.81 mW of it is the partitions'
-       figures above, 3.86 mW the top's own cells)
-     - 0.66% (4.63 mV on ``VDD``), estimate
+     - 65.11 mW for the block, estimate (61.39 mW of it is the partitions'
+       figures above, 3.71 mW the top's own cells)
+     - 0.80% (5.63 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
 net in the slice, 84 in the batch former). The top's run counts each
 partition with the power of its own run, so the top's figures are estimates
-on the same grounds as the slice's. Added, the two levels drop at most 0.92%
+on the same grounds as the slice's. Added, the two levels drop at most 1.05%
 against the specification's 2%.
 
 
@@ -268,7 +269,7 @@ balance its clock against that arrival, not against the clock pin. The late
 arrival counts for setup and the early one for hold.
 
 The top's sign-off takes one port register near the mean as the reference of
-the budgets. Its mean arrival in run 6 is below. The late and early arrivals
+the budgets. Its mean arrival in run 7 is below. The late and early arrivals
 lie either side of it through the 5% derates. The sign-off report gives only
 the mean, and the hand-off's reference check prints both.
 
@@ -283,18 +284,18 @@ the mean, and the hand-off's reference check prints both.
      - FF
    * - ``clk``
      - in ``u_intake``
-     - 641.8 ps
-     - 480.9 ps
-     - 391.2 ps
+     - 556.6 ps
+     - 417.4 ps
+     - 339.5 ps
    * - ``reg_clk``
      - in ``u_register_port``
-     - 158.9 ps
-     - 115.7 ps
-     - 92.8 ps
+     - 164.4 ps
+     - 119.1 ps
+     - 95.3 ps
 
-The ``clk`` port registers spread by 74.8 ps at SS in run 6, against the
-specification's 62.5 ps (27 of 177 registers outside it, see Open items). At
-TT and FF they are within it (54.3 and 42.5 ps).
+The ``clk`` port registers spread by 112.5 ps at SS in run 7, against the
+specification's 62.5 ps (27 of 177 registers outside it, see Open items), and
+by 81.6 and 63.1 ps at TT and FF.
 
 
 Port budgets
@@ -416,8 +417,8 @@ The block has 11 scan chains, all on the west edge. In functional mode
 ``scan_en`` and ``scan_mode`` are held at 0. In shift mode both are 1, both
 clocks run at 10 ns and the resets are held inactive. The ASAP7 scan flop has
 only an inverted output, so a chain inverts at some stages. Chain lengths are
-those of run 6's final databases, as the floorplan check counts them. In
-run 6's scan shift simulation both chains of the slice (2,582 flops) and of
+those of run 7's final databases, as the floorplan check counts them. In
+run 7's scan shift simulation both chains of the slice (2,582 flops) and of
 the batch former (1,037 flops) shifted without a wrong bit, and so did all 11
 chains of the top with the partitions' final netlists inside it.
 
@@ -543,17 +544,20 @@ its constraints, after the reference register is found.
 ``scripts/rebudget.py FLAT_LOGS RUN`` writes the rebudget set and its
 delivered delays from the slow and fast logs of a flat timing run, and renews
 the first set's slack table from the same run. The rebudget set's own port
-slack can only come from a run built on it. Run 6 is built on the first set.
-The slack table and the rebudget set in the checkout come from run 6's flat
-timing. No layout has been built on the rebudget set yet.
+slack can only come from a run built on it. Run 6 is built on the first set,
+and the slack table and the rebudget set in the checkout come from its flat
+timing. Run 7 is built on the rebudget set, and its flat timing gives the
+rebudget set's own port slack (runs/007_rebudget.rst). Sign-off's port
+limits for each partition come from the same script
+(``signoff/PARTITION.budgets.toml``).
 
 
-Sign-off of run 6
+Sign-off of run 7
 =================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
 FF, on parasitics that the run extracts itself. The partitions are timed
-against their first budget set. Setup is the worst slack at SS and hold the
+against their rebudget set. Setup is the worst slack at SS and hold the
 worst at FF, in functional mode.
 
 .. list-table::
@@ -567,63 +571,55 @@ worst at FF, in functional mode.
      - Port skew, SS
      - Routing, DRC and LVS
    * - ``queue_slice``
-     - SIGNOFF PASS, 27 checks
-     - +20.2 ps
-     - +2.4 ps
-     - 33.5 ps
+     - SIGNOFF OPEN, 26 passed
+     - +20.3 ps
+     - +7.9 ps
+     - 29.6 ps
      - no violation, clean
    * - ``batch_former``
      - SIGNOFF PASS, 26 checks
-     - +17.7 ps
-     - +9.6 ps
-     - 11.7 ps
+     - +22.6 ps
+     - +8.7 ps
+     - 13.5 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF FAIL, 20 checks passed
+     - SIGNOFF OPEN, 26 passed
      - +21.9 ps
-     - +1.6 ps
-     - 74.8 ps
-     - no violation, LVS clean, 238 DRC markers
+     - +10.4 ps
+     - 112.5 ps
+     - no violation, clean
    * - flat timing
      - FLAT FAIL
-     - -52.3 ps
-     - -14.2 ps
+     - -87.5 ps
+     - +7.9 ps
      -
      -
 
-The port skew limit is 62.5 ps. The slice's worst setup path is a candidate
-output (``cand[86]``) and its worst hold path the ``window_dir`` input. The
-batch former's worst setup path ends at ``scan_out[1]``. Both partitions
-caught all 30 of their mutants (control 20 of 20 in the slice and 19 of 20
-in the batch former), covered every line and branch, and passed all 24
-gate-level runs on their synthesized and final netlists.
+The port skew limit is 62.5 ps. Both partitions caught all 30 of their
+mutants (control 20 of 20 in the slice and 19 of 20 in the batch former),
+covered every line and branch, and passed all their gate-level runs. The
+slice is open on six scan enable pins over the slew limit by 4 ps.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
-through a partition are estimates. Its worst setup path runs from the hash
-masks of the register file into the intake. The top caught 29 of 30 mutants
-(control 20 of 20), covered 99.8% of lines and 99.3% of branches, and every
-bench run passed. The command failed the top's gatesim, routing, lvs, slack
-and levels checks only because signoff/pending still holds rows for them
-under which nothing fails now (see Open items). The macros check also fails
-on the batch former's abstract, and drc, clocks and electrical stay open on
-their rows.
+through a partition are estimates. It caught 29 of 30 mutants (control 20 of
+20), covered 99.8% of lines and 99.3% of branches, and every bench run
+passed. It is open on its port skew, one clock pin's slew at TT, one data
+pin's slew, and the slice's open verdict.
 
 The project's own checks ran after the top's sign-off. The floorplan check
 passed on the slice and the top and missed the batch former's utilization.
 The scan shift simulation passed on every level. Flat timing across both
-levels missed setup by 52.3 ps at SS on ``u_slice1``'s ``config_data``
-inputs, where the slice's input hold cell takes the slow edge of a long top
-wire (87 fF), and missed hold by 14.2 ps at FF (TNS -1,467 ps) on paths inside
-the partitions. Every partition's port slack is positive at FF, so the hold
-misses lie on paths inside the partitions.
+levels met hold at FF and missed setup by 87.5 ps at SS on the slices'
+``config_data`` inputs, where the top drives each bit to the four slices over
+about 100 fF and the slew at a slice pin reaches 1.94 ns. The top's run reads
+that path met, because the slice's view has no table that far out. The chip
+should keep the slew at every partition pin within the cells' 0.32 ns.
 
 
 Open items
 ==========
 
-Each item below stands in signoff/pending, apart from the batch former's
-abstract, which run 6 shows failing. Its figure is run 6's where run 6 has
-measured it, and otherwise that of the run named with it.
+Each item below stands in signoff/pending with the figure of run 7.
 
 .. list-table::
    :header-rows: 1
@@ -631,42 +627,32 @@ measured it, and otherwise that of the run named with it.
 
    * - Item
      - Figure
-   * - Batch former abstract
-     - the top's macros check finds the hand-off LEF of the batch former
-       different from the one that the top's layout was made with, on the
-       SLVTN and SLVTP obstructions that its one SLVT cell brings (run 6)
-   * - Top DRC
-     - 238 markers in three judged rules on 109 of the die's 544 windows:
-       141 of M6.W.2 and 91 of M7.W.2 (maximum wire width), and 6 of
-       V7.M7.EN.1 (run 6)
    * - Top port skew
-     - 74.8 ps at SS against 62.5 ps, 27 of 177 ``clk`` port registers
-       (run 6)
+     - 112.5 ps at SS against 62.5 ps. The tree stage's balance put six
+       buffers ahead of the clock gate of the intake's ``input_source``
+       registers, which now come late where run 6 had them 75 ps early
+   * - Top clock slew
+     - 79.5 ps at TT against 60 ps at the clock pin of
+       ``u_grant_port.grant_valid``, behind 25.8 ps of leaf wire
    * - Top slew
-     - six pins over the 0.32 ns limit, up to 0.682 ns at SS and 0.699 ns at
-       FF. They are the inputs of the two port reset synchronizers on one tie
-       net (run 6)
+     - one data pin at 0.3235 ns at SS against 0.32 ns
+   * - Slice slew
+     - six scan enable pins at 0.324 ns at FF against 0.32 ns, on one net
+       behind a BUFx16f at SLVT
    * - ECO rerouting
-     - the ECO stage's rerouting path stopped at 72 violations on run 6's
-       batch former and still had 794 in its second iteration on run 6's top.
-       Every level of run 6 kept its routing through threshold-voltage swaps,
-       so no result rests on that path
-   * - Slice detailed routing
-     - converges to no violation, but the first three iterations take 16, 24
-       and 21 minutes at 8 threads (1 h 21 min in all, run 6) at 61.5%
-       utilization
+     - converges for setup and hold repair (the top in run 7), not for a
+       slew repair alone on the slice, whose slew misses therefore keep the
+       routing
    * - Flat timing
-     - setup -52.3 ps at SS (TNS -54.8 ps) on ``u_slice1``'s ``config_data``
-       inputs, and hold -14.2 ps at FF (TNS -1,467 ps) inside the partitions
-       (run 6)
+     - passes at FF (hold +7.9 ps). Setup at SS misses by 87.5 ps on the
+       slices' ``config_data`` inputs, where the top drives each bit to the
+       four slices over 103.7 fF and the slew at a slice pin reaches 1.94 ns,
+       beyond the views' tables
    * - Utilization
-     - batch former 62.3% against 50%, over the window of 8 points above
-       target (floorplan check, run 6). The slice's 61.5% against 54% is
-       inside it
+     - batch former 61.6% against 50%, over the window of 8 points above
+       target (floorplan check). The slice's 61.8% against 54% is inside it
+   * - Hand-off timing
+     - the Liberty views leave out the 5% derates (run 6's hand-off)
 
-Run 6 shows nothing failing under six more of the top's rows in
-signoff/pending, which carry the figures of runs 3 and 4: routing (no
-violation now), LVS, timing (setup +21.9 ps at SS, hold +1.6 ps at FF), the
-slice abstract, the levels check (both partitions pass) and gate-level
-simulation. The command fails a row under which nothing fails, so these rows
-fail the top's sign-off until they are removed.
+The top's DRC, its tie-net slew and the batch former's abstract, open in
+run 6, pass in run 7.

@@ -2,6 +2,53 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is made from run 7 (runs/007_rebudget.rst), the first build on the
+partitions' rebudget set. The batch former signs off, and the slice and the
+top are open on listed misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off in run 7
+     - Open at this level
+   * - ``queue_slice``
+     - SIGNOFF OPEN
+     - six scan enable pins at 0.324 ns against 0.32 ns
+   * - ``batch_former``
+     - SIGNOFF PASS
+     - final utilization 61.6% against 50% and its window of 8 points
+   * - ``snipefish``
+     - SIGNOFF OPEN
+     - port skew 112.5 ps against 62.5 ps, one clock pin at 79.5 ps against
+       60 ps at TT, one data pin at 0.3235 ns, and the slice's open verdict
+   * - flat timing
+     - FLAT FAIL
+     - setup -87.5 ps at SS; hold passes at FF (+7.9 ps)
+
+Changes against release 1.0:
+
+* The partitions are built and signed off on the rebudget set, and sign-off's
+  port limits for them follow it.
+* Each partition has one clock buffer beside its clock pin, so the top's wire
+  into the pin is common to every path inside. Flat hold now passes.
+* One tie cell serves each tie load, and the top's via stacks keep their M6
+  and M7 pads within the width rules. The top's DRC and tie-net slew pass.
+* The abstracts carry no implant obstructions.
+* The ECO stage reroutes in a fresh session on the router's own database.
+* The interface states the watermark turn bounds and that an eligible head
+  holds its window while its rank waits for credits, and the testbench checks
+  both.
+
+The port skew of 1.1 is worse than 1.0's, because the clock tree stage's
+balance of the top's port registers overshot (see the run record). The
+hand-off files in handoff/ are those of the hand-off that was last made, which
+names its run in handoff/manifest.tsv.
+
+
 Release 1.0
 ===========
 

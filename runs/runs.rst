@@ -179,3 +179,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 7
+     - queue_slice
+     - final, sign-off run (SIGNOFF OPEN, electrical)
+     - +20.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,139
+   * - 7
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +22.6
+     - 0
+     - +8.7
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 7
+     - snipefish
+     - final, sign-off run (SIGNOFF OPEN)
+     - +21.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 53,301

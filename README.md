@@ -11,57 +11,55 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-The design is **not signed off**. Run 6 (runs/006_clean_signoff.rst) built every level from a
-clean checkout and ran `make signoff` on it. Both partitions end **SIGNOFF PASS**. The top's run
-there ended SIGNOFF FAIL, on rows of signoff/pending under which nothing failed any more and on
-one miss that had no row. With the pending list brought up to date, the top's repeated run ends
-SIGNOFF OPEN with four misses, each on a row of signoff/pending: DRC markers in three rules of the
-top's own metal, port skew at the intake's port registers, six pins of one tie net over the slew
-limit, and the batch former's hand-off LEF, whose implant obstructions differ from the early view
-that the top was placed on. Flat timing across both levels misses setup by 52.3 ps and hold by
-14.2 ps. This checkout is release 1.0 of the block (doc/release_notes.rst), handed off from run 6
-as it stands.
+The design is **not signed off**. Run 7 (runs/007_rebudget.rst) built every level from a clean
+checkout on the partitions' rebudget set and ran `make signoff` on it. The batch former ends
+**SIGNOFF PASS**. The slice ends SIGNOFF OPEN on six scan enable pins over the slew limit by
+4 ps, and the top ends SIGNOFF OPEN on its port registers' clock skew, one clock pin's slew and
+one data pin's slew, each on a row of signoff/pending. The top's DRC, tie-net slew and the batch
+former's abstract, open in run 6, pass. Flat timing across both levels now meets hold at FF and
+misses setup at SS by 87.5 ps, on long top nets into the slices' configuration inputs. This
+checkout is release 1.1 of the block (doc/release_notes.rst).
 
 ## Targets and results
 
-The figures come from run 6 (runs/006_clean_signoff.rst): every level built from a clean
-checkout and `make signoff` on commits b8b2fee to 0e76515, which changed only the flow's ECO
-rule, the scan shift models, the pending list and the documents on the way (the record gives
-each step).
+The figures come from run 7 (runs/007_rebudget.rst): every level built from a clean checkout,
+then `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at commit ace810d, and the top's sign-off
+run repeated once its pending rows were brought up to date (commit 16a8f7a).
 
-| Target | Specification | Measured (run 6) | Status |
+| Target | Specification | Measured (run 7) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.2 ps, batch former +17.7 ps, top +21.9 ps; flat -52.3 ps | met at each level, flat missed |
-| Hold at FF | met in func and shift | slice +2.4 ps, batch former +9.6 ps, top +1.6 ps, in func and shift; flat -14.2 ps | met at each level, flat missed |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.3 ps, batch former +22.6 ps, top +21.9 ps; flat -87.5 ps | met at each level, flat missed |
+| Hold at FF | met in func and shift | slice +7.9 ps, batch former +8.7 ps, top +10.4 ps, in func and shift; flat +7.9 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 27,706, 8,075 and 7,689 logic cells in sign-off's count, 126,588 in all with the four slices; 31,704, 11,127 and 9,531 placed | block 12% over the estimate, each level within its locked ceiling |
-| Utilization | 54% slices, 50% batch former, -2 to +8 points | 61.5% slice (final), 62.3% batch former (final) | slice met, batch former 4.3 points over the window |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 27,706, 8,075 and 7,689 logic cells in sign-off's count, 126,588 in all with the four slices; 32,063, 10,924 and 9,597 placed | block 12% over the estimate, each level within its locked ceiling |
+| Utilization | 54% slices, 50% batch former, -2 to +8 points | 61.8% slice (final), 61.6% batch former (final) | slice met, batch former 3.6 points over the window |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0, batch former 1 cell, top 17 of 9,531 cells (0.2%) | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.26%, batch former 0.26%, top 0.66% | met |
-| Power | no limit | slice 14.35 mW, batch former 3.41 mW, block 64.67 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 33 ps, batch former 12 ps at SS, top 74.9 ps (27 of 177 port registers) | partitions met, top missed |
-| Routing, DRC, LVS | clean | slice and batch former: no router violation, routing, DRC and LVS clean; top: no router violation, routing and LVS clean, 238 DRC markers in M6.W.2, M7.W.2 and V7.M7.EN.1 | partitions met, top DRC missed |
-| Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 185 (placed top) | met |
+| SLVT share | at most 25% of cells | slice 1 cell, batch former 1 cell, top 11 of 9,597 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.25%, batch former 0.25%, top 0.80% | met |
+| Power | no limit | slice 14.50 mW, batch former 3.40 mW, block 65.11 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 29.6 ps, batch former 13.5 ps at SS, top 112.5 ps (27 of 177 port registers) | partitions met, top missed |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | slice: 6 scan enable pins at 0.324 ns; top: one clock pin at 79.5 ps, one data pin at 0.3235 ns | batch former met, slice and top missed |
+| Routing, DRC, LVS | clean | every level: no router violation, routing, DRC and LVS clean | met |
+| Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 172 (placed top) | met |
 | Coverage | 90% lines and branches | 100% and 100% (slice, batch former), 99.8% and 99.3% (top) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (slice), 30 of 30 and 19 of 20 (batch former), 29 of 30 and 20 of 20 (top) | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice SIGNOFF PASS, batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN; flat timing FAIL | open |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice SIGNOFF OPEN, batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN; flat timing passes at FF and fails at SS | open |
 
-Open items stand in signoff/pending with their figures. The top's four misses have causes that
-need the top to be built again: one tie cell for each load of the reset synchronizers' tie net,
-via stacks that leave M6 and M7 pads within their width limit, a balanced branch for the intake's
-port registers, and an abstract without implant obstructions. Flat timing is the reason for the
-rebudget: constraints/budgets/ holds the partitions' rebudget set, generated from run 6's flat
-timing by scripts/rebudget.py, which no layout has been built on yet. The batch former's final
-utilization (62.3% against 50% and 8 points of window) comes from its port hold cells under the
-first budget set. The ECO stage's rerouting path does not yet converge, so the stage now keeps
-the routing whenever threshold-voltage swaps meet setup and hold. `make handoff RUN=6` built
-every hand-off file (handoff/manifest.tsv), and its read, GDS and pin checks pass, but the
-Liberty views read port slack up to 53.5 ps more optimistic than sign-off, since they leave out
-the 5% derates (handoff/checks.txt).
+Open items stand in signoff/pending with their figures and causes. The top's port skew comes
+from the clock tree stage's balance of its port registers, which read arrivals that did not
+change between its rounds and put six buffers ahead of one clock gate. The flat setup miss comes
+from the top's configuration nets, each driving four slices over about 100 fF, whose slew at a
+slice pin reaches 1.94 ns, beyond the slice's Liberty tables, so the top's own run reads it met.
+A maximum transition in the top's constraints is the fix. The slice's slew miss needs one net
+split, and rerouting for slew alone does not yet converge on the slice, so the ECO stage keeps
+the routing there. It now reroutes in a fresh session on the router's own database, which closed
+the top's hold in run 7. The batch former's final utilization (61.6% against 50% and 8 points of
+window) comes from hold cells at its ports. The hand-off of release 1.0 (handoff/) is run 6's.
+Its Liberty views read port slack up to 53.5 ps more optimistic than sign-off, since they leave
+out the 5% derates.
 
 ## Layout
 
@@ -73,10 +71,10 @@ make final-queue_slice             # one level; stages: synth floorplan macros p
 make signoff THREADS=4 TOP_THREADS=7
                                    # every level built and run whole in both modes, then own checks
 make eco-queue_slice               # timing repair on the routed database (flow/eco.tcl)
-make handoff RUN=6                 # hand-off views of every level from the last run (build/handoff)
+make handoff RUN=7                 # hand-off views of every level from the last run (build/handoff)
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
-scripts/rebudget.py build/flat 6   # the partitions' rebudget set from that flat timing
+scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
 make model                         # the two Murphi protocol models (outside CI)
 make cases                         # regenerate tests/cases from the reference model
 make ci                            # what CI runs
