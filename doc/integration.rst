@@ -440,7 +440,7 @@ The longest chain shifts in 27.3 us at 100 MHz.
 Hand-off files
 ==============
 
-``make handoff RUN=6``, run after ``make signoff`` in the same checkout,
+``make handoff RUN=7``, run after ``make signoff`` in the same checkout,
 packs each level's final database, extracted parasitics and sign-off
 constraints into ``build/handoff/LEVEL/``. It rebuilds nothing in the flow.
 The final databases, the partitions' views (``make views-PARTITION``) and
@@ -450,7 +450,8 @@ for it. ``SDC_COMMIT`` takes the constraints from an older commit when they
 have changed since that sign-off run. Every step reads the hand-off's copy of
 the constraints, with ``SIGNOFF_MODE`` set to ``func`` as in sign-off. The
 target ends with HANDOFF COMPLETE, or HANDOFF INCOMPLETE and the files or
-checks that failed. The hand-off of run 6 has not been made yet.
+checks that failed. The hand-off of run 7 ends HANDOFF INCOMPLETE on its
+timing check (see Open items).
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +508,11 @@ The integration checks read the files the way the chip team would:
 damaged copy, and ``make check-handoff`` runs the other checks on a damaged
 copy of the last hand-off. Each must report every damage.
 
-``make handoff RUN=6`` built every file of run 6's hand-off, 49 in all, with
+``make handoff RUN=7`` built every file of run 7's hand-off, 49 in all, with
 none missing (handoff/manifest.tsv gives each file's size, checksum, commit
 and run). The read check, the GDS merge and the pin check pass. The timing
 check does not: the Liberty views give port slack more optimistic than the
-levels' sign-off runs by more than 10 ps on most port groups, up to 53.5 ps
+levels' sign-off runs by more than 10 ps on most port groups, up to 54.5 ps
 (the top's input hold at SS), because ``write_timing_model`` leaves out the 5%
 derates (handoff/checks.txt). Until a view carries the derates, the chip must
 time the block's ports with that margin, or use the flat figures.
@@ -652,7 +653,8 @@ Each item below stands in signoff/pending with the figure of run 7.
      - batch former 61.6% against 50%, over the window of 8 points above
        target (floorplan check). The slice's 61.8% against 54% is inside it
    * - Hand-off timing
-     - the Liberty views leave out the 5% derates (run 6's hand-off)
+     - the Liberty views leave out the 5% derates, up to 54.5 ps (run 7's
+       hand-off)
 
 The top's DRC, its tie-net slew and the batch former's abstract, open in
 run 6, pass in run 7.

@@ -46,7 +46,9 @@ Changes against release 1.0:
 The port skew of 1.1 is worse than 1.0's, because the clock tree stage's
 balance of the top's port registers overshot (see the run record). The
 hand-off files in handoff/ are those of the hand-off that was last made, which
-names its run in handoff/manifest.tsv.
+names its run in handoff/manifest.tsv. ``make handoff RUN=7`` built all 49
+files of 1.1, and its timing check finds the Liberty views up to 54.5 ps more
+optimistic than sign-off, as in 1.0.
 
 
 Release 1.0

@@ -267,8 +267,12 @@ Figures
 What was not run
 ----------------
 
-``make handoff`` was not run on run 7 by this record's commit, so handoff/ holds release 1.0's
-hand-off of run 6. The partitions were not built again inside ``make signoff``, which found them
+``make handoff RUN=7`` ran on the build after the top's repeated sign-off. It built all 49
+files, and the read, GDS and pin checks pass. Its timing check finds the Liberty views up to 54.5
+ps more optimistic than sign-off at the ports (the top's input hold at SS), since they leave out
+the 5% derates, so it ends HANDOFF INCOMPLETE as in run 6 (handoff/checks.txt). Its manifest
+names the build's commit with "+changes", which is runs/signoff.csv as the recorded runs renewed
+it. The partitions were not built again inside ``make signoff``, which found them
 up to date apart from their ECO stages, and their thread counts differ from the ``THREADS`` that
 it was given. The slice's slew repair in a fresh session was stopped after two iterations
 (1,037, 987), in a scratch folder, and the same stage's first attempt on restored wires after

@@ -57,9 +57,10 @@ A maximum transition in the top's constraints is the fix. The slice's slew miss 
 split, and rerouting for slew alone does not yet converge on the slice, so the ECO stage keeps
 the routing there. It now reroutes in a fresh session on the router's own database, which closed
 the top's hold in run 7. The batch former's final utilization (61.6% against 50% and 8 points of
-window) comes from hold cells at its ports. The hand-off of release 1.0 (handoff/) is run 6's.
-Its Liberty views read port slack up to 53.5 ps more optimistic than sign-off, since they leave
-out the 5% derates.
+window) comes from hold cells at its ports. `make handoff RUN=7` built every hand-off file
+(handoff/manifest.tsv), and its read, GDS and pin checks pass, but the Liberty views read port
+slack up to 54.5 ps more optimistic than sign-off, since they leave out the 5% derates
+(handoff/checks.txt).
 
 ## Layout
 
