@@ -29,6 +29,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew at partition pins
+# The partitions' views carry no transition limit on their pins. Without one here, a net into all
+# four slices (103.7 fF in run 7) reached 1.94 ns at a slice pin, far beyond the view's tables,
+# and flat timing missed setup by 87.5 ps where the top's own run read it met. The cells' limit
+# of 320 ps is therefore held on every pin, partition pins included.
+set_max_transition 320 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -225,9 +225,11 @@ proc balance_port_registers {} {
             || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
           continue
         }
+        # A clock gate counts as sequential, but a buffer ahead of it delays its whole branch.
         set registers 1
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && (![$master isSequential] || [string match ICG* [$master getName]])} {
             set registers 0
           }
         }
@@ -240,11 +242,12 @@ proc balance_port_registers {} {
       if {![llength $early]} {
         break
       }
+      # Each buffer and net gets a name of its own, since insert_buffer finds the net by name.
       foreach net $early {
         lassign [[$net getFirstOutput] getAvgXY] found x y
         insert_buffer -buffer_cell $port_skew_buffer -net [$net getName] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clkbuf_port_skew -net_name clk_port_skew
+          -buffer_name clkbuf_port_skew_$inserted -net_name clk_port_skew_$inserted
         incr inserted
       }
       estimate_parasitics -placement

@@ -171,11 +171,11 @@ brought up to date (16a8f7a), the top's run was repeated with nothing else chang
     OPEN  levels       1 of 2 items passed
             fail queue_slice: build/signoff/queue_slice/report.json says OPEN
 
-The port skew is the tree stage's doing. Its balance read each port register's arrival after
-inserting a buffer, but the arrivals it read did not change between its rounds, so it went on
-inserting. Six BUFx4 now stand in series ahead of the clock gate of the intake's
-``input_source`` registers, 25 ps each at SS, and those 27 registers, 75 ps early in run 6, now
-come 112 ps late::
+The port skew is the tree stage's doing. Its balance buffers a leaf net whose port registers
+come early, and it took the net ahead of the clock gate of the intake's ``input_source``
+registers for such a leaf, since a clock gate counts as sequential. The one early register on
+that net took a buffer in each of six rounds, and each also delayed the 27 registers behind the
+gate, which came 75 ps early in run 6 and now come 112 ps late::
 
      1    0.6   11.3   25.6  539.4 ^ clkbuf_port_skew1719/Y (BUFx4_ASAP7_75t_L)
      2   11.3   43.2   40.9  580.3 ^ clkbuf_port_skew1720/Y (BUFx4_ASAP7_75t_L)
@@ -183,8 +183,8 @@ come 112 ps late::
     15   10.2   39.2   39.2  714.1 ^ clkbuf_port_skew1713/Y (BUFx4_ASAP7_75t_L)
                 39.5    1.8  715.9 ^ u_intake.input_source[12]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
 
-The fix is one round that inserts as many buffers as the measured deficit calls for, on the leaf
-nets alone, with timing brought up to date before the result is read. The grant port register's
+The fix is to take only nets whose loads are all registers, and to give each inserted buffer
+and net a name of its own, since ``insert_buffer`` finds the net by name. The grant port register's
 clock pin sits 25.8 ps of wire from its BUFx8 leaf, whose seven other registers stand elsewhere,
 and wants a leaf of its own.
 
@@ -276,4 +276,8 @@ it. The partitions were not built again inside ``make signoff``, which found the
 up to date apart from their ECO stages, and their thread counts differ from the ``THREADS`` that
 it was given. The slice's slew repair in a fresh session was stopped after two iterations
 (1,037, 987), in a scratch folder, and the same stage's first attempt on restored wires after
-three (1,037, 987, 986). No top was built with the fixes named above.
+three (1,037, 987, 986). No top was built with the fixes named above. Both were committed after
+this run and tried only on its placed top, through the clock tree and routing stages: the
+balance then put 3 buffers on the one early leaf (8 in the run), and the 320 ps limit made the
+routing stage's repair buffer 229 nets with 539 cells, which left setup at +20.8 ps and hold at
++10.2 ps before legalization and -1.5 and +5.6 ps after it.

@@ -49,8 +49,8 @@ run repeated once its pending rows were brought up to date (commit 16a8f7a).
 | Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice SIGNOFF OPEN, batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN; flat timing passes at FF and fails at SS | open |
 
 Open items stand in signoff/pending with their figures and causes. The top's port skew comes
-from the clock tree stage's balance of its port registers, which read arrivals that did not
-change between its rounds and put six buffers ahead of one clock gate. The flat setup miss comes
+from the clock tree stage's balance of its port registers, which took a net that feeds a clock
+gate as well as a register for a leaf of registers and put six buffers ahead of that gate. The flat setup miss comes
 from the top's configuration nets, each driving four slices over about 100 fF, whose slew at a
 slice pin reaches 1.94 ns, beyond the slice's Liberty tables, so the top's own run reads it met.
 A maximum transition in the top's constraints is the fix. The slice's slew miss needs one net
