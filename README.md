@@ -50,10 +50,12 @@ run repeated once its pending rows were brought up to date (commit 16a8f7a).
 
 Open items stand in signoff/pending with their figures and causes. The top's port skew comes
 from the clock tree stage's balance of its port registers, which took a net that feeds a clock
-gate as well as a register for a leaf of registers and put six buffers ahead of that gate. The flat setup miss comes
+gate as well as a register for a leaf of registers and put six buffers ahead of that gate. The
+balance now takes only leaves of registers (51dd852, after run 7, not yet built to sign-off). The flat setup miss comes
 from the top's configuration nets, each driving four slices over about 100 fF, whose slew at a
 slice pin reaches 1.94 ns, beyond the slice's Liberty tables, so the top's own run reads it met.
-A maximum transition in the top's constraints is the fix. The slice's slew miss needs one net
+The top's constraints now hold 320 ps on every pin, partition pins included (51dd852, after run
+7, tried through routing on its placed top only). The slice's slew miss needs one net
 split, and rerouting for slew alone does not yet converge on the slice, so the ECO stage keeps
 the routing there. It now reroutes in a fresh session on the router's own database, which closed
 the top's hold in run 7. The batch former's final utilization (61.6% against 50% and 8 points of
