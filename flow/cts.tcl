@@ -30,6 +30,79 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 size_sram_clock_gates
+
+# Far registers on a leaf
+# The tree builder clusters sinks by location, but a cluster can keep one register far from the
+# others. In run 7's top, the grant port's grant_valid register stood 80.7 um from its BUFx8 leaf
+# buffer, whose other seven registers were within 15.5 um of it, and its clock pin read 79.5 ps of
+# slew at TT against the 60 ps limit. A register more than this distance from its leaf driver
+# (Manhattan, in um) gets a buffer of its own beside it; far registers within half the distance
+# of each other share one.
+set clock_leaf_reach 40.0
+proc buffer_far_clock_sinks {} {
+  global clock_leaf_reach port_skew_buffer dbu
+  set block [ord::get_db_block]
+  set reach [expr {$clock_leaf_reach * $dbu}]
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set net_groups {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+        continue
+      }
+      set joined 0
+      for {set index 0} {$index < [llength $net_groups]} {incr index} {
+        lassign [lindex $net_groups $index] gx gy pins
+        if {abs($x - $gx) + abs($y - $gy) <= $reach / 2} {
+          lset net_groups $index [list $gx $gy [concat $pins [list $iterm]]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend net_groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $net_groups {
+      lappend groups [list [$net getName] {*}$group]
+    }
+  }
+  set inserted 0
+  foreach group $groups {
+    lassign $group net_name gx gy iterms
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins [get_full_name [get_cells -quiet [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $iterms] / $dbu}]
+    set y [expr {$sy / [llength $iterms] / $dbu}]
+    insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_far_$inserted -net_name clk_far_$inserted
+    puts [format "far clock sinks: %d on %s beside (%.1f, %.1f) take clkbuf_far_%d" [llength $pins] $net_name $x $y $inserted]
+    incr inserted
+  }
+  puts "far clock sinks: $inserted buffers inserted"
+}
+buffer_far_clock_sinks
 pad_clock_buffers
 
 # Clock root at a partition's pin

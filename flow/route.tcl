@@ -42,7 +42,12 @@ estimate_parasitics -global_routing
 record_repair routed
 
 # Repair on routing parasitics
-repair_design
+# Slew is repaired to 10% inside the limit, since detailed routing adds to what global routing
+# estimates. In run 7, six scan enable pins of the slice reached 0.324 ns at FF against 0.32 ns
+# after detailed routing, all on one net that read within the limit here, and the top's place1321/A
+# reached 0.3235 ns at SS; the ECO stage keeps the routing for slew misses, since rerouting the
+# slice for them did not converge.
+repair_design -slew_margin 10
 repair_setup setup
 repair_hold hold
 repair_setup setup_after_hold
