@@ -247,7 +247,14 @@ if {$level eq "snipefish"} {
 # Global placement
 # The congestion estimate uses the level's own signal layers.
 set_routing_layers -signal M2-[expr {$level in $partitions ? $partition_top_layer : $top_layer}]
-global_placement -timing_driven -routability_driven -density [dict get $place_density $level]
+# At the top, the placer's own repair buffers stay virtual. Kept, they split each bus bit of run 8's
+# first placement into a tree per slice pair across the batch former, which the split below then
+# cannot undo.
+set keep_repair {}
+if {$level eq "snipefish"} {
+  set keep_repair {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -routability_driven -density [dict get $place_density $level] {*}$keep_repair
 
 # Electrical repair
 # Repair leaves a net that case analysis holds alone, so scan_en, which reaches every scan flop
@@ -255,6 +262,75 @@ global_placement -timing_driven -routability_driven -density [dict get $place_de
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
+
+# Far side of the batch former
+# The batch former is 20.7 um wide and full height, so the west and east slices' pins stand
+# closer to each other than to the slice above, and repair_design clusters them across it. In
+# run 8's first placement that gave two nets across the south channel for each bit of the
+# configuration, echo and enqueue buses (262 crossings, 172 before repair). A net driven on one
+# side gets one buffer for its loads on the other, so it crosses once, and the repair then
+# buffers each side alone.
+if {$level eq "snipefish"} {
+  set former [lindex [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "batch_former" ? $inst : [continue]}
+  }] 0]
+  set west_edge [[$former getBBox] xMin]
+  set east_edge [[$former getBBox] xMax]
+  set far_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"
+        || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x
+    set side [expr {$x < $west_edge ? -1 : ($x > $east_edge ? 1 : 0)}]
+    if {$side == 0} {
+      continue
+    }
+    set near 0
+    set far {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk CLK}} {
+        set clock 1
+      }
+      lassign [$iterm getAvgXY] found x
+      if {($side < 0 && $x > $east_edge) || ($side > 0 && $x < $west_edge)} {
+        lappend far $iterm
+      } else {
+        incr near
+      }
+    }
+    if {$clock || !$near || ![llength $far] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $far_buffer far_side_$split]
+    set output [odb::dbNet_create $block far_side_net_$split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "far side of the batch former: $split nets buffered"
+}
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
