@@ -121,7 +121,7 @@ endef
 # with. The hand-off LEF is checked against the early one, so it is made after it. One corner
 # a session: with several loaded, the fast view gets the slow clock-to-output.
 define abstract_rules
-$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/9_route.odb $(call sdc,$(1)) FORCE
+$(BUILD)/$(1)/$(1).inputs: flow/abstract.tcl flow/timing_model.tcl $(FLOW_COMMON) $(BUILD)/$(1)/9_route.odb $(call sdc,$(1)) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).inputs
@@ -134,7 +134,7 @@ $(BUILD)/$(1)/$(1).%.lib: $(BUILD)/$(1)/$(1).inputs
 	  $(OPENROAD) flow/abstract.tcl > $(BUILD)/$(1)/9_abstract_$$*.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/9_abstract_$$*.log; exit 1)
 
-$(BUILD)/$(1)/views/$(1).inputs: flow/abstract.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb $(call sdc,$(1)) \
+$(BUILD)/$(1)/views/$(1).inputs: flow/abstract.tcl flow/timing_model.tcl $(FLOW_COMMON) $(BUILD)/$(1)/final.odb $(call sdc,$(1)) \
     $(BUILD)/$(1)/$(1).lef FORCE
 	$$(stamp)
 

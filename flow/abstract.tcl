@@ -127,4 +127,5 @@ read_constraints $folder/$level.abstract.sdc
 set_propagated_clock [all_clocks]
 
 # Timing model
-write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $folder/$level.$view.lib
+source [file dirname [info script]]/timing_model.tcl
+write_derated_timing_model $expanded $view ${level}_$view $level $folder/$level.$view.lib

@@ -68,8 +68,9 @@ set file [open $::env(SDC)]
 set lines [split [read $file] "\n"]
 close $file
 set sdc $folder/$level.abstract.sdc
+set lines [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\M}]
 set file [open $sdc w]
-puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\M}] "\n"]
+puts $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
 tee -variable log [list read_sdc $sdc]
@@ -78,4 +79,5 @@ if {[regexp -line {^\[WARNING STA-\d+\].*$} $log warning]} {
 }
 file delete $sdc
 set_propagated_clock [all_clocks]
-write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $folder/$level.[dict get $corner_tags $corner].lib
+source [file dirname [info script]]/timing_model.tcl
+write_derated_timing_model $lines $corner ${level}_$corner $level $folder/$level.[dict get $corner_tags $corner].lib
