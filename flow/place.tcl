@@ -244,53 +244,53 @@ if {$level eq "snipefish"} {
   puts $fence_table
 }
 
-# Global placement
-# The congestion estimate uses the level's own signal layers.
-set_routing_layers -signal M2-[expr {$level in $partitions ? $partition_top_layer : $top_layer}]
-# At the top, the placer's own repair buffers stay virtual. Kept, they split each bus bit of run 8's
-# first placement into a tree per slice pair across the batch former, which the split below then
-# cannot undo.
-set keep_repair {}
-if {$level eq "snipefish"} {
-  set keep_repair {-keep_resize_below_overflow 0}
-}
-global_placement -timing_driven -routability_driven -density [dict get $place_density $level] {*}$keep_repair
-
-# Electrical repair
-# Repair leaves a net that case analysis holds alone, so scan_en, which reaches every scan flop
-# and clock gate, is set free to get its buffer tree and held again before timing.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-buffer_ports
-
-# Far side of the batch former
+# Sides of the batch former
 # The batch former is 20.7 um wide and full height, so the west and east slices' pins stand
-# closer to each other than to the slice above, and repair_design clusters them across it. In
-# run 8's first placement that gave two nets across the south channel for each bit of the
-# configuration, echo and enqueue buses (262 crossings, 172 before repair). A net driven on one
-# side gets one buffer for its loads on the other, so it crosses once, and the repair then
-# buffers each side alone.
+# closer to each other than to the slice above, and the placer's repair clusters them across it.
+# In run 8's first placements that gave two nets across the south channel for each bit of the
+# configuration, echo and enqueue buses (262 crossings, 172 before repair). Each net with loads on
+# both sides gets a buffer for the loads away from its driver, or one for each side where the
+# driver stands under the batch former, held beside the batch former's edge on that side during
+# global placement. Each net then crosses once, and the placer's repair buffers each side alone.
+# Only partition pins and fenced cells count, because free cells have no place yet.
 if {$level eq "snipefish"} {
   set former [lindex [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "batch_former" ? $inst : [continue]}
   }] 0]
   set west_edge [[$former getBBox] xMin]
   set east_edge [[$former getBBox] xMax]
-  set far_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set split 0
+  set side_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set side_offset [expr {2 * $dbu}]
+  proc side_of {x} {
+    upvar #0 west_edge west_edge east_edge east_edge
+    expr {$x < $west_edge ? -1 : ($x > $east_edge ? 1 : 0)}
+  }
+  # The side of a pin on a partition or a fenced cell, or "" for a free cell, whose place is not
+  # known before global placement.
+  proc pin_side {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x
+      return [side_of $x]
+    }
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      return ""
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    return [side_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set held {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"
-        || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL" || [llength [$net getBTerms]]} {
       continue
     }
-    lassign [$driver getAvgXY] found x
-    set side [expr {$x < $west_edge ? -1 : ($x > $east_edge ? 1 : 0)}]
-    if {$side == 0} {
+    set side [pin_side $driver]
+    if {$side eq ""} {
       continue
     }
-    set near 0
-    set far {}
+    set loads {-1 {} 0 {} 1 {}}
     set clock 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -299,37 +299,55 @@ if {$level eq "snipefish"} {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk CLK}} {
         set clock 1
       }
-      lassign [$iterm getAvgXY] found x
-      if {($side < 0 && $x > $east_edge) || ($side > 0 && $x < $west_edge)} {
-        lappend far $iterm
-      } else {
-        incr near
+      set load_side [pin_side $iterm]
+      if {$load_side ne ""} {
+        dict lappend loads $load_side $iterm
       }
     }
-    if {$clock || !$near || ![llength $far] || [llength [$net getBTerms]]} {
+    if {$clock || ![llength [dict get $loads -1]] || ![llength [dict get $loads 1]]} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+    foreach far [expr {$side == 0 ? {-1 1} : [list [expr {-$side}]]}] {
+      set iterms [dict get $loads $far]
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_y $y
+      }
+      set index [llength $held]
+      set buffer [odb::dbInst_create $block $side_buffer side_buffer_$index]
+      set output [odb::dbNet_create $block side_net_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set x [expr {$far < 0 ? $west_edge - $side_offset - [$side_buffer getWidth] : $east_edge + $side_offset}]
+      $buffer setLocation $x [expr {$sum_y / [llength $iterms]}]
+      $buffer setPlacementStatus FIRM
+      lappend held $buffer
     }
-    set buffer [odb::dbInst_create $block $far_buffer far_side_$split]
-    set output [odb::dbNet_create $block far_side_net_$split]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    incr split
   }
-  puts "far side of the batch former: $split nets buffered"
+  puts "sides of the batch former: [llength $held] buffers"
 }
+
+# Global placement
+# The congestion estimate uses the level's own signal layers.
+set_routing_layers -signal M2-[expr {$level in $partitions ? $partition_top_layer : $top_layer}]
+global_placement -timing_driven -routability_driven -density [dict get $place_density $level]
+if {$level eq "snipefish"} {
+  foreach buffer $held {
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Electrical repair
+# Repair leaves a net that case analysis holds alone, so scan_en, which reaches every scan flop
+# and clock gate, is set free to get its buffer tree and held again before timing.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports
 
 repair_design
 set_case_analysis 0 [get_ports scan_en]
