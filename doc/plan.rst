@@ -1168,6 +1168,17 @@ and the figure of each run is in its record. Run 3, before these changes,
 counted 490 by the same report (502 by an earlier count), most of them
 internal nets of the intake and the register file spread along the channel.
 
+Repair buffers can undo the single crossing. The batch former is only
+20.7 um wide, so a west slice's pin stands closer to the east slice's pin
+across from it than to the slice above, and the placer's repair clusters
+the two into one buffer tree. Once the top's constraints held 320 ps at the
+slices' pins (run 8), that gave two crossings for every bit of the
+configuration, echo and enqueue buses, 262 in all. Before global placement
+the flow therefore gives each net with loads on both sides a buffer for the
+far side, held beside the batch former's edge while the placer runs, and two
+buffers where the driver stands under the batch former (the echo fan-out).
+Run 8's placed top then counted 149 crossings.
+
 Each vertical channel carries the upper slice's enqueue, echo, configuration
 and credit wires north (about 110 now), against 324 + 243 tracks on M3 and M5
 in 11.664 um, and the top can also use M7 over the slices.

@@ -62,6 +62,41 @@ global_route -end_incremental -congestion_report_file $build/9_route.congestion_
 estimate_parasitics -global_routing
 record_repair legalized
 
+# Repair after legalization at the top
+# The top's channels are full, so legalizing the repair's cells moves some of them far and the
+# incremental routing detours nets round them. In run 8 that took setup from +20.6 ps to
+# -238.3 ps, on a net from a slice's credit_queue pin into the intake that the repair had
+# buffered. The repair runs again on the new routes, with its legalization, up to three times.
+# Global routing stopped on a clock net's non-default rule in the first such round (GRT-0183, heap
+# underflow in maze routing), so the rules are taken off the clock nets for the rounds and put
+# back for detailed routing.
+if {$level eq "snipefish"} {
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {incr round} {
+    repair_design -slew_margin 10
+    repair_setup setup_round$round
+    repair_hold hold_round$round
+    global_route -start_incremental
+    pad_clock_buffers
+    detailed_placement -max_displacement $repair_displacement
+    optimize_mirroring
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/9_route.congestion_round$round
+    estimate_parasitics -global_routing
+    record_repair legalized_round$round
+  }
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
+}
+
 write_db $build/9_route.odb
 
 # Report
