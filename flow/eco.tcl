@@ -56,6 +56,28 @@ proc read_extracted_again {} {
   set_propagated_clock [all_clocks]
 }
 
+# Nets of the router's markers
+# A violation that the router leaves at convergence names its nets in 10_detail.drc. Their wires
+# are removed and routed again in the second session, with any that repair changes.
+proc marker_nets {} {
+  global build block
+  set file [open $build/10_detail.drc]
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+    foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$::level: marker net $name is not in the database"
+      }
+      if {![$net isSpecial]} {
+        dict set names $name $net
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
 # Second session: rerouting
 # The swaps of the first session are applied before the incremental global routing opens, so that
 # they keep every wire, and its parasitics hold for these wires.
@@ -134,6 +156,7 @@ if {[info exists ::env(ECO_REROUTE)]} {
       dict set changed $name $net
     }
   }
+  set changed [dict merge $changed [marker_nets]]
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -206,7 +229,7 @@ proc finish_without_routing {} {
   exit
 }
 
-if {![misses extracted]} {
+if {![misses extracted] && ![dict size [marker_nets]]} {
   finish_without_routing
 }
 
@@ -301,7 +324,10 @@ check_slvt_share
 # BUFx16f already at SLVT needed one buffer on one net, and the router, in a fresh session on
 # the slice's own routed database, went from 1,037 to 987 violations of M1 and M2 spacing away
 # from the two nets it had changed, as it had on the session's restored wires (1,037, 987, 986).
-if {![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0)} {
+# Violations that the router left go to the second session whatever the timing.
+set markers [dict size [marker_nets]]
+puts "$level: $markers nets in the router's remaining markers"
+if {!$markers && (![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0))} {
   finish_without_routing
 }
 
