@@ -8,12 +8,11 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**The design is not signed off.** The figures below come from run 7, which
+**The design is not signed off.** The figures below come from run 8, which
 built every level from a clean checkout on the rebudget set and ran ``make
-signoff`` on it at commit ace810d. The batch former ends SIGNOFF PASS, and
-the slice and the top end SIGNOFF OPEN. A figure that is still run 6's says
-so. The misses
-are listed under Open items. Figures that rest on a partition's abstract or
+signoff`` on it at commit b4ad080. Both partitions end SIGNOFF PASS, and the
+top ends SIGNOFF FAIL on two items that are now listed. A figure that is
+still an earlier run's says so. The misses are listed under Open items. Figures that rest on a partition's abstract or
 Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
 
@@ -25,7 +24,7 @@ former stands full height in the middle with two slices on each side. The
 top's own logic sits in the three vertical channels, each 11.664 um wide, in
 the 11.664 um south channel and in the 9.936 um channel between the lower and
 upper slices. The east margin is 8.208 um and the north margin 2.160 um. In
-run 7 the slice is 127.440 x 71.712 um and the batch former 20.736 x 153.360
+run 8 the slice is 127.440 x 71.712 um and the batch former 20.736 x 153.360
 um, as derived in the Snipefish-MCS specification, section Changes after the
 first full pass.
 
@@ -233,8 +232,8 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 7)
-     - IR drop (run 7)
+     - Power (run 8)
+     - IR drop (run 8)
      - Limit
    * - ``queue_slice``, each of four
      - 14.50 mW, estimate (7.24 mW of it comes from the SRAMs'
@@ -243,18 +242,18 @@ Each figure is the worse of the two rails, from the level's sign-off run.
      - 0.6%
    * - ``batch_former``
      - 3.40 mW
-     - 0.25% (1.78 mV)
+     - 0.26% (1.79 mV)
      - 0.6%
    * - ``snipefish`` top
      - 65.11 mW for the block, estimate (61.39 mW of it is the partitions'
        figures above, 3.71 mW the top's own cells)
-     - 0.80% (5.63 mV), estimate
+     - 0.67% (4.66 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
 net in the slice, 84 in the batch former). The top's run counts each
 partition with the power of its own run, so the top's figures are estimates
-on the same grounds as the slice's. Added, the two levels drop at most 1.05%
+on the same grounds as the slice's. Added, the two levels drop at most 0.93%
 against the specification's 2%.
 
 
@@ -269,7 +268,7 @@ balance its clock against that arrival, not against the clock pin. The late
 arrival counts for setup and the early one for hold.
 
 The top's sign-off takes one port register near the mean as the reference of
-the budgets. Its mean arrival in run 7 is below. The late and early arrivals
+the budgets. Its mean arrival in run 8 is below. The late and early arrivals
 lie either side of it through the 5% derates. The sign-off report gives only
 the mean, and the hand-off's reference check prints both.
 
@@ -284,18 +283,18 @@ the mean, and the hand-off's reference check prints both.
      - FF
    * - ``clk``
      - in ``u_intake``
-     - 556.6 ps
-     - 417.4 ps
-     - 339.5 ps
+     - 553.7 ps
+     - 415.6 ps
+     - 338.4 ps
    * - ``reg_clk``
      - in ``u_register_port``
-     - 164.4 ps
-     - 119.1 ps
-     - 95.3 ps
+     - 157.0 ps
+     - 114.2 ps
+     - 91.4 ps
 
-The ``clk`` port registers spread by 112.5 ps at SS in run 7, against the
-specification's 62.5 ps (27 of 177 registers outside it, see Open items), and
-by 81.6 and 63.1 ps at TT and FF.
+The ``clk`` port registers spread by 75.1 ps at SS in run 8, against the
+specification's 62.5 ps (11 of 177 registers outside it, see Open items), and
+by 54.6 and 43.0 ps at TT and FF.
 
 
 Port budgets
@@ -417,8 +416,8 @@ The block has 11 scan chains, all on the west edge. In functional mode
 ``scan_en`` and ``scan_mode`` are held at 0. In shift mode both are 1, both
 clocks run at 10 ns and the resets are held inactive. The ASAP7 scan flop has
 only an inverted output, so a chain inverts at some stages. Chain lengths are
-those of run 7's final databases, as the floorplan check counts them. In
-run 7's scan shift simulation both chains of the slice (2,582 flops) and of
+those of run 8's final databases, as the floorplan check counts them. In
+run 8's scan shift simulation both chains of the slice (2,582 flops) and of
 the batch former (1,037 flops) shifted without a wrong bit, and so did all 11
 chains of the top with the partitions' final netlists inside it.
 
@@ -440,7 +439,7 @@ The longest chain shifts in 27.3 us at 100 MHz.
 Hand-off files
 ==============
 
-``make handoff RUN=7``, run after ``make signoff`` in the same checkout,
+``make handoff RUN=8``, run after ``make signoff`` in the same checkout,
 packs each level's final database, extracted parasitics and sign-off
 constraints into ``build/handoff/LEVEL/``. It rebuilds nothing in the flow.
 The final databases, the partitions' views (``make views-PARTITION``) and
@@ -450,7 +449,7 @@ for it. ``SDC_COMMIT`` takes the constraints from an older commit when they
 have changed since that sign-off run. Every step reads the hand-off's copy of
 the constraints, with ``SIGNOFF_MODE`` set to ``func`` as in sign-off. The
 target ends with HANDOFF COMPLETE, or HANDOFF INCOMPLETE and the files or
-checks that failed. The hand-off of run 7 ends HANDOFF INCOMPLETE on its
+checks that failed. The hand-off of run 8 ends HANDOFF INCOMPLETE on its
 timing check (see Open items).
 
 .. list-table::
@@ -468,7 +467,10 @@ timing check (see Open items).
        written from its final database.
    * - ``LEVEL.SS.lib``, ``.FF.lib``, ``.TT.lib``
      - Timing model, one corner per OpenROAD session, written from
-       constraints without ``set_driving_cell`` and ``set_load``
+       constraints without ``set_driving_cell`` and ``set_load``. The
+       constraints' derates are folded into the setup and hold arcs, and the
+       delay arcs keep their nominal values, since the level above derates
+       a model's delay arcs as it does any cell's (flow/timing_model.tcl).
    * - ``LEVEL.v``
      - Netlist without taps, fillers and decaps
    * - ``LEVEL.physical.v``
@@ -508,14 +510,18 @@ The integration checks read the files the way the chip team would:
 damaged copy, and ``make check-handoff`` runs the other checks on a damaged
 copy of the last hand-off. Each must report every damage.
 
-``make handoff RUN=7`` built every file of run 7's hand-off, 49 in all, with
+``make handoff RUN=8`` built every file of run 8's hand-off, 49 in all, with
 none missing (handoff/manifest.tsv gives each file's size, checksum, commit
-and run). The read check, the GDS merge and the pin check pass. The timing
-check does not: the Liberty views give port slack more optimistic than the
-levels' sign-off runs by more than 10 ps on most port groups, up to 54.5 ps
-(the top's input hold at SS), because ``write_timing_model`` leaves out the 5%
-derates (handoff/checks.txt). Until a view carries the derates, the chip must
-time the block's ports with that margin, or use the flat figures.
+and run). The read check, the GDS merge and the pin check pass. Every input
+group of every level now reads within 10 ps of the sign-off runs, where run 7
+read up to 54.5 ps optimistic, since the views carry the derates in their
+setup and hold arcs. The timing check still fails on output groups: output
+hold reads up to 29.5 ps optimistic (the batch former's ``force_bank[3]`` at
+SS) and the top's ``credit_return`` setup 11.5 ps (handoff/checks.txt). A
+model holds one clock-to-output delay, the late one, and the level above
+takes its early derate of that, which lies above the early arrival that
+sign-off times. Until the views carry an early arc, the chip must time the
+block's output hold with that margin, or use the flat figures.
 
 
 Budget sets
@@ -553,7 +559,7 @@ limits for each partition come from the same script
 (``signoff/PARTITION.budgets.toml``).
 
 
-Sign-off of run 7
+Sign-off of run 8
 =================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
@@ -572,55 +578,52 @@ worst at FF, in functional mode.
      - Port skew, SS
      - Routing, DRC and LVS
    * - ``queue_slice``
-     - SIGNOFF OPEN, 26 passed
-     - +20.3 ps
-     - +7.9 ps
-     - 29.6 ps
+     - SIGNOFF PASS, 27 checks
+     - +10.1 ps
+     - +8.1 ps
+     - 29.5 ps
      - no violation, clean
    * - ``batch_former``
      - SIGNOFF PASS, 26 checks
-     - +22.6 ps
-     - +8.7 ps
-     - 13.5 ps
+     - +30.4 ps
+     - +8.4 ps
+     - 15.3 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF OPEN, 26 passed
-     - +21.9 ps
-     - +10.4 ps
-     - 112.5 ps
-     - no violation, clean
+     - SIGNOFF FAIL, 27 passed
+     - +21.0 ps
+     - +10.6 ps
+     - 75.1 ps
+     - one short on M6, DRC and LVS pass
    * - flat timing
-     - FLAT FAIL
-     - -87.5 ps
-     - +7.9 ps
+     - FLAT PASS
+     - +10.1 ps
+     - +8.1 ps
      -
      -
 
 The port skew limit is 62.5 ps. Both partitions caught all 30 of their
 mutants (control 20 of 20 in the slice and 19 of 20 in the batch former),
-covered every line and branch, and passed all their gate-level runs. The
-slice is open on six scan enable pins over the slew limit by 4 ps.
+covered every line and branch, and passed all their gate-level runs.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
 through a partition are estimates. It caught 29 of 30 mutants (control 20 of
 20), covered 99.8% of lines and 99.3% of branches, and every bench run
-passed. It is open on its port skew, one clock pin's slew at TT, one data
-pin's slew, and the slice's open verdict.
+passed. Its slew and clock slew pass. It fails on one short at ``u_slice0``'s
+east edge and on its port skew, both listed below. The run was not repeated
+once they were listed.
 
 The project's own checks ran after the top's sign-off. The floorplan check
 passed on the slice and the top and missed the batch former's utilization.
 The scan shift simulation passed on every level. Flat timing across both
-levels met hold at FF and missed setup by 87.5 ps at SS on the slices'
-``config_data`` inputs, where the top drives each bit to the four slices over
-about 100 fF and the slew at a slice pin reaches 1.94 ns. The top's run reads
-that path met, because the slice's view has no table that far out. The chip
-should keep the slew at every partition pin within the cells' 0.32 ns.
+levels passed at both corners, with at least 65.9 ps of setup at SS and 34.6
+ps of hold at FF at every partition port.
 
 
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 7.
+Each item below stands in signoff/pending with the figure of run 8.
 
 .. list-table::
    :header-rows: 1
@@ -629,32 +632,23 @@ Each item below stands in signoff/pending with the figure of run 7.
    * - Item
      - Figure
    * - Top port skew
-     - 112.5 ps at SS against 62.5 ps. The tree stage's balance put six
-       buffers ahead of the clock gate of the intake's ``input_source``
-       registers, which now come late where run 6 had them 75 ps early
-   * - Top clock slew
-     - 79.5 ps at TT against 60 ps at the clock pin of
-       ``u_grant_port.grant_valid``, behind 25.8 ps of leaf wire
-   * - Top slew
-     - one data pin at 0.3235 ns at SS against 0.32 ns
-   * - Slice slew
-     - six scan enable pins at 0.324 ns at FF against 0.32 ns, on one net
-       behind a BUFx16f at SLVT
+     - 75.1 ps at SS against 62.5 ps. The intake's ``input_source``
+       registers behind one clock gate arrive early, and the tree stage's
+       balance does not delay a gated branch
+   * - Top routing
+     - one short on M6 between the net of ``u_slice0``'s ``scan_out[0]`` and
+       the slice's obstruction, 43 nm inside its east edge. The router and the
+       ECO stage's reroute both left it
    * - ECO rerouting
-     - converges for setup and hold repair (the top in run 7), not for a
-       slew repair alone on the slice, whose slew misses therefore keep the
-       routing
-   * - Flat timing
-     - passes at FF (hold +7.9 ps). Setup at SS misses by 87.5 ps on the
-       slices' ``config_data`` inputs, where the top drives each bit to the
-       four slices over 103.7 fF and the slew at a slice pin reaches 1.94 ns,
-       beyond the views' tables
+     - converges for setup and hold repair (the top in runs 7 and 8), not for
+       a slew repair alone on the slice, and not for the top's short
    * - Utilization
      - batch former 61.6% against 50%, over the window of 8 points above
        target (floorplan check). The slice's 61.8% against 54% is inside it
    * - Hand-off timing
-     - the Liberty views leave out the 5% derates, up to 54.5 ps (run 7's
-       hand-off)
+     - the Liberty views' output hold groups read up to 29.5 ps more
+       optimistic than sign-off (the batch former's ``force_bank[3]`` at SS),
+       and the top's ``credit_return`` setup 11.5 ps (run 8's hand-off)
 
-The top's DRC, its tie-net slew and the batch former's abstract, open in
-run 6, pass in run 7.
+The slice's scan enable slew, the top's clock and data slew and flat setup at
+SS, open in run 7, pass in run 8.

@@ -2,6 +2,49 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is made from run 8 (runs/008_single_crossing.rst). Both partitions
+sign off, and flat timing across both levels meets at both corners for the
+first time. The top is open on two listed items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off in run 8
+     - Open at this level
+   * - ``queue_slice``
+     - SIGNOFF PASS
+     - none
+   * - ``batch_former``
+     - SIGNOFF PASS
+     - final utilization 61.6% against 50% and its window of 8 points
+   * - ``snipefish``
+     - SIGNOFF FAIL (both items now in signoff/pending)
+     - one M6 short at ``u_slice0``'s edge, and port skew 75.1 ps against
+       62.5 ps
+   * - flat timing
+     - FLAT PASS
+     - none (setup +10.1 ps at SS, hold +8.1 ps at FF)
+
+Changes against release 1.1:
+
+* The routing stage repairs slew 10% inside the limit, which cleared the
+  slice's scan enable pins and the top's data pin.
+* A register far from its clock leaf gets a buffer of its own, which cleared
+  the top's clock slew.
+* The top's constraints hold 320 ps at every pin, partition pins included,
+  which cleared flat setup at SS.
+* At the top, each net with loads on both sides of the batch former gets one
+  buffer for the far side before global placement, so each bus bit crosses
+  once (149 crossings).
+* The top's routing stage repairs again after legalization.
+* The ECO stage reroutes the nets of violations that the router leaves.
+* The partitions' timing views carry the constraints' derates in their setup
+  and hold arcs.
+
 Release 1.1
 ===========
 

@@ -206,3 +206,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 8
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +10.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,139
+   * - 8
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +30.4
+     - 0
+     - +8.4
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 8
+     - snipefish
+     - final, sign-off run (SIGNOFF FAIL, routing and clocks)
+     - +21.0
+     - 0
+     - +10.6
+     - 0
+     - 1
+     - 53,301

@@ -11,57 +11,54 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-The design is **not signed off**. Run 7 (runs/007_rebudget.rst) built every level from a clean
-checkout on the partitions' rebudget set and ran `make signoff` on it. The batch former ends
-**SIGNOFF PASS**. The slice ends SIGNOFF OPEN on six scan enable pins over the slew limit by
-4 ps, and the top ends SIGNOFF OPEN on its port registers' clock skew, one clock pin's slew and
-one data pin's slew, each on a row of signoff/pending. The top's DRC, tie-net slew and the batch
-former's abstract, open in run 6, pass. Flat timing across both levels now meets hold at FF and
-misses setup at SS by 87.5 ps, on long top nets into the slices' configuration inputs. This
-checkout is release 1.1 of the block (doc/release_notes.rst).
+The design is **not signed off**. Run 8 (runs/008_single_crossing.rst) built every level from a
+clean checkout and ran `make signoff` on it. Both partitions end **SIGNOFF PASS**: the slice's
+scan enable slew, open in run 7, passes with a slew margin at the routing stage. Flat timing
+across both levels now **passes at SS and FF** (setup +10.1 ps at SS, hold +8.1 ps at FF). The
+top's run ends SIGNOFF FAIL on two items, now rows of signoff/pending: one short on M6 at a
+slice's edge, which the router and the ECO stage's reroute both left, and port skew of 75.1 ps
+against 62.5 ps on the intake's registers behind one clock gate. Its timing, slew, DRC and LVS
+pass.
+This checkout is release 1.2 of the block (doc/release_notes.rst).
 
 ## Targets and results
 
-The figures come from run 7 (runs/007_rebudget.rst): every level built from a clean checkout,
-then `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at commit ace810d, and the top's sign-off
-run repeated once its pending rows were brought up to date (commit 16a8f7a).
+The figures come from run 8 (runs/008_single_crossing.rst): every level built from a clean
+checkout, then `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at commit b4ad080.
 
-| Target | Specification | Measured (run 7) | Status |
+| Target | Specification | Measured (run 8) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.3 ps, batch former +22.6 ps, top +21.9 ps; flat -87.5 ps | met at each level, flat missed |
-| Hold at FF | met in func and shift | slice +7.9 ps, batch former +8.7 ps, top +10.4 ps, in func and shift; flat +7.9 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +10.1 ps, batch former +30.4 ps, top +21.0 ps; flat +10.1 ps | met |
+| Hold at FF | met in func and shift | slice +8.1 ps, batch former +8.4 ps, top +10.6 ps, in func and shift; flat +8.1 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 27,706, 8,075 and 7,689 logic cells in sign-off's count, 126,588 in all with the four slices; 32,063, 10,924 and 9,597 placed | block 12% over the estimate, each level within its locked ceiling |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 27,706, 8,075 and 7,689 logic cells in sign-off's count, 126,588 in all with the four slices; 32,064, 10,926 and 10,005 placed | block 12% over the estimate, each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 61.8% slice (final), 61.6% batch former (final) | slice met, batch former 3.6 points over the window |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 1 cell, batch former 1 cell, top 11 of 9,597 cells | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.25%, batch former 0.25%, top 0.80% | met |
+| SLVT share | at most 25% of cells | slice 0, batch former 0, top 3 of 10,005 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.25%, batch former 0.26%, top 0.67% | met |
 | Power | no limit | slice 14.50 mW, batch former 3.40 mW, block 65.11 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 29.6 ps, batch former 13.5 ps at SS, top 112.5 ps (27 of 177 port registers) | partitions met, top missed |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | slice: 6 scan enable pins at 0.324 ns; top: one clock pin at 79.5 ps, one data pin at 0.3235 ns | batch former met, slice and top missed |
-| Routing, DRC, LVS | clean | every level: no router violation, routing, DRC and LVS clean | met |
-| Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 172 (placed top) | met |
+| Port skew | within 62.5 ps of the mean | slice 29.5 ps, batch former 15.3 ps, top 75.1 ps at SS (11 of 177 port registers) | partitions met, top missed |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | no pin over either limit at any level (top clock pins at most 56.2 ps) | met |
+| Routing, DRC, LVS | clean | partitions: no router violation, routing, DRC and LVS clean; top: one short on M6 at u_slice0's edge, DRC and LVS pass | top missed |
+| Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 149 (placed top) | met |
 | Coverage | 90% lines and branches | 100% and 100% (slice, batch former), 99.8% and 99.3% (top) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (slice), 30 of 30 and 19 of 20 (batch former), 29 of 30 and 20 of 20 (top) | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice SIGNOFF OPEN, batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN; flat timing passes at FF and fails at SS | open |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF FAIL (routing, clocks); flat timing passes at SS and FF | open |
 
-Open items stand in signoff/pending with their figures and causes. The top's port skew comes
-from the clock tree stage's balance of its port registers, which took a net that feeds a clock
-gate as well as a register for a leaf of registers and put six buffers ahead of that gate. The
-balance now takes only leaves of registers (51dd852, after run 7, not yet built to sign-off). The flat setup miss comes
-from the top's configuration nets, each driving four slices over about 100 fF, whose slew at a
-slice pin reaches 1.94 ns, beyond the slice's Liberty tables, so the top's own run reads it met.
-The top's constraints now hold 320 ps on every pin, partition pins included (51dd852, after run
-7, tried through routing on its placed top only). The slice's slew miss needs one net
-split, and rerouting for slew alone does not yet converge on the slice, so the ECO stage keeps
-the routing there. It now reroutes in a fresh session on the router's own database, which closed
-the top's hold in run 7. The batch former's final utilization (61.6% against 50% and 8 points of
-window) comes from hold cells at its ports. `make handoff RUN=7` built every hand-off file
-(handoff/manifest.tsv), and its read, GDS and pin checks pass, but the Liberty views read port
-slack up to 54.5 ps more optimistic than sign-off, since they leave out the 5% derates
+Open items stand in signoff/pending with their figures and causes. The top's short is pin
+access at a slice's edge: the net leaves the slice's `scan_out[0]` pin on M4 and the router
+keeps an M6 shape 43 nm inside the slice's obstruction, where this run's far-side buffers crowd
+the vertical channel. The port skew comes from the intake's registers behind one clock gate,
+which the tree stage's balance no longer delays at all since it takes only leaf nets of
+registers. The batch former's final utilization (61.6% against 50% and 8 points of window)
+comes from hold cells at its ports. `make handoff RUN=8` built every hand-off file
+(handoff/manifest.tsv), and its read, GDS and pin checks pass. The Liberty views now carry the
+derates in their setup and hold arcs, and every input group reads within 10 ps of sign-off, but
+the output hold groups read up to 29.5 ps optimistic, since a model holds one clock-to-output
+delay and the early derate of the level above is applied to the late value
 (handoff/checks.txt).
 
 ## Layout
@@ -74,7 +71,7 @@ make final-queue_slice             # one level; stages: synth floorplan macros p
 make signoff THREADS=4 TOP_THREADS=7
                                    # every level built and run whole in both modes, then own checks
 make eco-queue_slice               # timing repair on the routed database (flow/eco.tcl)
-make handoff RUN=7                 # hand-off views of every level from the last run (build/handoff)
+make handoff RUN=8                 # hand-off views of every level from the last run (build/handoff)
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
 scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
@@ -90,7 +87,7 @@ partitions' global routing (`build/<partition>/<partition>.lef`, `.slow.lib`, `.
 sign-off times it with the hand-off views in `build/<partition>/views/`, written from the final
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
-thread count: run 6 built the slice at 8 threads, the batch former at 4 and the top at 7.
+thread count: runs 6 to 8 built the slice at 8 threads, the batch former at 4 and the top at 7.
 
 | Folder | Contents |
 |---|---|
@@ -126,7 +123,7 @@ These cover what `signoff` does not judge. Each was run once on a damaged input 
 | scripts/flat_timing.sh | setup at SS and hold at FF across both levels (sta, every instance's SPEF by `-path`), per-instance port slack, every loaded net annotated | a missing slice SPEF; a slice SPEF with three nets cut out |
 | flow/place.tcl, flow/repair.tcl | no unconstrained endpoint, SLVT at most 25% of cells after every repair | credit output delays removed; a database with every third cell swapped to SLVT |
 | flow/pdn.tcl, flow/macros.tcl | no unconnected supply, legal macros | a buffer without supply; a macro outside the core |
-| flow/crossings.tcl | at most 200 of the top's nets cross the batch former, counted by interface on the placed top | run 3's placement (490) and an unfenced placement of the new top (283) |
+| flow/crossings.tcl | at most 200 of the top's nets cross the batch former, counted by interface on the placed top | run 3's placement (490), an unfenced placement of the new top (283), and run 8's first placement with the placer's repair trees across the batch former (262) |
 | scripts/check_pins.tcl | the top's pins in the database match constraints/snipefish.pins by edge, order, layer and position | scripts/check_pins_bad.tcl: two descriptor bits swapped, reg_clk one track north, grant_valid on M3, cfg_ack left out of the file |
 | scripts/check_handoff_*.tcl, .py | hand-off views read with the top netlist, Liberty port timing against sign-off's port slack, GDS merged with every cell | scripts/check_handoff_bad.sh: a LEF pin dropped, a Liberty pin dropped, a GDS cell emptied |
 
