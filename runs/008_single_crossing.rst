@@ -198,10 +198,13 @@ fixes::
             fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_slice0 and net380 at 139.083 53.520 um
 
 Both now stand in signoff/pending with their causes. The top's run was not repeated with them.
-The port skew is run 6's case again: the 27 ``input_source`` registers behind one clock gate
-arrive early, and the balance, which since 51dd852 leaves nets that feed a clock gate alone,
-does not delay their branch at all. A gated branch wants balancing as a unit, from the mean of
-the registers behind its gate.
+The port skew is run 6's case again: the ``input_source`` registers arrive early. Their leaf is
+driven by a BUFx16f of the gated branch, so the balance could have moved it, but the balance
+measures against the mean of its own set of port registers (862, with every register that the
+reset and scan ports reach; 623.8 ps at slow on placement parasitics) and found that leaf
+within its 25 ps. Sign-off measures each port register against the clock's mean over all its
+registers, the budgets' reference (553.7 ps at SS). Taking that mean in the balance is the
+likely fix, and was not tried in this run.
 
 Own checks
 ----------
