@@ -633,8 +633,8 @@ Each item below stands in signoff/pending with the figure of run 8.
      - Figure
    * - Top port skew
      - 75.1 ps at SS against 62.5 ps. The intake's ``input_source``
-       registers arrive early, and the tree stage's balance, which measures
-       against the mean of its own set of port registers, moved nothing there
+       registers arrive early on the routed tree, where the tree stage's
+       balance, on placement parasitics, found them within its target
    * - Top routing
      - one short on M6 between the net of ``u_slice0``'s ``scan_out[0]`` and
        the slice's obstruction, 43 nm inside its east edge. The router and the

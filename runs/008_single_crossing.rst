@@ -199,12 +199,12 @@ fixes::
 
 Both now stand in signoff/pending with their causes. The top's run was not repeated with them.
 The port skew is run 6's case again: the ``input_source`` registers arrive early. Their leaf is
-driven by a BUFx16f of the gated branch, so the balance could have moved it, but the balance
-measures against the mean of its own set of port registers (862, with every register that the
-reset and scan ports reach; 623.8 ps at slow on placement parasitics) and found that leaf
-within its 25 ps. Sign-off measures each port register against the clock's mean over all its
-registers, the budgets' reference (553.7 ps at SS). Taking that mean in the balance is the
-likely fix, and was not tried in this run.
+driven by a BUFx16f of the gated branch, so the balance could have moved it, but on placement
+parasitics it found that leaf within its 25 ps. Its own mean over 862 port registers (623.8 ps
+at slow) is not the cause: run again on this run's placed top with the mean over all 1,494
+registers of ``clk``, the tree stage read 615.3 ps and moved the same two leaves. The gap lies
+between the tree stage's estimate and the routed tree, so the balance wants repeating on
+extracted parasitics, in the ECO stage.
 
 Own checks
 ----------

@@ -52,10 +52,9 @@ Open items stand in signoff/pending with their figures and causes. The top's sho
 access at a slice's edge: the net leaves the slice's `scan_out[0]` pin on M4 and the router
 keeps an M6 shape 43 nm inside the slice's obstruction, where this run's far-side buffers crowd
 the vertical channel. The port skew comes from the intake's `input_source` registers, whose
-leaf arrives 75 ps before the mean. The tree stage's balance measures against the mean of its
-own set of port registers (862 at the top, 623.8 ps at slow on placement parasitics), while
-sign-off's mean (553.7 ps) is the reference of the budgets, which is likely why the balance
-found nothing to move. The batch former's final utilization (61.6% against 50% and 8 points of window)
+leaf arrives 75 ps before the mean on sign-off's extraction. The tree stage's balance, which
+works on placement parasitics, found that leaf within its 25 ps. The routed tree differs from
+that estimate, so the balance wants repeating on extracted parasitics. The batch former's final utilization (61.6% against 50% and 8 points of window)
 comes from hold cells at its ports. `make handoff RUN=8` built every hand-off file
 (handoff/manifest.tsv), and its read, GDS and pin checks pass. The Liberty views now carry the
 derates in their setup and hold arcs, and every input group reads within 10 ps of sign-off, but
