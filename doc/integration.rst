@@ -11,7 +11,7 @@ north and east edges carry no signal pins.
 **The design is not signed off.** The figures below come from run 8, which
 built every level from a clean checkout on the rebudget set and ran ``make
 signoff`` on it at commit b4ad080. Both partitions end SIGNOFF PASS, and the
-top ends SIGNOFF FAIL on two items that are now listed. A figure that is
+top ends SIGNOFF OPEN on two listed items. A figure that is
 still an earlier run's says so. The misses are listed under Open items. Figures that rest on a partition's abstract or
 Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
@@ -590,7 +590,7 @@ worst at FF, in functional mode.
      - 15.3 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF OPEN, 27 passed
      - +21.0 ps
      - +10.6 ps
      - 75.1 ps
@@ -610,8 +610,8 @@ The top is timed with the partitions' Liberty views, so its figures for paths
 through a partition are estimates. It caught 29 of 30 mutants (control 20 of
 20), covered 99.8% of lines and 99.3% of branches, and every bench run
 passed. Its slew and clock slew pass. It fails on one short at ``u_slice0``'s
-east edge and on its port skew, both listed below. The run was not repeated
-once they were listed.
+east edge and on its port skew. ``make signoff``'s run ended SIGNOFF FAIL on
+them, and repeated once they were listed below it ends SIGNOFF OPEN.
 
 The project's own checks ran after the top's sign-off. The floorplan check
 passed on the slice and the top and missed the batch former's utilization.

@@ -22,7 +22,7 @@ first time. The top is open on two listed items.
      - SIGNOFF PASS
      - final utilization 61.6% against 50% and its window of 8 points
    * - ``snipefish``
-     - SIGNOFF FAIL (both items now in signoff/pending)
+     - SIGNOFF OPEN (FAIL in ``make signoff`` before the two rows)
      - one M6 short at ``u_slice0``'s edge, and port skew 75.1 ps against
        62.5 ps
    * - flat timing

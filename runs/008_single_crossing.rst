@@ -180,7 +180,7 @@ Sign-off
      - 3.40 mW
      - 0.26%
    * - snipefish
-     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF OPEN, 27 passed (FAIL before the two rows)
      - +21.0 ps
      - +10.6 ps
      - 75.1 ps
@@ -197,7 +197,11 @@ fixes::
     FAIL  routing      5 of 6 items passed
             fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_slice0 and net380 at 139.083 53.520 um
 
-Both now stand in signoff/pending with their causes. The top's run was not repeated with them.
+Both now stand in signoff/pending with their causes. The top's run, repeated with nothing else
+changed, then ends::
+
+    SIGNOFF OPEN snipefish (not signed off): 27 passed; open: routing, clocks
+
 The port skew is run 6's case again: the ``input_source`` registers arrive early. Their leaf is
 driven by a BUFx16f of the gated branch, so the balance could have moved it, but on placement
 parasitics it found that leaf within its 25 ps. Its own mean over 862 port registers (623.8 ps
@@ -269,8 +273,7 @@ Figures
 What was not run
 ----------------
 
-The top's sign-off was not repeated with the two new pending rows, so its verdict stands as
-SIGNOFF FAIL. Four ``make signoff`` runs were started on this build. The first (at f38b3db)
+Four ``make signoff`` runs were started on this build. The first (at f38b3db)
 passed the batch former and failed the slice only on its stale row, whose removal (fc57a64)
 was followed by a slice run on its own that passed. Its top build was stopped in global
 routing. The second (7a7ed11) was stopped in the top's detailed routing after the legalization

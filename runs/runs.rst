@@ -226,7 +226,7 @@ table.
      - 3,180
    * - 8
      - snipefish
-     - final, sign-off run (SIGNOFF FAIL, routing and clocks)
+     - final, sign-off run (SIGNOFF OPEN, routing and clocks)
      - +21.0
      - 0
      - +10.6

@@ -15,10 +15,10 @@ The design is **not signed off**. Run 8 (runs/008_single_crossing.rst) built eve
 clean checkout and ran `make signoff` on it. Both partitions end **SIGNOFF PASS**: the slice's
 scan enable slew, open in run 7, passes with a slew margin at the routing stage. Flat timing
 across both levels now **passes at SS and FF** (setup +10.1 ps at SS, hold +8.1 ps at FF). The
-top's run ends SIGNOFF FAIL on two items, now rows of signoff/pending: one short on M6 at a
-slice's edge, which the router and the ECO stage's reroute both left, and port skew of 75.1 ps
-against 62.5 ps on the intake's registers behind one clock gate. Its timing, slew, DRC and LVS
-pass.
+top's run in `make signoff` ended SIGNOFF FAIL on two items, and repeated with them as rows of
+signoff/pending it ends SIGNOFF OPEN: one short on M6 at a slice's edge, which the router and
+the ECO stage's reroute both left, and port skew of 75.1 ps against 62.5 ps on the intake's
+`input_source` registers. Its timing, slew, DRC and LVS pass.
 This checkout is release 1.2 of the block (doc/release_notes.rst).
 
 ## Targets and results
@@ -46,7 +46,7 @@ checkout, then `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at commit b4ad080
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 149 (placed top) | met |
 | Coverage | 90% lines and branches | 100% and 100% (slice, batch former), 99.8% and 99.3% (top) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (slice), 30 of 30 and 19 of 20 (batch former), 29 of 30 and 20 of 20 (top) | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF FAIL (routing, clocks); flat timing passes at SS and FF | open |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN (routing, clocks; FAIL in `make signoff` before the rows); flat timing passes at SS and FF | open |
 
 Open items stand in signoff/pending with their figures and causes. The top's short is pin
 access at a slice's edge: the net leaves the slice's `scan_out[0]` pin on M4 and the router
