@@ -61,7 +61,9 @@ VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(p
 inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_place = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
-inputs_cts = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
+# The tree and ECO stages balance the port registers' clock arrivals with the same procedures.
+CLOCK_BALANCE := flow/clock_balance.tcl
+inputs_cts = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR) $(CLOCK_BALANCE)
 inputs_route = $(inputs_cts)
 inputs_eco = $(inputs_cts)
 inputs_final = $(inputs_cts)

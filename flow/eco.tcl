@@ -2,6 +2,7 @@
 set checkpoint 10_detail.odb
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_built_constraints
 set top_routing_layer [expr {$level in $partitions ? $partition_top_layer : $top_layer}]
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
@@ -78,6 +79,27 @@ proc marker_nets {} {
   return $names
 }
 
+# Port registers on the routed tree
+# Sign-off allows a port register 5% of the period from its clock's mean arrival. A leaf net of
+# port registers more than port_skew_share of the period before sign-off's mean on the extracted
+# parasitics sends the level to the second session, which buffers it to within that share, as the
+# tree stage does on placement parasitics (flow/clock_balance.tcl). The 2% left is for the
+# balanced leaf's rerouted wire, which the balance estimates from placement. On run 8's top this
+# took the intake's leaf from 74.5 to 22.7 ps before the mean with two buffers; repair then gave
+# setup and hold back as they were (+21.0 and +10.6 ps, six resized cells and one hold buffer).
+set port_skew_share 0.03
+proc early_port_leaf_count {} {
+  set count 0
+  dict for {clock pins} [port_register_clock_pins] {
+    set target [expr {$::port_skew_share * [get_property [get_clocks $clock] period]}]
+    lassign [early_port_leaves $clock $pins $target 1] early mean earliest
+    puts [format "%s: %d leaf nets of port registers of %s more than %.1f ps before its mean of %.1f ps%s" $::level \
+      [llength $early] $clock $target $mean [expr {[llength $early] ? [format ", the earliest by %.1f ps" $earliest] : ""}]]
+    incr count [llength $early]
+  }
+  return $count
+}
+
 # Second session: rerouting
 # The swaps of the first session are applied before the incremental global routing opens, so that
 # they keep every wire, and its parasitics hold for these wires.
@@ -107,6 +129,7 @@ if {[info exists ::env(ECO_REROUTE)]} {
   # pins no longer match it.
   estimate_parasitics -placement
   read_extracted_again
+  balance_port_registers $port_skew_share 1 ecobuf_port_skew eco_port_skew
   size_sram_clock_gates
   repair_design
   repair_setup setup
@@ -229,7 +252,7 @@ proc finish_without_routing {} {
   exit
 }
 
-if {![misses extracted] && ![dict size [marker_nets]]} {
+if {![misses extracted] && ![dict size [marker_nets]] && ![early_port_leaf_count]} {
   finish_without_routing
 }
 
@@ -324,10 +347,12 @@ check_slvt_share
 # BUFx16f already at SLVT needed one buffer on one net, and the router, in a fresh session on
 # the slice's own routed database, went from 1,037 to 987 violations of M1 and M2 spacing away
 # from the two nets it had changed, as it had on the session's restored wires (1,037, 987, 986).
-# Violations that the router left go to the second session whatever the timing.
+# Violations that the router left, and early port registers, go to the second session whatever
+# the timing.
 set markers [dict size [marker_nets]]
 puts "$level: $markers nets in the router's remaining markers"
-if {!$markers && (![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0))} {
+if {!$markers && ![early_port_leaf_count]
+    && (![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0))} {
   finish_without_routing
 }
 

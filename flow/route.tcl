@@ -34,6 +34,30 @@ if {$level eq "snipefish"} {
   assign_ndr -ndr clock_spacing -all_clocks
 }
 
+# Vias at the partitions' vertical edges
+# A partition's abstract obstructs M1 to M6 up to its edge, and the top's M7 tracks run on a 64 nm
+# grid that does not follow the edges. A via from M6 to M7 has an M6 landing 54 nm wide, so a via on
+# an M7 track just inside an edge lands in the obstruction. In run 8 the router put net380's via on
+# the track 16 nm inside u_slice0's east edge (139.088 um against 139.104 um) and kept the short
+# through 53 iterations and the ECO stage's reroute through 49. M7 is obstructed over the outer
+# 0.128 um inside each vertical edge of a partition (two tracks), where a via cannot
+# land; the top keeps M7 over the rest of each partition.
+if {$level eq "snipefish"} {
+  set edge_via_keepout 0.128
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set width [expr {round($edge_via_keepout * $dbu)}]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr kept
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
+      odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  puts "M7 obstructed inside the vertical edges of $kept partitions"
+}
+
 # Global routing
 # Overflow stops the stage, since it is fixed in the floorplan, the pins or the RTL. The
 # congestion report is written first, for the map.
