@@ -228,9 +228,107 @@ read_built_constraints
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
-# Port registers' clock arrivals (flow/clock_balance.tcl)
-source [file dirname [info script]]/clock_balance.tcl
-balance_port_registers $port_skew_target 0 clkbuf_port_skew clk_port_skew
+# Port registers' clock arrivals
+# Sign-off holds every register on a port path within 5% of the period of its clock's mean
+# arrival over those registers. The tree builder balances the branches behind clock gates only
+# coarsely, and in run 6 the 27 input_source registers of the top's intake, behind one gate, came
+# 75 ps before the mean at SS (62.5 ps allowed). A leaf net whose port registers arrive on average
+# more than $port_skew_target of the period before the mean at the slow corner gets a buffer,
+# round by round, until none does.
+proc port_register_clock_pins {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    lappend sources {*}[get_full_name [get_property $clock sources]]
+  }
+  set pins {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $sources} {
+      continue
+    }
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -unique_paths_to_endpoint] {
+      set clock [$end target_clk]
+      if {$clock ne "NULL"} {
+        dict set pins [get_full_name [[[$end path] pin] instance]] [get_name $clock]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
+                   -unique_paths_to_endpoint] {
+      set start [lindex [[$end path] pins] 0]
+      set clock [sta::get_property $end startpoint_clock]
+      if {![$start is_top_level_port] && $clock ne "NULL"} {
+        dict set pins [get_full_name [$start instance]] [get_name $clock]
+      }
+    }
+  }
+  # Registers only: a partition's pins carry its own tree's latency in its view.
+  set found {}
+  dict for {instance clock} $pins {
+    set pin [get_pins -quiet $instance/CLK]
+    if {$pin ne ""} {
+      dict lappend found $clock $pin
+    }
+  }
+  return $found
+}
+
+proc balance_port_registers {} {
+  global port_skew_target port_skew_buffer dbu
+  set inserted 0
+  dict for {clock pins} [port_register_clock_pins] {
+    set target [expr {$port_skew_target * [get_property [get_clocks $clock] period]}]
+    for {set round 0} {$round < 8} {incr round} {
+      set arrivals {}
+      set leaves {}
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $arrival
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      # A leaf net moves behind a buffer as a whole, so that the registers left on it do not
+      # speed up. A net that a port or a clock gate's output drives, or that feeds more than
+      # registers, stays as it is.
+      set early {}
+      dict for {net leaf} $leaves {
+        set driver [$net getFirstOutput]
+        if {[tcl::mathop::+ {*}$leaf] / [llength $leaf] >= $mean - $target || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        # A clock gate counts as sequential, but a buffer ahead of it delays its whole branch.
+        set registers 1
+        foreach iterm [$net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && (![$master isSequential] || [string match ICG* [$master getName]])} {
+            set registers 0
+          }
+        }
+        if {$registers} {
+          lappend early $net
+        }
+      }
+      puts [format "port registers of %s, round %d: %d, mean arrival %.1f ps at slow, %d leaf nets before it by more than %.1f ps" \
+        $clock $round [llength $pins] $mean [llength $early] $target]
+      if {![llength $early]} {
+        break
+      }
+      # Each buffer and net gets a name of its own, since insert_buffer finds the net by name.
+      foreach net $early {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        insert_buffer -buffer_cell $port_skew_buffer -net [$net getName] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkbuf_port_skew_$inserted -net_name clk_port_skew_$inserted
+        incr inserted
+      }
+      estimate_parasitics -placement
+    }
+  }
+  puts "port registers: $inserted clock buffers inserted"
+}
+balance_port_registers
 record_repair tree
 
 # Timing repair at both corners

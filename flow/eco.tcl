@@ -92,7 +92,7 @@ proc early_port_leaf_count {} {
   set count 0
   dict for {clock pins} [port_register_clock_pins] {
     set target [expr {$::port_skew_share * [get_property [get_clocks $clock] period]}]
-    lassign [early_port_leaves $clock $pins $target 1] early mean earliest
+    lassign [early_port_leaves $clock $pins $target] early mean earliest
     puts [format "%s: %d leaf nets of port registers of %s more than %.1f ps before its mean of %.1f ps%s" $::level \
       [llength $early] $clock $target $mean [expr {[llength $early] ? [format ", the earliest by %.1f ps" $earliest] : ""}]]
     incr count [llength $early]
@@ -129,7 +129,7 @@ if {[info exists ::env(ECO_REROUTE)]} {
   # pins no longer match it.
   estimate_parasitics -placement
   read_extracted_again
-  balance_port_registers $port_skew_share 1 ecobuf_port_skew eco_port_skew
+  balance_port_registers $port_skew_share
   size_sram_clock_gates
   repair_design
   repair_setup setup
