@@ -233,3 +233,30 @@ table.
      - 0
      - 1
      - 53,301
+   * - 9
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +10.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,139
+   * - 9
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +30.4
+     - 0
+     - +8.4
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 9
+     - snipefish
+     - final, sign-off run (SIGNOFF PASS)
+     - +20.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 53,301
