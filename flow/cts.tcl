@@ -28,7 +28,7 @@ set_dont_use $placement_dont_use
 set_dont_use $slvt_cells
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 size_sram_clock_gates
 
 # Far registers on a leaf
@@ -333,6 +333,8 @@ record_repair tree
 
 # Timing repair at both corners
 repair_setup setup
+hold_port_buffers
+record_repair port_hold
 repair_hold hold
 repair_setup setup_after_hold
 detailed_placement

@@ -335,6 +335,9 @@ if {$level eq "snipefish"} {
 # Global placement
 # The congestion estimate uses the level's own signal layers.
 set_routing_layers -signal M2-[expr {$level in $partitions ? $partition_top_layer : $top_layer}]
+# Timing-driven placement keeps the buffers of its own electrical repair, so scan_en is held
+# at 0 here too, and its tree is left to the repair below.
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density [dict get $place_density $level]
 if {$level eq "snipefish"} {
   foreach buffer $held {
@@ -343,13 +346,24 @@ if {$level eq "snipefish"} {
 }
 
 # Electrical repair
-# Repair leaves a net that case analysis holds alone, so scan_en, which reaches every scan flop
-# and clock gate, is set free to get its buffer tree and held again before timing.
+# Repair leaves a net that case analysis holds alone, so the other nets are repaired first with
+# scan_en held at 0, and scan_en, which reaches every scan flop and clock gate, is then set free to
+# get its buffer tree and held again before timing. scan_en switches only under the 10 ns shift
+# clock, so its tree is built from buffers no stronger than BUFx4f: with every buffer allowed,
+# repair gave the batch former's tree 79 BUFx16f (25 um², 0.9 points of its utilization) in
+# run 9, for nets of 15 to 30 loads.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
-
+set_case_analysis 0 [get_ports scan_en]
 repair_design
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set_dont_use $scan_enable_dont_use
+repair_design
+unset_dont_use $scan_enable_dont_use
+set_dont_use $placement_dont_use
+set_dont_use $slvt_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Timing repair

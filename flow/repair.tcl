@@ -88,6 +88,72 @@ proc check_slvt_share {} {
   }
 }
 
+# Port buffers as hold cells
+# buffer_ports puts a BUFx2 behind every input, and where the input's path then misses hold,
+# hold repair adds a delay cell behind that buffer: in run 9's batch former 733 of its 763
+# hold cells stood behind the port buffer of a slice input (cand, bank_aged, head_changed and the
+# counts), each input paying for two cells. A port buffer with a single load that misses hold
+# here becomes the smallest HB delay cell that gives its path the same hold margin that repair
+# works to, so the delay cell also isolates the port. Where even the largest falls short, it
+# stays the largest and hold repair adds the rest. A swap that would cost setup margin is not
+# made.
+proc hold_port_buffers {} {
+  global hold_cells hold_repair_margin setup_repair_margin
+  set sources {}
+  foreach clock [all_clocks] {
+    lappend sources {*}[get_full_name [get_property $clock sources]]
+  }
+  # Smallest first
+  set masters [lsort -command {apply {{a b} {
+    expr {[[[ord::get_db] findMaster $a] getWidth] < [[[ord::get_db] findMaster $b] getWidth] ? -1 : 1}
+  }}} $hold_cells]
+  unset_dont_use $hold_cells
+  set swapped 0
+  set short 0
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $sources} {
+      continue
+    }
+    set net [[sta::sta_to_db_port $port] getNet]
+    set loads [lsearch -all -inline -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]
+    if {[llength [$net getITerms]] != 1 || [llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set output [get_pins [$buffer getName]/Y]
+    if {[llength [[[sta::sta_to_db_pin $output] getNet] getITerms]] != 2} {
+      continue
+    }
+    if {[get_property $output slack_min] >= $hold_repair_margin} {
+      continue
+    }
+    set met 0
+    foreach cell $masters {
+      replace_cell [$buffer getName] $cell
+      if {[get_property $output slack_max] < $setup_repair_margin} {
+        replace_cell [$buffer getName] $master
+        set met -1
+        break
+      }
+      if {[get_property $output slack_min] >= $hold_repair_margin} {
+        set met 1
+        break
+      }
+    }
+    if {$met >= 0} {
+      incr swapped
+      incr short [expr {!$met}]
+    }
+  }
+  set_dont_use $hold_cells
+  estimate_parasitics -placement
+  puts "port buffers as hold cells: $swapped swapped, $short of them still short of the hold margin"
+}
+
 # Hold repair
 # The platform bars the HB delay cells with every *xp* cell. Hold repair alone may use them,
 # because a chain of buffers takes several times their area for the same delay.

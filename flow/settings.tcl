@@ -86,6 +86,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 set place_density {queue_slice 0.62 batch_former 0.58 snipefish 0.55}
 set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Buffers barred from the scan enable's tree (flow/place.tcl)
+set scan_enable_dont_use {BUFx5* BUFx6* BUFx8* BUFx10* BUFx12* BUFx16* BUFx24*}
 set slvt_cells *_ASAP7_75t_SL
 set slvt_limit 25
 # Setup repair aims this far above zero, in ps, because legalizing its changes cost up to
