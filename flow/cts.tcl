@@ -333,7 +333,7 @@ record_repair tree
 
 # Timing repair at both corners
 repair_setup setup
-hold_port_buffers
+hold_port_buffers {estimate_parasitics -placement}
 record_repair port_hold
 repair_hold hold
 repair_setup setup_after_hold

@@ -96,8 +96,11 @@ proc check_slvt_share {} {
 # here becomes the smallest HB delay cell that gives its path the same hold margin that repair
 # works to, so the delay cell also isolates the port. Where even the largest falls short, it
 # stays the largest and hold repair adds the rest. A swap that would cost setup margin is not
-# made.
-proc hold_port_buffers {} {
+# made. The routing stage runs it again on global routing's parasitics, where a port's delay
+# cell may be swapped for a larger one: there, in the first build with the swap at the tree
+# stage only, hold repair put a second cell behind 156 of the batch former's ports.
+# ESTIMATE is the command that estimates the stage's parasitics again after the swaps.
+proc hold_port_buffers {estimate} {
   global hold_cells hold_repair_margin setup_repair_margin
   set sources {}
   foreach clock [all_clocks] {
@@ -121,7 +124,11 @@ proc hold_port_buffers {} {
     }
     set buffer [[lindex [$net getITerms] 0] getInst]
     set master [[$buffer getMaster] getName]
-    if {![string match BUF* $master]} {
+    if {[string match BUF* $master]} {
+      set larger $masters
+    } elseif {$master in $masters} {
+      set larger [lrange $masters [lsearch -exact $masters $master]+1 end]
+    } else {
       continue
     }
     set output [get_pins [$buffer getName]/Y]
@@ -132,7 +139,7 @@ proc hold_port_buffers {} {
       continue
     }
     set met 0
-    foreach cell $masters {
+    foreach cell $larger {
       replace_cell [$buffer getName] $cell
       if {[get_property $output slack_max] < $setup_repair_margin} {
         replace_cell [$buffer getName] $master
@@ -150,7 +157,7 @@ proc hold_port_buffers {} {
     }
   }
   set_dont_use $hold_cells
-  estimate_parasitics -placement
+  {*}$estimate
   puts "port buffers as hold cells: $swapped swapped, $short of them still short of the hold margin"
 }
 

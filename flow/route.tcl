@@ -73,6 +73,8 @@ record_repair routed
 # slice for them did not converge.
 repair_design -slew_margin 10
 repair_setup setup
+hold_port_buffers {estimate_parasitics -global_routing}
+record_repair port_hold
 repair_hold hold
 repair_setup setup_after_hold
 
