@@ -8,16 +8,17 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 9.** Run 9 (runs/009_clean_machine.rst) built every
-level from a clean checkout at a2e35df and ended SIGNOFF PASS at every level,
-the top's after its two pending rows of run 8's misses (the M6 short and the
-port skew) were removed at 4380510; its top port skew is 50.3 ps at SS, setup
-+20.7 ps at SS and hold +10.3 ps at FF. The rest of this document has not been
-brought to run 9 yet: its figures come from run 8, which
-built every level from a clean checkout on the rebudget set and ran ``make
-signoff`` on it at commit b4ad080, where the top ended SIGNOFF OPEN on the two
-items that run 9 closes. A figure that is
-still an earlier run's says so. The misses are listed under Open items. Figures that rest on a partition's abstract or
+**Sign-off status: run 10.** Run 10 (runs/010_port_delay_cells.rst) built
+every level from a clean checkout at 2801685. Both partitions end SIGNOFF
+PASS. The top ends SIGNOFF OPEN on the slew of three nets in its south
+channel (worst 0.976 ns at SS against 0.32 ns), listed in signoff/pending;
+its port skew is 60.6 ps at SS, setup +21.8 ps at SS and hold +8.9 ps at FF,
+and its mean clock arrival at the port registers is 568.0 ps at SS, 426.3 ps
+at TT and 347.0 ps at FF. The rest of this document has not been brought to
+run 10 yet: its figures come from run 8, which built every level from a
+clean checkout on the rebudget set and ran ``make signoff`` on it at commit
+b4ad080. A figure that is still an earlier run's says so. The misses are
+listed under Open items. Figures that rest on a partition's abstract or
 Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
 

@@ -260,3 +260,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 10
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +20.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,139
+   * - 10
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.3
+     - 0
+     - +9.5
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 10
+     - snipefish
+     - final, sign-off run (SIGNOFF OPEN on three nets' slew)
+     - +21.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 53,301
