@@ -195,10 +195,13 @@ four slew misses::
 
 Each of the three nets is driven by a placement buffer in the south channel at about x = 52 um,
 about 98 um from its load, and the final database gives them 387, 360 and 362 um of wire on M2
-to M7 (``report_wire_length -detailed_route``). The routing stage repeats its repair after
-legalization only while setup or hold misses, so a detour made there goes uncorrected into
-detailed routing. We have not established which stage made the detours, nor why the ECO
-stage's repair, which estimates the nets it changes from placement, left them.
+to M7 (``report_wire_length -detailed_route``). The detours are already in global routing:
+the routing stage's database holds 122 guide boxes for ``net1542``, which run west from the
+driver at x = 52 um to x = 32 um before turning east. The routing stage repeats its repair
+after legalization only while setup or hold misses, so a detour made by the incremental
+routing there goes uncorrected into detailed routing. We have not established whether the
+first global routing or the incremental one made them, nor why the ECO stage's repair, which
+estimates the nets it changes from placement, left them.
 
 Sign-off
 --------
