@@ -92,11 +92,14 @@ record_repair legalized
 # The top's channels are full, so legalizing the repair's cells moves some of them far and the
 # incremental routing detours nets round them. In run 8 that took setup from +20.6 ps to
 # -238.3 ps, on a net from a slice's credit_queue pin into the intake that the repair had
-# buffered. The repair runs again on the new routes, with its legalization, up to three times.
+# buffered, and in run 10 three south-channel nets of about 98 um got guides of 360 to 390 um
+# and left detailed routing up to 0.98 ns of slew. The repair runs again on the new routes, with
+# its legalization, up to three times, while setup, hold or slew misses.
 # Global routing stopped on a clock net's non-default rule in the first such round (GRT-0183, heap
 # underflow in maze routing), so the rules are taken off the clock nets for the rounds and put
 # back for detailed routing.
 if {$level eq "snipefish"} {
+  puts "slew misses after legalization: [sta::max_slew_violation_count]"
   set ruled {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -105,7 +108,8 @@ if {$level eq "snipefish"} {
       $net setNonDefaultRule NULL
     }
   }
-  for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0)} {incr round} {
+  for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+                                      || [sta::max_slew_violation_count] > 0)} {incr round} {
     repair_design -slew_margin 10
     repair_setup setup_round$round
     repair_hold hold_round$round
