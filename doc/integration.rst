@@ -8,18 +8,20 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 10.** Run 10 (runs/010_port_delay_cells.rst) built
-every level from a clean checkout at 2801685. Both partitions end SIGNOFF
-PASS. The top ends SIGNOFF OPEN on the slew of three nets in its south
-channel (worst 0.976 ns at SS against 0.32 ns), listed in signoff/pending;
-its port skew is 60.6 ps at SS, setup +21.8 ps at SS and hold +8.9 ps at FF,
-and its mean clock arrival at the port registers is 568.0 ps at SS, 426.3 ps
-at TT and 347.0 ps at FF. The rest of this document has not been brought to
-run 10 yet: its figures come from run 8, which built every level from a
-clean checkout on the rebudget set and ran ``make signoff`` on it at commit
-b4ad080. A figure that is still an earlier run's says so. The misses are
-listed under Open items. Figures that rest on a partition's abstract or
-Liberty view, or on the SRAM's typical-only model, are marked as estimates.
+**Sign-off status: runs 10 and 11.** Run 10 (runs/010_port_delay_cells.rst)
+built every level from a clean checkout at 2801685, and run 11
+(runs/011_slew_rounds.rst) rebuilt the top from its routing stage at 141e92f.
+In run 11's ``make signoff`` every level ends SIGNOFF PASS. The top's port
+skew is 58.9 ps at SS, setup +19.7 ps at SS and hold +10.1 ps at FF. Its mean
+clock arrival at the port registers is 568.2 ps at SS, 426.5 ps at TT and
+347.2 ps at FF. Flat timing misses setup at SS by 11.4 ps on the reset into
+``u_slice3``, listed in signoff/pending. The rest of this document has not
+been brought to these runs yet: its figures come from run 8, which built
+every level from a clean checkout on the rebudget set and ran ``make
+signoff`` on it at commit b4ad080. A figure that is still an earlier run's
+says so. The misses are listed under Open items. Figures that rest on a
+partition's abstract or Liberty view, or on the SRAM's typical-only model,
+are marked as estimates.
 
 
 Outline and layers

@@ -287,3 +287,12 @@ table.
      - 0
      - 0
      - 53,301
+   * - 11
+     - snipefish
+     - final, sign-off run (SIGNOFF PASS); flat setup at SS -11.4
+     - +19.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 53,301

@@ -32,17 +32,17 @@ queue_slice,wire_length_um,235070
 snipefish,bench_column_interval_cycles,2
 snipefish,bench_column_interval_refsb_cycles,2
 snipefish,bench_empty_latency_cycles,8
-snipefish,cell_area_um2,1443.07
+snipefish,cell_area_um2,1445.39
 snipefish,core_area_um2,52238.7
 snipefish,die_area_um2,53300.9
 snipefish,excepted_endpoints,1596
 snipefish,exceptions,15
-snipefish,hold_slack_ns,0.008906
+snipefish,hold_slack_ns,0.010119
 snipefish,max_delays_ns,1.25
 snipefish,outline_ratio,1.90698
 snipefish,period_ns,1.25
-snipefish,power_mw,62.0264
-snipefish,setup_slack_ns,0.021811
+snipefish,power_mw,62.0281
+snipefish,setup_slack_ns,0.01971
 snipefish,synth_cells,8236
 snipefish,timed_endpoints,11529
-snipefish,wire_length_um,168159
+snipefish,wire_length_um,167794

@@ -11,54 +11,54 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-Both partitions are **signed off**, and the top is **open on three nets' slew**. Run 10
-(runs/010_port_delay_cells.rst) built every level from a clean checkout at commit 2801685 and
-ran `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`. Both partitions end **SIGNOFF PASS**. The
-top failed on slew alone, on three nets in its south channel that the final database routes
-with 360 to 387 um of wire for about 98 um of distance. With that item listed in
-signoff/pending, its sign-off run on the same build ends **SIGNOFF OPEN**. Flat timing across
-both levels **passes at SS and FF** (setup +3.0 ps at SS, hold +4.7 ps at FF), and every own
-check passes, now including the batch former's final utilization (57.9%). Run 9, built before
-run 10's two flow commits, ended SIGNOFF PASS at the top and missed that utilization. This
-checkout is release 1.2 of the block (doc/release_notes.rst); run 10's figures are newer than
-that release's.
+**Every level ends SIGNOFF PASS**, and flat timing **misses setup at SS by 11.4 ps** on one
+path. Run 10 (runs/010_port_delay_cells.rst) built every level from a clean checkout at commit
+2801685 and ran `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`. Both partitions ended
+**SIGNOFF PASS**, with the batch former's final utilization now inside its window (57.9%). The
+top failed on the slew of three south-channel nets, whose global routes were detoured after
+the routing stage's last repair. Run 11 (runs/011_slew_rounds.rst) rebuilt the top from its
+routing stage at 141e92f, whose repair rounds now also run on slew, and the same `make signoff`
+ended **SIGNOFF PASS** at all three levels. Its flat timing passes at FF (hold +2.6 ps) and
+fails at SS on the reset into `u_slice3` (-11.4 ps), a listed miss. Run 11 reused run 10's
+build folder, so the whole sequence has not yet run from an empty one. This checkout is
+release 1.2 of the block (doc/release_notes.rst); runs 10 and 11 are newer than that release.
 
 ## Targets and results
 
-The figures come from run 10 (runs/010_port_delay_cells.rst): every level built from a clean
-checkout at commit 2801685, then `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`, and the top's
-sign-off repeated on the same build with its slew row listed.
+The figures come from runs 10 and 11: every level built from a clean checkout at commit
+2801685 (run 10), then the top rebuilt from its routing stage at 141e92f and every level's
+sign-off and own check run by `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` (run 11). The
+partitions' databases are run 10's.
 
-| Target | Specification | Measured (run 10) | Status |
+| Target | Specification | Measured (runs 10 and 11) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.0 ps, batch former +21.3 ps, top +21.8 ps; flat +3.0 ps | met |
-| Hold at FF | met in func and shift | slice +6.0 ps, batch former +9.5 ps, top +8.9 ps, in func and shift; flat +4.7 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.0 ps, batch former +21.3 ps, top +19.7 ps; flat -11.4 ps (reset into `u_slice3`) | levels met, flat missed (signoff/pending) |
+| Hold at FF | met in func and shift | slice +6.0 ps, batch former +9.5 ps, top +10.1 ps, in func and shift; flat +2.6 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,525, 10,052 and 9,690 placed | each level within its locked ceiling |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,525, 10,052 and 9,705 placed | each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.9% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,052, top 5 of 9,690 cells | met |
+| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,052, top 2 of 9,705 cells | met |
 | Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.69% | met |
 | Power | no limit | slice 13.84 mW, batch former 3.12 mW, block 62.03 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 31.6 ps, batch former 13.8 ps, top 60.6 ps at SS | met |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | partitions: no pin over either limit; top: clock slew met, three data pins over (0.976, 0.924 and 0.783 ns at SS) | top open (signoff/pending) |
+| Port skew | within 62.5 ps of the mean | slice 31.6 ps, batch former 13.8 ps, top 58.9 ps at SS | met |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | no pin over either limit at any level (run 11; run 10's top had three data pins over) | met |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
 | Coverage | 90% lines and branches | run 8's figures, checks passed again in runs 9 and 10 | met |
 | Mutants | 85% of 30, 70% of 20 in control | checks passed again in runs 9 and 10 (run 8: 30/30 and 20/20 slice, 30/30 and 19/20 batch former, 29/30 and 20/20 top) | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS; snipefish SIGNOFF FAIL in `make signoff` on slew alone, SIGNOFF OPEN with the row listed; flat timing passes at SS and FF | top open |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice, batch_former and snipefish SIGNOFF PASS in one `make signoff` (run 11); flat timing passes at FF and misses setup at SS by 11.4 ps | flat open (signoff/pending) |
 
-Open items stand in signoff/pending with their figures and causes. The top's three slew misses
-are nets from placement buffers at about x = 52 um in the south channel to loads about 98 um
-east, which the final database routes with 360 to 387 um of wire. The routing stage repeats its
-repair after legalization only while setup or hold misses, so a detour made there is not
-repaired before detailed routing. The hand-off was not run on run 10's build. On run 9's,
-`make handoff RUN=9` built every hand-off file, and its read, GDS and pin checks passed; its
-timing check read the output groups up to 29.5 ps optimistic, since a model holds one
-clock-to-output delay and the early derate of the level above is applied to the late value.
+Open items stand in signoff/pending with their figures and causes. Flat setup at SS misses by
+11.4 ps on the reset into `u_slice3`. Inside the slice, `rst_n` passes its port delay cell and
+a hold cell behind it, two HB4xp67 of 335 ps at SS together, after a top path of 685 ps. The
+hand-off was not run on runs 10 and 11. On run 9's build, `make handoff RUN=9` built every
+hand-off file, and its read, GDS and pin checks passed. Its timing check read the output
+groups up to 29.5 ps optimistic, since a model holds one clock-to-output delay and the level
+above applies its early derate to the late value.
 Known duplication: `port_register_clock_pins` in flow/clock_balance.tcl repeats the tree
 stage's procedure in flow/cts.tcl. Run 10 rebuilt the partitions but the two were not folded,
 since folding would change the tree stage of every level again.
