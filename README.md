@@ -17,7 +17,7 @@ path. Run 10 (runs/010_port_delay_cells.rst) built every level from a clean chec
 **SIGNOFF PASS**, with the batch former's final utilization now inside its window (57.9%). The
 top failed on the slew of three south-channel nets, whose global routes were detoured after
 the routing stage's last repair. Run 11 (runs/011_slew_rounds.rst) rebuilt the top from its
-routing stage at 141e92f, whose repair rounds now also run on slew, and the same `make signoff`
+routing stage at 141e92f, whose repair rounds now also run on slew, and its `make signoff`
 ended **SIGNOFF PASS** at all three levels. Its flat timing passes at FF (hold +2.6 ps) and
 fails at SS on the reset into `u_slice3` (-11.4 ps), a listed miss. Run 11 reused run 10's
 build folder, so the whole sequence has not yet run from an empty one. This checkout is
