@@ -61,10 +61,11 @@ VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(p
 inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_place = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
-inputs_cts = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
+# The tree stage and the ECO stage balance the port registers' clock arrivals, the second on the
+# extracted tree, with the procedures of flow/clock_balance.tcl.
+inputs_cts = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR) flow/clock_balance.tcl
 inputs_route = $(inputs_cts)
-# The ECO stage balances the port registers' clock arrivals on the extracted tree.
-inputs_eco = $(inputs_cts) flow/clock_balance.tcl
+inputs_eco = $(inputs_cts)
 inputs_final = $(inputs_cts)
 inputs_batch_former_floorplan := $(BUILD)/queue_slice/2_floorplan.outline
 inputs_batch_former_pins := $(BUILD)/queue_slice/2_floorplan.outline $(BUILD)/queue_slice/4_pins.plan

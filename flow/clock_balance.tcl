@@ -9,8 +9,7 @@
 # one that sign-off averages in. The ECO stage therefore measures again on the extracted
 # parasitics, the way sign-off does, and buffers a leaf net as the tree stage does.
 #
-# port_register_clock_pins is the tree stage's own list of port registers, repeated here because
-# flow/cts.tcl is an input of every level's built tree, which a change to it would rebuild.
+# port_register_clock_pins lists the port registers for both stages.
 
 proc port_register_clock_pins {} {
   set sources {}

@@ -2,6 +2,7 @@
 set checkpoint 7_place.odb
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_constraints $sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
@@ -235,46 +236,10 @@ estimate_parasitics -placement
 # 75 ps before the mean at SS (62.5 ps allowed). A leaf net whose port registers arrive on average
 # more than $port_skew_target of the period before the mean at the slow corner gets a buffer,
 # round by round, until none does.
-proc port_register_clock_pins {} {
-  set sources {}
-  foreach clock [all_clocks] {
-    lappend sources {*}[get_full_name [get_property $clock sources]]
-  }
-  set pins {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] in $sources} {
-      continue
-    }
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                   -unique_paths_to_endpoint] {
-      set clock [$end target_clk]
-      if {$clock ne "NULL"} {
-        dict set pins [get_full_name [[[$end path] pin] instance]] [get_name $clock]
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
-                   -unique_paths_to_endpoint] {
-      set start [lindex [[$end path] pins] 0]
-      set clock [sta::get_property $end startpoint_clock]
-      if {![$start is_top_level_port] && $clock ne "NULL"} {
-        dict set pins [get_full_name [$start instance]] [get_name $clock]
-      }
-    }
-  }
-  # Registers only: a partition's pins carry its own tree's latency in its view.
-  set found {}
-  dict for {instance clock} $pins {
-    set pin [get_pins -quiet $instance/CLK]
-    if {$pin ne ""} {
-      dict lappend found $clock $pin
-    }
-  }
-  return $found
-}
+# port_register_clock_pins, the list of port registers, is in flow/clock_balance.tcl, which the
+# ECO stage sources too.
 
-proc balance_port_registers {} {
+proc balance_placed_port_registers {} {
   global port_skew_target port_skew_buffer dbu
   set inserted 0
   dict for {clock pins} [port_register_clock_pins] {
@@ -328,7 +293,7 @@ proc balance_port_registers {} {
   }
   puts "port registers: $inserted clock buffers inserted"
 }
-balance_port_registers
+balance_placed_port_registers
 record_repair tree
 
 # Timing repair at both corners

@@ -8,9 +8,14 @@ set_input_delay {*}$outside -min 0 [get_ports {cand bank_aged head_changed write
 set_output_delay {*}$outside -max 900 [get_ports {window_dir pop_* force_*}]
 set_output_delay {*}$outside -min 0 [get_ports {window_dir pop_* force_*}]
 
-# Command echo and reset, from the top
-set_input_delay {*}$outside -max 900 [get_ports {echo_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {echo_* rst_n}]
+# Command echo, from the top
+set_input_delay {*}$outside -max 900 [get_ports echo_*]
+set_input_delay {*}$outside -min 0 [get_ports echo_*]
+
+# Reset, from the core reset synchronizer
+# A group of its own from run 12; until then it shared the echo inputs' group.
+set_input_delay {*}$outside -max 900 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Configuration, from the register file
 set_input_delay {*}$outside -max 900 [get_ports {write_high write_low read_to_write_cost write_to_read_cost grant_credits nready_credits}]

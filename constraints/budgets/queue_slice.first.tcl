@@ -2,9 +2,14 @@
 # Each port has 900 ps outside the slice and a minimum of 0, both counted from the mean register
 # clock arrival that the sourcing SDC puts in $outside.
 
-# Enqueue and reset, from the intake
-set_input_delay {*}$outside -max 900 [get_ports {enq_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {enq_* rst_n}]
+# Enqueue, from the intake
+set_input_delay {*}$outside -max 900 [get_ports enq_*]
+set_input_delay {*}$outside -min 0 [get_ports enq_*]
+
+# Reset, from the core reset synchronizer
+# A group of its own from run 12; until then it shared the enqueue inputs' group.
+set_input_delay {*}$outside -max 900 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Command echo, from the echo fan-out
 set_input_delay {*}$outside -max 900 [get_ports echo_*]
