@@ -558,13 +558,28 @@ its constraints, after the reference register is found.
 
 ``scripts/rebudget.py FLAT_LOGS RUN`` writes the rebudget set and its
 delivered delays from the slow and fast logs of a flat timing run, and renews
-the first set's slack table from the same run. The rebudget set's own port
+the first set's slack table from the same run. ``scripts/rebudget.py
+FLAT_LOGS RUN GROUP`` derives only the named group from that run and keeps
+every other group, its delivered rows and the slack table as committed. The rebudget set's own port
 slack can only come from a run built on it. Run 6 is built on the first set,
 and the slack table and the rebudget set in the checkout come from its flat
 timing. Run 7 is built on the rebudget set, and its flat timing gives the
 rebudget set's own port slack (runs/007_rebudget.rst). Sign-off's port
 limits for each partition come from the same script
 (``signoff/PARTITION.budgets.toml``).
+
+Up to run 11 each partition's ``rst_n`` shared a group with the intake's
+enqueue inputs (slice) or the echo inputs (batch former), and took their
+minimum of -2 or -1 ps. Hold repair then put two delay cells on ``rst_n`` in
+each partition, 335 ps at SS in the slice, and run 11's flat timing missed
+setup at SS by 11.4 ps on the reset into ``u_slice3``. From run 12 ``rst_n``
+is a group of its own in both sets, from the core reset synchronizer. Its
+rebudget delays come from run 11's flat timing: at most 913 ps and at least
+355 ps in the slice, at most 843 ps in the batch former, where the top
+delivers the reset 400.1 ps after the mean arrival at FF. The batch former's
+minimum is held at 326 ps, its earliest maximum input delay, because
+sign-off's port limits give each direction one range under ``"*"`` that every
+group may only tighten. The other groups keep run 6's delays.
 
 
 Sign-off of run 8

@@ -22,17 +22,14 @@ if {$level eq "batch_former"} {
 }
 
 # Clock nets at the top
-# Clock nets keep twice the usual spacing on M4 and up, so that the signals crowding the south
-# channel stay clear of them. They keep the usual width, because the width tables of M2 to M7
-# allow nothing between one and five times the minimum. Global routing takes the clock nets
-# above the leaves first and keeps them on M4 and up, and it takes the leaves with the signals.
-# The clock nets are not routed alone and in detail first. On run 3's top that took 66 minutes
-# to converge, and global routing then gives nets with wires no parasitics, so the repair below
-# would time an ideal tree.
-if {$level eq "snipefish"} {
-  create_ndr -name clock_spacing -spacing [list M4:$top_routing_layer *2]
-  assign_ndr -ndr clock_spacing -all_clocks
-}
+# The top's clock nets keep the tree builder's own rules and get no rule of the flow's. Up to run
+# 11 every clock net of the top kept twice the usual spacing on M4 and up, to hold the signals
+# crowding the south channel clear of them. In run 12 global routing then overflowed in 53 gcells,
+# all horizontal and all in the south channel, each crossed by one to five clock nets under that
+# rule, and it stopped after 111 extra iterations (GRT-0183, heap underflow in maze routing, on a
+# net that crosses the batch former). On the same tree-stage database without the rule it closed
+# with no overflow after 15 extra iterations; with M6 derated 10% in place of 25% and the rule
+# kept, it needed 119.
 
 # Vias at the partitions' vertical edges
 # A partition's abstract obstructs M1 to M6 up to its edge, and the top's M7 tracks run on a 64 nm
@@ -96,8 +93,8 @@ record_repair legalized
 # and left detailed routing up to 0.98 ns of slew. The repair runs again on the new routes, with
 # its legalization, up to three times, while setup, hold or slew misses.
 # Global routing stopped on a clock net's non-default rule in the first such round (GRT-0183, heap
-# underflow in maze routing), so the rules are taken off the clock nets for the rounds and put
-# back for detailed routing.
+# underflow in maze routing), so the tree builder's rules are taken off the clock nets for the
+# rounds and put back for detailed routing.
 if {$level eq "snipefish"} {
   puts "slew misses after legalization: [sta::max_slew_violation_count]"
   set ruled {}
