@@ -342,17 +342,20 @@ put_back_wires
 read_extracted_again
 record_repair vt_swap
 check_slvt_share
-# Slew and capacitance misses alone keep the routing and go to sign-off as they are. Rerouting
-# for them alone did not converge on run 7's slice: six scan enable pins at 0.324 ns behind a
-# BUFx16f already at SLVT needed one buffer on one net, and the router, in a fresh session on
-# the slice's own routed database, went from 1,037 to 987 violations of M1 and M2 spacing away
-# from the two nets it had changed, as it had on the session's restored wires (1,037, 987, 986).
+# In a partition, slew and capacitance misses alone keep the routing and go to sign-off as they
+# are. Rerouting for them alone did not converge on run 7's slice: six scan enable pins at
+# 0.324 ns behind a BUFx16f already at SLVT needed one buffer on one net, and the router, in a
+# fresh session on the slice's own routed database, went from 1,037 to 987 violations of M1 and
+# M2 spacing away from the two nets it had changed, as it had on the session's restored wires
+# (1,037, 987, 986). At the top they go to the second session: its reroute converged in runs 7,
+# 8, 10 and 11, and in run 12 the top kept 30 slew misses up to 0.353 ns at SS after its swaps
+# (56 loads of net1342 behind one BUFx5, and u_slice3/clk) with setup and hold met.
 # Violations that the router left, and early port registers, go to the second session whatever
 # the timing.
 set markers [dict size [marker_nets]]
 puts "$level: $markers nets in the router's remaining markers"
-if {!$markers && ![early_port_leaf_count]
-    && (![misses vt_swap] || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0))} {
+set misses_kept [expr {$level in $partitions && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+if {!$markers && ![early_port_leaf_count] && (![misses vt_swap] || $misses_kept)} {
   finish_without_routing
 }
 
