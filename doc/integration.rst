@@ -8,20 +8,18 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: runs 10 and 11.** Run 10 (runs/010_port_delay_cells.rst)
-built every level from a clean checkout at 2801685, and run 11
-(runs/011_slew_rounds.rst) rebuilt the top from its routing stage at 141e92f.
-In run 11's ``make signoff`` every level ends SIGNOFF PASS. The top's port
-skew is 58.9 ps at SS, setup +19.7 ps at SS and hold +10.1 ps at FF. Its mean
-clock arrival at the port registers is 568.2 ps at SS, 426.5 ps at TT and
-347.2 ps at FF. Flat timing misses setup at SS by 11.4 ps on the reset into
-``u_slice3``, listed in signoff/pending. The rest of this document has not
-been brought to these runs yet: its figures come from run 8, which built
-every level from a clean checkout on the rebudget set and ran ``make
-signoff`` on it at commit b4ad080. A figure that is still an earlier run's
-says so. The misses are listed under Open items. Figures that rest on a
-partition's abstract or Liberty view, or on the SRAM's typical-only model,
-are marked as estimates.
+**Sign-off status: run 12.** Run 12 (runs/012_reset_budget.rst) built every
+level from a clean checkout and ran ``make signoff`` three times on the same
+build folder, at ab5a2ff, fe3d7fa and 1ce17f5, as two faults of the top were
+fixed. In the last pass both partitions end SIGNOFF PASS, flat timing passes
+at SS and FF, and the top passes every check but one: the slew at the clock
+pin of ``u_slice3``, 0.336 ns at SS against 0.32 ns, listed in
+signoff/pending. The top's setup is +27.6 ps at SS, its hold +9.8 ps at FF
+and its port skew 49.3 ps at SS. The power, clock and sign-off sections below
+give run 12's figures. The other sections still give run 8's, which built
+every level from a clean checkout at commit b4ad080, and say so. The misses
+are listed under Open items. Figures that rest on a partition's abstract or
+Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
 
 Outline and layers
@@ -240,28 +238,28 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 8)
-     - IR drop (run 8)
+     - Power (run 12)
+     - IR drop (run 12)
      - Limit
    * - ``queue_slice``, each of four
-     - 14.50 mW, estimate (7.24 mW of it comes from the SRAMs'
+     - 13.84 mW, estimate (7.24 mW of it comes from the SRAMs'
        typical-only model)
-     - 0.25% (1.75 mV), estimate for the same reason
+     - 0.24% (1.67 mV), estimate for the same reason
      - 0.6%
    * - ``batch_former``
-     - 3.40 mW
-     - 0.26% (1.79 mV)
+     - 3.11 mW
+     - 0.21% (1.49 mV)
      - 0.6%
    * - ``snipefish`` top
-     - 65.11 mW for the block, estimate (61.39 mW of it is the partitions'
-       figures above, 3.71 mW the top's own cells)
+     - 62.01 mW for the block, estimate (58.47 mW of it is the partitions'
+       figures above, 3.54 mW the top's own cells)
      - 0.67% (4.66 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
 net in the slice, 84 in the batch former). The top's run counts each
 partition with the power of its own run, so the top's figures are estimates
-on the same grounds as the slice's. Added, the two levels drop at most 0.93%
+on the same grounds as the slice's. Added, the two levels drop at most 0.91%
 against the specification's 2%.
 
 
@@ -276,7 +274,7 @@ balance its clock against that arrival, not against the clock pin. The late
 arrival counts for setup and the early one for hold.
 
 The top's sign-off takes one port register near the mean as the reference of
-the budgets. Its mean arrival in run 8 is below. The late and early arrivals
+the budgets. Its mean arrival in run 12 is below. The late and early arrivals
 lie either side of it through the 5% derates. The sign-off report gives only
 the mean, and the hand-off's reference check prints both.
 
@@ -291,18 +289,18 @@ the mean, and the hand-off's reference check prints both.
      - FF
    * - ``clk``
      - in ``u_intake``
-     - 553.7 ps
-     - 415.6 ps
-     - 338.4 ps
+     - 577.9 ps
+     - 433.7 ps
+     - 353.1 ps
    * - ``reg_clk``
      - in ``u_register_port``
-     - 157.0 ps
-     - 114.2 ps
-     - 91.4 ps
+     - 158.4 ps
+     - 115.2 ps
+     - 92.2 ps
 
-The ``clk`` port registers spread by 75.1 ps at SS in run 8, against the
-specification's 62.5 ps (11 of 177 registers outside it, see Open items), and
-by 54.6 and 43.0 ps at TT and FF.
+The ``clk`` port registers lie within 49.3 ps of the mean at SS in run 12,
+against the specification's 62.5 ps, and within 39.2 and 31.9 ps at TT and
+FF (75.1 ps at SS in run 8).
 
 
 Port budgets
@@ -582,13 +580,13 @@ sign-off's port limits give each direction one range under ``"*"`` that every
 group may only tighten. The other groups keep run 6's delays.
 
 
-Sign-off of run 8
-=================
+Sign-off of run 12
+==================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
 FF, on parasitics that the run extracts itself. The partitions are timed
 against their rebudget set. Setup is the worst slack at SS and hold the
-worst at FF, in functional mode.
+worst at FF, in functional mode; port skew is the functional mode's at SS.
 
 .. list-table::
    :header-rows: 1
@@ -602,51 +600,50 @@ worst at FF, in functional mode.
      - Routing, DRC and LVS
    * - ``queue_slice``
      - SIGNOFF PASS, 27 checks
-     - +10.1 ps
-     - +8.1 ps
-     - 29.5 ps
+     - +21.7 ps
+     - +7.0 ps
+     - 9.8 ps
      - no violation, clean
    * - ``batch_former``
      - SIGNOFF PASS, 26 checks
-     - +30.4 ps
-     - +8.4 ps
-     - 15.3 ps
+     - +29.2 ps
+     - +7.9 ps
+     - 13.1 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF OPEN, 27 passed
-     - +21.0 ps
-     - +10.6 ps
-     - 75.1 ps
-     - one short on M6, DRC and LVS pass
+     - SIGNOFF FAIL, 28 passed, failed: electrical
+     - +27.6 ps
+     - +9.8 ps
+     - 49.3 ps
+     - no violation, clean
    * - flat timing
      - FLAT PASS
-     - +10.1 ps
-     - +8.1 ps
+     - +21.4 ps
+     - +8.7 ps
      -
      -
 
 The port skew limit is 62.5 ps. Both partitions caught all 30 of their
-mutants (control 20 of 20 in the slice and 19 of 20 in the batch former),
-covered every line and branch, and passed all their gate-level runs.
+mutants (of the control mutants, 20 of 20 in the slice and 19 of 20 in the
+batch former), covered every line and branch, and passed all their gate-level
+runs.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
 through a partition are estimates. It caught 29 of 30 mutants (control 20 of
 20), covered 99.8% of lines and 99.3% of branches, and every bench run
-passed. Its slew and clock slew pass. It fails on one short at ``u_slice0``'s
-east edge and on its port skew. ``make signoff``'s run ended SIGNOFF FAIL on
-them, and repeated once they were listed below it ends SIGNOFF OPEN.
+passed. Its one failing item is the slew at ``u_slice3/clk`` in functional
+mode: 0.336 ns at SS, 0.332 ns at TT and 0.333 ns at FF, against 0.32 ns.
 
-The project's own checks ran after the top's sign-off. The floorplan check
-passed on the slice and the top and missed the batch former's utilization.
-The scan shift simulation passed on every level. Flat timing across both
-levels passed at both corners, with at least 65.9 ps of setup at SS and 34.6
-ps of hold at FF at every partition port.
+The project's own checks ran after the top's sign-off and all passed: the
+floorplan check at every level, the scan shift simulation of every level, and
+flat timing across both levels at both corners.
 
 
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 8.
+Each item below stands in signoff/pending with the figure of run 12, or of
+the last run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -654,24 +651,18 @@ Each item below stands in signoff/pending with the figure of run 8.
 
    * - Item
      - Figure
-   * - Top port skew
-     - 75.1 ps at SS against 62.5 ps. The intake's ``input_source``
-       registers arrive early on the routed tree, where the tree stage's
-       balance, on placement parasitics, found them within its target
-   * - Top routing
-     - one short on M6 between the net of ``u_slice0``'s ``scan_out[0]`` and
-       the slice's obstruction, 43 nm inside its east edge. The router and the
-       ECO stage's reroute both left it
+   * - Top slew at ``u_slice3/clk``
+     - 0.336 ns at SS against 0.32 ns. The tree builder put the clock pins of
+       ``u_slice2`` and ``u_slice3`` on one leaf west of the batch former, and
+       the wire to ``u_slice3`` runs 218 um round through the south channel,
+       217 um of it on M2 and M3. The fix is a leaf of its own for each
+       partition clock pin, on its side of the batch former
    * - ECO rerouting
-     - converges for setup and hold repair (the top in runs 7 and 8), not for
-       a slew repair alone on the slice, and not for the top's short
-   * - Utilization
-     - batch former 61.6% against 50%, over the window of 8 points above
-       target (floorplan check). The slice's 61.8% against 54% is inside it
+     - converges at the top (runs 7, 8, 10, 11, 12), not for a slew repair
+       alone on the slice (run 7), so a partition keeps its routing for slew
+       misses alone
    * - Hand-off timing
      - the Liberty views' output hold groups read up to 29.5 ps more
        optimistic than sign-off (the batch former's ``force_bank[3]`` at SS),
-       and the top's ``credit_return`` setup 11.5 ps (run 8's hand-off)
-
-The slice's scan enable slew, the top's clock and data slew and flat setup at
-SS, open in run 7, pass in run 8.
+       and the top's ``credit_return`` setup 11.5 ps (run 8's hand-off; the
+       hand-off was not run on runs 9 to 12)

@@ -296,3 +296,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 12
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,139
+   * - 12
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +29.2
+     - 0
+     - +7.9
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 12
+     - snipefish
+     - final, sign-off run (SIGNOFF FAIL on one clock pin's slew); flat timing passes
+     - +27.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 53,301

@@ -11,57 +11,55 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**Every level ends SIGNOFF PASS**, and flat timing **misses setup at SS by 11.4 ps** on one
-path. Run 10 (runs/010_port_delay_cells.rst) built every level from a clean checkout at commit
-2801685 and ran `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`. Both partitions ended
-**SIGNOFF PASS**, with the batch former's final utilization now inside its window (57.9%). The
-top failed on the slew of three south-channel nets, whose global routes were detoured after
-the routing stage's last repair. Run 11 (runs/011_slew_rounds.rst) rebuilt the top from its
-routing stage at 141e92f, whose repair rounds now also run on slew, and its `make signoff`
-ended **SIGNOFF PASS** at all three levels. Its flat timing passes at FF (hold +2.6 ps) and
-fails at SS on the reset into `u_slice3` (-11.4 ps), a listed miss. Run 11 reused run 10's
-build folder, so the whole sequence has not yet run from an empty one. This checkout is
-release 1.2 of the block (doc/release_notes.rst); runs 10 and 11 are newer than that release.
+**Both partitions end SIGNOFF PASS, flat timing passes at SS and FF, and the top misses on one
+clock pin's slew** (`u_slice3/clk`, 0.336 ns at SS against 0.32 ns), a listed miss. Run 12
+(runs/012_reset_budget.rst) built every level from a clean checkout with `RECORD=1 make signoff
+THREADS=4 TOP_THREADS=7`, run three times on the same build folder as two faults of the top
+were fixed: at ab5a2ff (the partitions' reset gets a budget group of its own), at fe3d7fa (the
+top's clock nets lose the flow's spacing rule, under which global routing stopped) and at
+1ce17f5 (the top's ECO stage reroutes for slew misses). The partitions and the top up to its
+tree stage are the first pass's. In the last pass every check of every level passes except the
+top's slew at that one pin, and every own check passes. The whole sequence at 1ce17f5 has not
+run from one empty build folder. This checkout is release 1.2 of the block
+(doc/release_notes.rst); runs 9 to 12 are newer than that release.
 
 ## Targets and results
 
-The figures come from runs 10 and 11: every level built from a clean checkout at commit
-2801685 (run 10), then the top rebuilt from its routing stage at 141e92f and every level's
-sign-off and own check run by `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` (run 11). The
-partitions' databases are run 10's.
+The figures come from run 12's last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at 1ce17f5,
+on the build described above.
 
 | Target | Specification | Measured (runs 10 and 11) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +20.0 ps, batch former +21.3 ps, top +19.7 ps; flat -11.4 ps (reset into `u_slice3`) | levels met, flat missed (signoff/pending) |
-| Hold at FF | met in func and shift | slice +6.0 ps, batch former +9.5 ps, top +10.1 ps, in func and shift; flat +2.6 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.7 ps, batch former +29.2 ps, top +27.6 ps; flat +21.4 ps | met |
+| Hold at FF | met in func and shift | slice +7.0 ps, batch former +7.9 ps, top +9.8 ps, in func and shift; flat +8.7 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,525, 10,052 and 9,705 placed | each level within its locked ceiling |
-| Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.9% batch former (final) | met |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,718 placed | each level within its locked ceiling |
+| Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.8% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,052, top 2 of 9,705 cells | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.69% | met |
-| Power | no limit | slice 13.84 mW, batch former 3.12 mW, block 62.03 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 31.6 ps, batch former 13.8 ps, top 58.9 ps at SS | met |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | no pin over either limit at any level (run 11; run 10's top had three data pins over) | met |
+| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,051, top 3 of 9,718 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.67% | met |
+| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.01 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 9.8 ps, batch former 13.1 ps, top 49.3 ps, functional mode at SS (this table gave the partitions' shift-mode figures before, 31.6 and 13.8 ps in run 10, whose limit is 0.5 ns) | met |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the partitions pass both; at the top, every register clock pin passes and one partition clock pin, `u_slice3/clk`, reads 0.336 ns at SS | top missed (signoff/pending) |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
-| Coverage | 90% lines and branches | run 8's figures, checks passed again in runs 9 and 10 | met |
-| Mutants | 85% of 30, 70% of 20 in control | checks passed again in runs 9 and 10 (run 8: 30/30 and 20/20 slice, 30/30 and 19/20 batch former, 29/30 and 20/20 top) | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice, batch_former and snipefish SIGNOFF PASS in one `make signoff` (run 11); flat timing passes at FF and misses setup at SS by 11.4 ps | flat open (signoff/pending) |
+| Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% (run 12) | met |
+| Mutants | 85% of 30, 70% of 20 in control | run 12: slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF FAIL on electrical alone (one pin's slew), flat timing passes at both corners (run 12) | top open (signoff/pending) |
 
-Open items stand in signoff/pending with their figures and causes. Flat setup at SS misses by
-11.4 ps on the reset into `u_slice3`. Inside the slice, `rst_n` passes its port delay cell and
-a hold cell behind it, two HB4xp67 of 335 ps at SS together, after a top path of 685 ps. The
-hand-off was not run on runs 10 and 11. On run 9's build, `make handoff RUN=9` built every
-hand-off file, and its read, GDS and pin checks passed. Its timing check read the output
-groups up to 29.5 ps optimistic, since a model holds one clock-to-output delay and the level
-above applies its early derate to the late value.
-Known duplication: `port_register_clock_pins` in flow/clock_balance.tcl repeats the tree
-stage's procedure in flow/cts.tcl. Run 10 rebuilt the partitions but the two were not folded,
-since folding would change the tree stage of every level again.
+Open items stand in signoff/pending with their figures and causes. The top's one slew miss is
+at `u_slice3/clk`: the tree builder put `u_slice2/clk` and `u_slice3/clk` on one leaf west of
+the batch former, and the wire to `u_slice3` runs 218 um round through the south channel,
+almost all of it on M2 and M3. The fix is at the tree stage, a leaf of its own for each
+partition clock pin on its side of the batch former; a buffer added by the ECO stage cleared the
+pin in a trial but pushed a neighbouring slice output over the limit. The hand-off was not run
+on runs 10 to 12. On run 9's build, `make handoff RUN=9` built every hand-off file, and its
+read, GDS and pin checks passed. Its timing check read the output groups up to 29.5 ps
+optimistic, since a model holds one clock-to-output delay and the level above applies its early
+derate to the late value.
 
 ## Layout
 
@@ -77,6 +75,7 @@ make handoff RUN=9                 # hand-off views of every level from the last
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
 scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
+scripts/rebudget.py build/flat 11 rst_n  # one group of it from a later flat timing, the rest kept
 make model                         # the two Murphi protocol models (outside CI)
 make cases                         # regenerate tests/cases from the reference model
 make ci                            # what CI runs
@@ -89,7 +88,8 @@ partitions' global routing (`build/<partition>/<partition>.lef`, `.slow.lib`, `.
 sign-off times it with the hand-off views in `build/<partition>/views/`, written from the final
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
-thread count: runs 6 to 9 built the slice at 8 threads, the batch former at 4 and the top at 7.
+thread count: runs 6 to 10 built the slice at 8 threads, the batch former at 4 and the top at 7;
+run 12 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`.
 
 | Folder | Contents |
 |---|---|
