@@ -55,69 +55,6 @@ if {$level eq "snipefish"} {
   puts "M7 obstructed inside the vertical edges of $kept partitions"
 }
 
-# Partition clock pins across the batch former
-# The tree builder can give one leaf net partition clock pins on both sides of the batch former,
-# and nothing routes over it, so the wire runs round through the south channel. In run 12,
-# clknet_leaf_4_clk ran from its driver at (88.2, 84.5) um, west of the batch former, to
-# u_slice2/clk and u_slice3/clk with 218 um of wire, 217 of it on M2 and M3, and u_slice3/clk
-# read 0.336 ns at SS in sign-off against 0.32 (0.247 ns in run 11, whose wire of the same length
-# had 48 um on M4 and M5). A larger driver did not mend it (BUFx24 SLVT, 0.318 ns on the same
-# parasitics). At the top, such a pin gets a buffer of its own in the south channel under the
-# batch former, where the wire crosses, so that each part of the wire is about half as long.
-# This belongs to the tree stage, but any edit of flow/cts.tcl rebuilds the slice from its tree,
-# whose database then differs in its bytes with the same layout (run 9, and again in run 12), so
-# the buffer goes in here, ahead of global routing, on the built tree.
-proc buffer_crossing_clock_pins {} {
-  global clock_root_buffer dbu
-  set block [ord::get_db_block]
-  set former [$block findInst u_batch]
-  set core [$block getCoreArea]
-  set west [[$former getBBox] xMin]
-  set east [[$former getBBox] xMax]
-  set x [expr {($west + $east) / 2.0 / $dbu}]
-  set y [expr {([$core yMin] + [[$former getBBox] yMin]) / 2.0 / $dbu}]
-  set inserted 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || $inst eq $former} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [$driver getAvgXY] found dx dy
-      lassign [$iterm getAvgXY] found px py
-      if {!(($dx < $west && $px > $east) || ($dx > $east && $px < $west))} {
-        continue
-      }
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] -load_pins [get_pins $name] \
-        -location [list $x $y] -buffer_name clkbuf_cross_$inserted -net_name clk_cross_$inserted
-      puts [format "crossing clock pins: %s from its driver at (%.1f, %.1f) takes clkbuf_cross_%d at (%.1f, %.1f)" \
-        $name [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] $inserted $x $y]
-      incr inserted
-    }
-  }
-  puts "crossing clock pins: $inserted buffers inserted"
-  return $inserted
-}
-if {$level eq "snipefish" && [buffer_crossing_clock_pins]} {
-  pad_clock_buffers
-  detailed_placement -max_displacement $repair_displacement
-  check_placement -verbose
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_cross_* [$inst getName]]} {
-      lassign [$inst getLocation] ix iy
-      puts [format "crossing clock pins: %s placed at (%.1f, %.1f)" [$inst getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
-    }
-  }
-}
-
 # Global routing
 # Overflow stops the stage, since it is fixed in the floorplan, the pins or the RTL. The
 # congestion report is written first, for the map.

@@ -254,6 +254,28 @@ path into ``u_slice3`` that missed in run 11 has +339.2 ps::
 
 The flat-timing row of signoff/pending goes.
 
+A fourth pass, reverted
+-----------------------
+
+8ec0b6b gave a partition clock pin whose leaf driver lies across the batch former a buffer of
+its own in the south channel under it, at the top's routing stage ahead of global routing (the
+tree stage would have been its place, but any edit of flow/cts.tcl rebuilds the slice: its
+tree-stage database, built again from this run's placement with the same script and threads,
+differed from the first pass's from byte 1,270,524 on). ``make signoff`` ran a fourth time on
+this build at 8ec0b6b; both partitions' routing stages rebuilt byte for byte. The buffer
+(clkbuf_cross, BUFx16f at (161.1, 6.5) um) took ``u_slice3/clk`` off the list, and the top's
+detailed routing converged in 7 iterations (4,887 to 0) and its ECO reroute in 4 (297, 157,
+157, 0). The top's sign-off then failed on two items, each under a picosecond over its limit:
+
+* port skew at SS, 62.76 ps against 62.5 ps, at ``u_grant_port.grant_valid`` (49.3 ps in the
+  third pass);
+* slew at ``place1231/A``, 0.3205 ns against 0.32 ns, on a net from the channel between the
+  western slices to the south channel with 226.5 um of wire for about 120 um between its pins.
+
+Its setup was +20.4 ps and hold +10.0 ps. The session ended before either miss could be
+studied, so 8ec0b6b was reverted and the third pass stands as run 12's result; the build folder
+holds the fourth pass's databases.
+
 What was not run
 ----------------
 
