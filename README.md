@@ -54,8 +54,10 @@ Open items stand in signoff/pending with their figures and causes. The top's one
 at `u_slice3/clk`: the tree builder put `u_slice2/clk` and `u_slice3/clk` on one leaf west of
 the batch former, and the wire to `u_slice3` runs 218 um round through the south channel,
 almost all of it on M2 and M3. The fix is at the tree stage, a leaf of its own for each
-partition clock pin on its side of the batch former; a buffer added by the ECO stage cleared the
-pin in a trial but pushed a neighbouring slice output over the limit. The hand-off was not run
+partition clock pin on its side of the batch former. A buffer added by the ECO stage cleared the
+pin in a trial but pushed a neighbouring slice output over the limit, and a fourth pass with
+such a buffer at the routing stage cleared it but missed port skew by 0.26 ps and another pin's
+slew by 0.5 ps, so it was reverted (runs/012_reset_budget.rst). The hand-off was not run
 on runs 10 to 12. On run 9's build, `make handoff RUN=9` built every hand-off file, and its
 read, GDS and pin checks passed. Its timing check read the output groups up to 29.5 ps
 optimistic, since a model holds one clock-to-output delay and the level above applies its early
