@@ -350,8 +350,8 @@ if {$level eq "snipefish"} {
 # scan_en held at 0, and scan_en, which reaches every scan flop and clock gate, is then set free to
 # get its buffer tree and held again before timing. scan_en switches only under the 10 ns shift
 # clock, so its tree is built from buffers no stronger than BUFx4f: with every buffer allowed,
-# repair gave the batch former's tree 79 BUFx16f (25 um², 0.9 points of its utilization) in
-# run 9, for nets of 15 to 30 loads.
+# repair gave the batch former's tree 78 BUFx16f and 5 BUFx12f (26.3 um², 0.9 points of its
+# utilization) in run 9, for nets of 15 to 30 loads.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
