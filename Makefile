@@ -165,7 +165,7 @@ $(BUILD)/snipefish/7_place.crossings: $(BUILD)/snipefish/7_place.crossings.input
 	  || (tail -20 $(BUILD)/snipefish/7_place_crossings.log; exit 1)
 
 crossings-snipefish: $(BUILD)/snipefish/7_place.crossings
-inputs_snipefish_cts += $(BUILD)/snipefish/7_place.crossings
+inputs_snipefish_cts += $(BUILD)/snipefish/7_place.crossings flow/top_clock.tcl
 
 # Early sign-off of the constraints
 # The slice is checked on its placed database, the other levels on their netlists. The log

@@ -104,6 +104,12 @@ proc buffer_far_clock_sinks {} {
   puts "far clock sinks: $inserted buffers inserted"
 }
 buffer_far_clock_sinks
+# The top's partition clock pins get leaves of their own, by flow/top_clock.tcl, which only the
+# top's tree stage reads.
+if {$level eq "snipefish"} {
+  source [file dirname [info script]]/top_clock.tcl
+  partition_clock_leaves
+}
 pad_clock_buffers
 
 # Clock root at a partition's pin
