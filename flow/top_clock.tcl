@@ -7,13 +7,40 @@
 # A partition clock pin farther than $clock_leaf_reach from its leaf driver now gets a copy of
 # that driver beside the pin, on the parent net of the driver, and the pin alone on its output.
 # The long wire is then on the parent net, which drives only buffers: it is routed first and on
-# M4 and up, and its driver is the larger tree buffer. The pin keeps the number of buffers
-# between it and the root, so its insertion delay changes only by the wire.
+# M4 and up, and its driver is the larger tree buffer.
+# The tree builder balanced each pin's arrival, with the partition's own latency from its view,
+# against the top's registers. The copy takes the wire off the weaker leaf and so brings the pin's
+# clock earlier: in a trial on run 12's tree, u_slice2/clk and u_slice3/clk by 31 and 34 ps at
+# SS on placement parasitics, and the mean clock arrival over every register of the flat design
+# at FF moved 23.5 ps earlier than the top's port registers' mean, which left an echo input's hold
+# in flat timing at -10.9 ps. Each copied pin therefore gets clock buffers between the copy and
+# the pin, one at a time, while one more brings its arrival at the slow corner nearer to its
+# arrival before the copy.
+proc partition_clock_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+          set pin [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]
+          dict set arrivals [$iterm getName] [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
 proc partition_clock_leaves {} {
-  global clock_leaf_reach dbu
+  global clock_leaf_reach dbu port_skew_buffer
   set block [ord::get_db_block]
   set reach [expr {$clock_leaf_reach * $dbu}]
   set copies 0
+  set_propagated_clock [all_clocks]
+  set before [partition_clock_arrivals]
+  set copied {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -70,6 +97,7 @@ proc partition_clock_leaves {} {
       $iterm connect $output
       $copy setLocation {*}$place
       $copy setPlacementStatus PLACED
+      dict set copied [$iterm getName] [list $iterm $place]
       puts [format "partition clock leaves: %s/%s %.1f um from %s, now on %s (%s) beside it at (%.1f, %.1f), fed from %s" \
         [$inst getName] [[$iterm getMTerm] getName] [expr {double($distance) / $dbu}] [$leaf getName] \
         $name [$master getName] [expr {double([lindex $place 0]) / $dbu}] \
@@ -91,4 +119,42 @@ proc partition_clock_leaves {} {
     }
   }
   puts "partition clock leaves: $copies leaf buffers copied"
+
+  # Arrivals as before the copies
+  set after [partition_clock_arrivals]
+  set delays 0
+  dict for {name entry} $copied {
+    lassign $entry iterm place
+    set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+    set target [dict get $before $name]
+    set arrival [dict get $after $name]
+    set added 0
+    while {$added < 4} {
+      set buffer_name clkbuf_partition_delay_$delays
+      insert_buffer -buffer_cell $port_skew_buffer -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]] \
+        -buffer_name $buffer_name -net_name clknet_partition_delay_$delays
+      incr delays
+      estimate_parasitics -placement
+      set next [get_property $pin arrival_max_rise]
+      if {abs($next - $target) >= abs($arrival - $target)} {
+        # The buffer goes again: the pin returns to the net that drives the buffer.
+        # insert_buffer may add a number to the names given, so the buffer is found as the pin's driver.
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        $iterm disconnect
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $iterm connect $input
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $next
+      incr added
+    }
+    puts [format "partition clock leaves: %s at %.1f ps at slow before the copy, %.1f ps after it, %.1f ps with %d clock buffers (%s)" \
+      $name $target [dict get $after $name] [get_property $pin arrival_max_rise] $added $port_skew_buffer]
+  }
 }
