@@ -8,17 +8,16 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 12.** Run 12 (runs/012_reset_budget.rst) built every
-level from a clean checkout and ran ``make signoff`` three times on the same
-build folder, at ab5a2ff, fe3d7fa and 1ce17f5, as two faults of the top were
-fixed. In the last pass both partitions end SIGNOFF PASS, flat timing passes
-at SS and FF, and the top passes every check but one: the slew at the clock
-pin of ``u_slice3``, 0.336 ns at SS against 0.32 ns, listed in
-signoff/pending. The top's setup is +27.6 ps at SS, its hold +9.8 ps at FF
-and its port skew 49.3 ps at SS. The power, clock and sign-off sections below
-give run 12's figures. The other sections still give run 8's, which built
-every level from a clean checkout at commit b4ad080, and say so. The misses
-are listed under Open items. Figures that rest on a partition's abstract or
+**Sign-off status: run 13.** Run 13 (runs/013_partition_clock_leaves.rst)
+built every level with one ``make signoff`` from a clean checkout at b1946b8.
+Both partitions end SIGNOFF PASS. The top ends SIGNOFF OPEN on one pin's slew,
+``side_buffer_50/A`` at 0.3236 ns at SS against 0.32 ns, and flat timing misses
+hold at FF by 7.1 ps on clk input ports; both stand in signoff/pending. The
+top's setup is +21.2 ps at SS, its hold +10.1 ps at FF and its port skew
+51.1 ps at SS; power is 62.02 mW for the block (estimate) and IR drop 0.73%.
+The sections below still give run 12's figures, or run 8's where they say so;
+run 13 did not change the floorplan, pins, grid or budgets. The misses are
+listed under Open items. Figures that rest on a partition's abstract or
 Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
 
@@ -642,7 +641,7 @@ flat timing across both levels at both corners.
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 12, or of
+Each item below stands in signoff/pending with the figure of run 13, or of
 the last run that measured it.
 
 .. list-table::
@@ -651,12 +650,15 @@ the last run that measured it.
 
    * - Item
      - Figure
-   * - Top slew at ``u_slice3/clk``
-     - 0.336 ns at SS against 0.32 ns. The tree builder put the clock pins of
-       ``u_slice2`` and ``u_slice3`` on one leaf west of the batch former, and
-       the wire to ``u_slice3`` runs 218 um round through the south channel,
-       217 um of it on M2 and M3. The fix is a leaf of its own for each
-       partition clock pin, on its side of the batch former
+   * - Top slew at ``side_buffer_50/A``
+     - 0.3236 ns at SS against 0.32 ns (run 13), on a net that the ECO
+       stage's repeater procedure left through a fault of its own. Run 12's
+       miss at ``u_slice3/clk`` is cleared by the tree stage's partition
+       clock leaves
+   * - Flat hold at FF
+     - -7.1 ps on clk input ports (run 13): the slices' registers come up to
+       39 ps before the top's own, which moves the mean over every register
+       that flat timing counts the budgets from
    * - ECO rerouting
      - converges at the top (runs 7, 8, 10, 11, 12), not for a slew repair
        alone on the slice (run 7), so a partition keeps its routing for slew

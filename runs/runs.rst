@@ -323,3 +323,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 13
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +22.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,139
+   * - 13
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +29.2
+     - 0
+     - +7.9
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 13
+     - snipefish
+     - final, sign-off run (SIGNOFF OPEN on one pin's slew); flat hold at FF -7.1
+     - +21.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 53,301

@@ -11,57 +11,55 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**Both partitions end SIGNOFF PASS, flat timing passes at SS and FF, and the top misses on one
-clock pin's slew** (`u_slice3/clk`, 0.336 ns at SS against 0.32 ns), a listed miss. Run 12
-(runs/012_reset_budget.rst) built every level from a clean checkout with `RECORD=1 make signoff
-THREADS=4 TOP_THREADS=7`, run three times on the same build folder as two faults of the top
-were fixed: at ab5a2ff (the partitions' reset gets a budget group of its own), at fe3d7fa (the
-top's clock nets lose the flow's spacing rule, under which global routing stopped) and at
-1ce17f5 (the top's ECO stage reroutes for slew misses). The partitions and the top up to its
-tree stage are the first pass's. In the last pass every check of every level passes except the
-top's slew at that one pin, and every own check passes. The whole sequence at 1ce17f5 has not
-run from one empty build folder. This checkout is release 1.2 of the block
-(doc/release_notes.rst); runs 9 to 12 are newer than that release.
+**Both partitions end SIGNOFF PASS; the top ends SIGNOFF OPEN on one pin's slew, and flat
+timing misses hold at FF by 7.1 ps**, both listed in signoff/pending. Run 13
+(runs/013_partition_clock_leaves.rst) is one `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`
+from a clean checkout at b1946b8 with `build/` linked to an empty folder. It clears run 12's
+miss at `u_slice3/clk`: the top's tree stage now gives each far partition clock pin a copy of
+its leaf driver beside it (flow/top_clock.tcl). The top's one slew miss is `side_buffer_50/A`,
+0.3236 ns at SS, on a net that the ECO stage's new repeater procedure left through a fault of
+its own. Flat hold misses on clk input ports, because the slices' registers come up to 39 ps
+before the top's own at FF, which moves the mean that flat timing counts the budgets from.
+This checkout is release 1.2 of the block (doc/release_notes.rst); runs 9 to 13 are newer.
 
 ## Targets and results
 
-The figures come from run 12's last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at 1ce17f5,
-on the build described above.
+The figures come from run 13's `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at b1946b8, from a
+clean checkout.
 
-| Target | Specification | Measured (runs 10 and 11) | Status |
+| Target | Specification | Measured (run 13) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.7 ps, batch former +29.2 ps, top +27.6 ps; flat +21.4 ps | met |
-| Hold at FF | met in func and shift | slice +7.0 ps, batch former +7.9 ps, top +9.8 ps, in func and shift; flat +8.7 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +22.7 ps, batch former +29.2 ps, top +21.2 ps; flat +21.2 ps | met |
+| Hold at FF | met in func and shift | slice +8.6 ps, batch former +7.9 ps, top +10.1 ps, in func and shift; flat -7.1 ps at FF on clk input ports | flat missed (signoff/pending) |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,718 placed | each level within its locked ceiling |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,734 placed | each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.8% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,051, top 3 of 9,718 cells | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.67% | met |
-| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.01 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 9.8 ps, batch former 13.1 ps, top 49.3 ps, functional mode at SS (this table gave the partitions' shift-mode figures before, 31.6 and 13.8 ps in run 10, whose limit is 0.5 ns) | met |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the partitions pass both; at the top, every register clock pin passes and one partition clock pin, `u_slice3/clk`, reads 0.336 ns at SS | top missed (signoff/pending) |
+| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,051, top 4 of 9,734 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.73% | met |
+| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.02 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 10.0 ps, batch former 13.1 ps, top 51.1 ps, functional mode at SS | met |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the partitions pass both; at the top every clock pin passes (run 12's `u_slice3/clk` cleared) and one data pin, `side_buffer_50/A`, reads 0.3236 ns at SS | top missed (signoff/pending) |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
 | Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% (run 12) | met |
 | Mutants | 85% of 30, 70% of 20 in control | run 12: slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF FAIL on electrical alone (one pin's slew), flat timing passes at both corners (run 12) | top open (signoff/pending) |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN on electrical alone (one pin's slew), flat timing passes at SS and misses hold at FF (run 13) | top and flat open (signoff/pending) |
 
-Open items stand in signoff/pending with their figures and causes. The top's one slew miss is
-at `u_slice3/clk`: the tree builder put `u_slice2/clk` and `u_slice3/clk` on one leaf west of
-the batch former, and the wire to `u_slice3` runs 218 um round through the south channel,
-almost all of it on M2 and M3. The fix is at the tree stage, a leaf of its own for each
-partition clock pin on its side of the batch former. A buffer added by the ECO stage cleared the
-pin in a trial but pushed a neighbouring slice output over the limit, and a fourth pass with
-such a buffer at the routing stage cleared it but missed port skew by 0.26 ps and another pin's
-slew by 0.5 ps, so it was reverted (runs/012_reset_budget.rst). The hand-off was not run
-on runs 10 to 12. On run 9's build, `make handoff RUN=9` built every hand-off file, and its
-read, GDS and pin checks passed. Its timing check read the output groups up to 29.5 ps
-optimistic, since a model holds one clock-to-output delay and the level above applies its early
-derate to the late value.
+Open items stand in signoff/pending with their figures and causes. The top's slew miss at
+`side_buffer_50/A` is on a net that the ECO stage's repeater procedure left: it measured the
+net's path along its routed wire as 0.0 um, and it missed two other pins by their escaped names.
+On run 12's partitions the same stage cleared every slew miss. The flat hold miss needs the
+partitions' clocks balanced to the top's registers on routed parasitics, or a flow margin on the
+top's clk input hold (runs/013_partition_clock_leaves.rst). The coverage and mutant rows give
+run 12's figures; run 13's sign-off passed the same checks. The hand-off was not run on runs 10
+to 13. On run 9's build, `make handoff RUN=9` built every hand-off file, and its read, GDS and
+pin checks passed. Its timing check read the output groups up to 29.5 ps optimistic, since a
+model holds one clock-to-output delay and the level above applies its early derate to the late
+value.
 
 ## Layout
 
@@ -91,7 +89,7 @@ sign-off times it with the hand-off views in `build/<partition>/views/`, written
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
 thread count: runs 6 to 10 built the slice at 8 threads, the batch former at 4 and the top at 7;
-run 12 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`.
+runs 12 and 13 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`.
 
 | Folder | Contents |
 |---|---|
