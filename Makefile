@@ -166,6 +166,8 @@ $(BUILD)/snipefish/7_place.crossings: $(BUILD)/snipefish/7_place.crossings.input
 
 crossings-snipefish: $(BUILD)/snipefish/7_place.crossings
 inputs_snipefish_cts += $(BUILD)/snipefish/7_place.crossings flow/top_clock.tcl
+# The top's ECO stage reads its repeater procedures from a file of its own.
+inputs_snipefish_eco += flow/top_eco.tcl
 
 # Early sign-off of the constraints
 # The slice is checked on its placed database, the other levels on their netlists. The log

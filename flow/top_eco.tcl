@@ -1,0 +1,187 @@
+# Repeaters on routed nets over the slew limit, for the top's ECO stage
+# Sourced by flow/eco.tcl at the top only, so that the partitions' ECO stage does not read it.
+
+# A net's slew on its routed wire can exceed what repair sees, since repair buffers a net by its
+# own Steiner estimate of the wire. In a trial of the top on run 12's partitions, net1561 ran
+# from the channel west of the batch former over the north margin into the channel east of it,
+# 157 um of it on M3 and 26 um on M2, where the placed pins are 70 um apart; side_buffer_56/A
+# read 0.345 ns at SS, and repair left the net as it was through two rerouting rounds. At the
+# top, each pin over the limit on the extracted parasitics whose path along its net's routed
+# wire is longer than $repeater_reach gets a repeater at the middle of that path, moved along
+# it off any partition; the repeater drives the net's pins over the limit.
+set repeater_cell BUFx4_ASAP7_75t_R
+set repeater_reach 60.0
+proc wire_graph {wire} {
+  set edges {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    set point [$path cget -point]
+    set last [list [$point getX] [$point getY]]
+    while {[$iterator getNextShape $shape]} {
+      set point [$shape cget -point]
+      set next [list [$point getX] [$point getY]]
+      if {$next ne $last} {
+        set length [expr {abs([lindex $next 0] - [lindex $last 0]) + abs([lindex $next 1] - [lindex $last 1])}]
+        dict lappend edges $last [list $next $length]
+        dict lappend edges $next [list $last $length]
+      }
+      set last $next
+    }
+  }
+  odb::delete_dbWirePathShape $shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $iterator
+  return $edges
+}
+
+proc nearest_node {edges x y} {
+  set best ""
+  dict for {node links} $edges {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The nodes from one node to another along the wire, by the shortest path.
+proc wire_path {edges from to} {
+  set distance [dict create $from 0]
+  set previous {}
+  set open [list $from]
+  while {[llength $open]} {
+    set node [lindex [lsort -real -index 1 [lmap candidate $open {list $candidate [dict get $distance $candidate]}]] 0 0]
+    set open [lsearch -all -inline -exact -not $open $node]
+    if {$node eq $to} {
+      break
+    }
+    foreach link [dict get $edges $node] {
+      lassign $link next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  if {![dict exists $distance $to]} {
+    return {}
+  }
+  set nodes [list $to]
+  while {[lindex $nodes 0] ne $from} {
+    set nodes [linsert $nodes 0 [dict get $previous [lindex $nodes 0]]]
+  }
+  return $nodes
+}
+
+# The point at a distance along a path of nodes
+proc point_along {nodes at} {
+  set walked 0.0
+  foreach a [lrange $nodes 0 end-1] b [lrange $nodes 1 end] {
+    set length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$walked + $length >= $at} {
+      set share [expr {$length ? ($at - $walked) / $length : 0.0}]
+      return [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+                   [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lindex $nodes end]
+}
+
+proc inside_partition {x y} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc route_repeaters {} {
+  global block dbu repeater_cell repeater_reach
+  tee -quiet -variable checks {report_check_types -max_slew -violators}
+  set over {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*\(VIOLATED\)$} $checks] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "repeaters: $pin left to repair (not found in the database)"
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend over [[$iterm getNet] getName] [list $iterm $pin]
+    }
+  }
+  set inserted 0
+  dict for {name iterms} $over {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] eq "CLOCK" || $driver eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "repeaters: $name left to repair (clock, no driver or no wire)"
+      continue
+    }
+    set edges [wire_graph [$net getWire]]
+    lassign [$driver getAvgXY] found x y
+    set start [nearest_node $edges $x $y]
+    # The pin farthest along the wire sets the repeater's place.
+    set longest {}
+    set longest_length 0
+    set iterms [lsort -unique -index 1 $iterms]
+    foreach entry $iterms {
+      set iterm [lindex $entry 0]
+      lassign [$iterm getAvgXY] found x y
+      set nodes [wire_path $edges $start [nearest_node $edges $x $y]]
+      set length 0
+      foreach a [lrange $nodes 0 end-1] b [lrange $nodes 1 end] {
+        incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      }
+      if {$length > $longest_length} {
+        set longest $nodes
+        set longest_length $length
+      }
+    }
+    if {$longest_length <= $repeater_reach * $dbu} {
+      puts [format "repeaters: %s left to repair, its longest path along the wire is %.1f um" $name \
+        [expr {double($longest_length) / $dbu}]]
+      continue
+    }
+    # The middle of the path, or the nearest point on it off the partitions
+    set place ""
+    for {set step 0} {$step <= $longest_length / 2} {incr step [expr {$dbu / 2}]} {
+      foreach at [list [expr {$longest_length / 2.0 - $step}] [expr {$longest_length / 2.0 + $step}]] {
+        lassign [point_along $longest $at] x y
+        if {![inside_partition $x $y]} {
+          set place [list $x $y]
+          break
+        }
+      }
+      if {$place ne ""} {
+        break
+      }
+    }
+    if {$place eq ""} {
+      puts "repeaters: $name left to repair, its wire lies over partitions"
+      continue
+    }
+    set pins [lmap entry $iterms {
+      get_pins [string map {[ \\[ ] \\]} [lindex $entry 1]]
+    }]
+    insert_buffer -buffer_cell $repeater_cell -net $name -load_pins $pins \
+      -location [list [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]] \
+      -buffer_name eco_repeater_$inserted -net_name eco_repeater_net_$inserted
+    puts [format "repeaters: %s, %d pins over the limit at %.1f um along the wire, eco_repeater_%d at (%.1f, %.1f)" \
+      $name [llength $pins] [expr {double($longest_length) / $dbu}] $inserted \
+      [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]]
+    incr inserted
+  }
+  puts "repeaters: $inserted inserted"
+}
