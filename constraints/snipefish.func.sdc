@@ -79,6 +79,20 @@ set_input_delay {*}$register -min 0 $register_scan_in
 set_output_delay {*}$register -max 4000 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
 
+# Hold margin on the clk inputs, in the flow only
+# Sign-off of the top times the clk inputs from the mean clock arrival over the top's own
+# registers. Flat timing (scripts/flat_timing.sh) times them from the mean over every register
+# of the block, and the partitions' registers are clocked earlier than the top's. In run 13 that
+# mean came 21.0 ps before the top's own at FF (310.2 ps against 331.3 ps), and scan_in[3] into
+# u_register_file.hash_mask[83] met hold by 13.9 ps at the top and missed it by 7.1 ps flat. The
+# flow therefore repairs the clk inputs' hold from 30 ps before sign-off's reference: the 21 ps
+# measured, and 9 ps for the slice's clock tree, which differs from run to run. Setup keeps the
+# budgets above; the clk inputs' setup slack at SS was 114.2 ps or more in run 13.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core -min -30 [get_ports {desc_* echo_*}]
+  set_input_delay {*}$core -min -30 $core_scan_in
+}
+
 # Scan enable, free in the flow only
 # The tester drives scan_en into both domains, so it is launched on each clock. The crossing
 # bounds below then drop the hold check of the other clock's launch, and every SE pin keeps one.

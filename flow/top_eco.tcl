@@ -34,6 +34,46 @@ proc wire_graph {wire} {
   odb::delete_dbWirePathShape $shape
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $iterator
+  # T-junctions
+  # A branch can start inside a straight segment of the wire rather than at one of its ends: in
+  # run 13, net1560's branch to side_buffer_50/A left the M2 segment from (148.725, 109.701) to
+  # (149.157, 109.701) at x = 148.761, and without a node there the pin had no path from the
+  # driver. Each node that lies inside a segment splits that segment.
+  set split 1
+  while {$split} {
+    set split 0
+    dict for {node links} $edges {
+      foreach link $links {
+        lassign $link other length
+        foreach candidate [dict keys $edges] {
+          if {$candidate eq $node || $candidate eq $other} {
+            continue
+          }
+          lassign $node ax ay
+          lassign $other bx by
+          lassign $candidate cx cy
+          if {($ax == $bx && $cx == $ax && $cy > min($ay, $by) && $cy < max($ay, $by))
+              || ($ay == $by && $cy == $ay && $cx > min($ax, $bx) && $cx < max($ax, $bx))} {
+            dict set edges $node [lsearch -all -inline -not -exact [dict get $edges $node] $link]
+            dict set edges $other [lsearch -all -inline -not -exact [dict get $edges $other] [list $node $length]]
+            foreach end [list $node $other] {
+              set part [expr {abs([lindex $end 0] - $cx) + abs([lindex $end 1] - $cy)}]
+              dict lappend edges $end [list $candidate $part]
+              dict lappend edges $candidate [list $end $part]
+            }
+            set split 1
+            break
+          }
+        }
+        if {$split} {
+          break
+        }
+      }
+      if {$split} {
+        break
+      }
+    }
+  }
   return $edges
 }
 
@@ -109,16 +149,40 @@ proc inside_partition {x y} {
   return 0
 }
 
+# A pin of the report in the timing graph
+# OpenSTA matches a partition's bus pin (u_slice2/config_data[2]) by the name as reported, and
+# a register named with brackets (u_intake.input_data[4]$_DFF_P_/SI) either so or with the
+# brackets escaped. In a trial on run 13's partitions, the escaped name alone found neither of
+# u_slice2's two pins over the limit.
+proc report_pin {name} {
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1} {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
 proc route_repeaters {} {
   global block dbu repeater_cell repeater_reach
   tee -quiet -variable checks {report_check_types -max_slew -violators}
   set over {}
+  # The report gives pin names without the database's escapes (u_intake.input_data[4]$_DFF_P_/SI
+  # for u_intake.input_data\[4\]$_DFF_P_/SI), so each pin is found through the timing graph.
+  # In run 13, looked up in the database by the reported name, two pins were not found. A driver
+  # over the limit is left to repair_design, which sizes or buffers it.
   foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s.*\(VIOLATED\)$} $checks] {
-    set iterm [$block findITerm $pin]
+    set sta_pin [report_pin $pin]
+    if {[llength $sta_pin] != 1} {
+      puts "repeaters: $pin left to repair ([llength $sta_pin] pins of that name in the timing graph)"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts "repeaters: $pin left to repair (not found in the database)"
-    } elseif {[$iterm isInputSignal]} {
-      dict lappend over [[$iterm getNet] getName] [list $iterm $pin]
+      puts "repeaters: $pin left to repair (no net in the database)"
+    } elseif {![$iterm isInputSignal]} {
+      puts "repeaters: $pin left to repair (a driver)"
+    } else {
+      dict lappend over [[$iterm getNet] getName] [list $iterm $pin $sta_pin]
     }
   }
   set inserted 0
@@ -140,6 +204,10 @@ proc route_repeaters {} {
       set iterm [lindex $entry 0]
       lassign [$iterm getAvgXY] found x y
       set nodes [wire_path $edges $start [nearest_node $edges $x $y]]
+      if {![llength $nodes]} {
+        puts "repeaters: [lindex $entry 1] has no path from its driver along the wire of $name"
+        continue
+      }
       set length 0
       foreach a [lrange $nodes 0 end-1] b [lrange $nodes 1 end] {
         incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
@@ -148,6 +216,10 @@ proc route_repeaters {} {
         set longest $nodes
         set longest_length $length
       }
+    }
+    if {![llength $longest]} {
+      puts "repeaters: $name left to repair, none of its pins over the limit has a path along the wire"
+      continue
     }
     if {$longest_length <= $repeater_reach * $dbu} {
       puts [format "repeaters: %s left to repair, its longest path along the wire is %.1f um" $name \
@@ -172,9 +244,7 @@ proc route_repeaters {} {
       puts "repeaters: $name left to repair, its wire lies over partitions"
       continue
     }
-    set pins [lmap entry $iterms {
-      get_pins [string map {[ \\[ ] \\]} [lindex $entry 1]]
-    }]
+    set pins [lmap entry $iterms {lindex $entry 2}]
     insert_buffer -buffer_cell $repeater_cell -net $name -load_pins $pins \
       -location [list [expr {[lindex $place 0] / $dbu}] [expr {[lindex $place 1] / $dbu}]] \
       -buffer_name eco_repeater_$inserted -net_name eco_repeater_net_$inserted
