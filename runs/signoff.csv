@@ -22,27 +22,27 @@ queue_slice,core_area_um2,8693.18
 queue_slice,die_area_um2,9138.98
 queue_slice,excepted_endpoints,0
 queue_slice,exceptions,2
-queue_slice,hold_slack_ns,0.008598
+queue_slice,hold_slack_ns,0.00807
 queue_slice,period_ns,1.25
-queue_slice,power_mw,13.8355
-queue_slice,setup_slack_ns,0.022653
+queue_slice,power_mw,13.8366
+queue_slice,setup_slack_ns,0.022258
 queue_slice,synth_cells,30430
 queue_slice,timed_endpoints,27313
-queue_slice,wire_length_um,234992
+queue_slice,wire_length_um,235025
 snipefish,bench_column_interval_cycles,2
 snipefish,bench_column_interval_refsb_cycles,2
 snipefish,bench_empty_latency_cycles,8
-snipefish,cell_area_um2,1448.99
+snipefish,cell_area_um2,1451.57
 snipefish,core_area_um2,52238.7
 snipefish,die_area_um2,53300.9
 snipefish,excepted_endpoints,1596
 snipefish,exceptions,15
-snipefish,hold_slack_ns,0.010115
+snipefish,hold_slack_ns,0.009903
 snipefish,max_delays_ns,1.25
 snipefish,outline_ratio,1.90698
 snipefish,period_ns,1.25
-snipefish,power_mw,62.0226
-snipefish,setup_slack_ns,0.021186
+snipefish,power_mw,62.0323
+snipefish,setup_slack_ns,0.02422
 snipefish,synth_cells,8236
 snipefish,timed_endpoints,11529
-snipefish,wire_length_um,167124
+snipefish,wire_length_um,166801
