@@ -8,17 +8,19 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 13.** Run 13 (runs/013_partition_clock_leaves.rst)
-built every level with one ``make signoff`` from a clean checkout at b1946b8.
-Both partitions end SIGNOFF PASS. The top ends SIGNOFF OPEN on one pin's slew,
-``side_buffer_50/A`` at 0.3236 ns at SS against 0.32 ns, and flat timing misses
-hold at FF by 7.1 ps on clk input ports; both stand in signoff/pending. The
-top's setup is +21.2 ps at SS, its hold +10.1 ps at FF and its port skew
-51.1 ps at SS; power is 62.02 mW for the block (estimate) and IR drop 0.73%.
-The sections below still give run 12's figures, or run 8's where they say so;
-run 13 did not change the floorplan, pins, grid or budgets. The misses are
-listed under Open items. Figures that rest on a partition's abstract or
-Liberty view, or on the SRAM's typical-only model, are marked as estimates.
+**Sign-off status: run 14.** Run 14 (runs/014_flat_hold_margin.rst) built
+the top with one ``make signoff`` at be57e0a, on partitions that ``make``
+built in the same checkout at 14f759e; the two commits differ only in files
+that no partition stage reads. The batch former ends SIGNOFF PASS. The slice
+misses one item: six loads of one net read 0.3217 ns at FF against 0.32 ns.
+That item stands in signoff/pending, and the top misses only its check of the
+slice's verdict. Every other check of the top passes: setup +24.2 ps at SS,
+hold +9.9 ps at FF and port skew 55.9 ps at SS. Power is 62.03 mW for the
+block (estimate) and IR drop 0.73%. Flat timing passes at both corners (setup
++22.3 ps at SS, hold +7.8 ps at FF). The sections below give run 14's
+figures, or run 8's where they say so. Figures that rest on a partition's
+abstract or Liberty view, or on the SRAM's typical-only model, are marked as
+estimates.
 
 
 Outline and layers
@@ -237,22 +239,22 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 12)
-     - IR drop (run 12)
+     - Power (run 14)
+     - IR drop (run 14)
      - Limit
    * - ``queue_slice``, each of four
      - 13.84 mW, estimate (7.24 mW of it comes from the SRAMs'
        typical-only model)
-     - 0.24% (1.67 mV), estimate for the same reason
+     - 0.24% (1.68 mV), estimate for the same reason
      - 0.6%
    * - ``batch_former``
      - 3.11 mW
      - 0.21% (1.49 mV)
      - 0.6%
    * - ``snipefish`` top
-     - 62.01 mW for the block, estimate (58.47 mW of it is the partitions'
-       figures above, 3.54 mW the top's own cells)
-     - 0.67% (4.66 mV), estimate
+     - 62.03 mW for the block, estimate (58.46 mW of it is the partitions'
+       figures above, 3.57 mW the top's own cells)
+     - 0.73% (5.14 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
@@ -273,7 +275,7 @@ balance its clock against that arrival, not against the clock pin. The late
 arrival counts for setup and the early one for hold.
 
 The top's sign-off takes one port register near the mean as the reference of
-the budgets. Its mean arrival in run 12 is below. The late and early arrivals
+the budgets. Its mean arrival in run 14 is below. The late and early arrivals
 lie either side of it through the 5% derates. The sign-off report gives only
 the mean, and the hand-off's reference check prints both.
 
@@ -287,19 +289,20 @@ the mean, and the hand-off's reference check prints both.
      - TT
      - FF
    * - ``clk``
-     - in ``u_intake``
-     - 577.9 ps
+     - in ``u_intake`` (SS, FF) or ``u_echo_fanout`` (TT)
+     - 576.8 ps
      - 433.7 ps
-     - 353.1 ps
+     - 353.4 ps
    * - ``reg_clk``
      - in ``u_register_port``
-     - 158.4 ps
-     - 115.2 ps
-     - 92.2 ps
+     - 156.5 ps
+     - 114.0 ps
+     - 91.3 ps
 
-The ``clk`` port registers lie within 49.3 ps of the mean at SS in run 12,
-against the specification's 62.5 ps, and within 39.2 and 31.9 ps at TT and
-FF (75.1 ps at SS in run 8).
+The ``clk`` port registers lie within 55.9 ps of the mean at SS in run 14,
+against the specification's 62.5 ps, and within 45.5 and 38.1 ps at TT and
+FF (49.3 ps at SS in run 12). The latest is ``u_grant_port.grant_valid`` at
+every corner.
 
 
 Port budgets
@@ -312,8 +315,14 @@ output loaded with 4 fF. In shift mode the functional budgets stand, and
 ``scan_in``, ``scan_out`` and ``scan_en`` have 2.5 ns outside the block, a
 quarter of the shift cycle.
 
-The slack is the block's margin inside against these budgets in run 6's
-sign-off of the top, the worst over the ports of each group.
+The slack is the block's margin inside against these budgets in run 14's
+sign-off of the top, the worst over the ports of each group in functional
+mode. The top's flow repairs the hold of the ``clk`` inputs (``desc_*``,
+``echo_*``, ``scan_in[0]`` to ``scan_in[9]``) from a minimum input delay of
+-30 ps rather than 0. Flat timing counts the budgets from the mean arrival
+over every register of the block. The partitions' registers put that mean
+about 21 ps before the top's own at FF, and run 13's flat timing missed hold
+by 7.1 ps on a ``scan_in`` port without the margin.
 
 .. list-table::
    :header-rows: 1
@@ -329,50 +338,50 @@ sign-off of the top, the worst over the ports of each group.
      - in
      - ``clk``
      - 500 ps
-     - 165.0 ps
-     - 28.2 ps
+     - 30.5 ps
+     - 45.9 ps
    * - ``echo_data``
      - in
      - ``clk``
      - 560 ps
-     - 171.3 ps
-     - 35.4 ps
+     - 167.7 ps
+     - 40.9 ps
    * - ``credit_return``
      - out
      - ``clk``
      - 500 ps
-     - 526.4 ps
-     - 70.8 ps
+     - 550.6 ps
+     - 58.1 ps
    * - ``grant_valid``, ``grant_data``
      - out
      - ``clk``
      - 625 ps
-     - 221.5 ps
-     - 26.6 ps
+     - 198.8 ps
+     - 36.6 ps
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - ``reg_clk``
      - 4 ns
-     - 5,645.3 ps
-     - 26.6 ps
+     - 5,645.2 ps
+     - 11.3 ps
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - ``reg_clk``
      - 4 ns
-     - 5,709.9 ps
-     - 58.8 ps
+     - 5,673.6 ps
+     - 59.0 ps
    * - ``scan_in``
      - in
      - chains 0 to 9 ``clk``, 10 ``reg_clk``
      - 500 ps, 4 ns
-     - 208.8 ps
-     - 21.0 ps
+     - 206.4 ps
+     - 24.4 ps
    * - ``scan_out``
      - out
      - as ``scan_in``
      - 500 ps, 4 ns
-     - 165.0 ps, estimate
-     - 91.2 ps, estimate
+     - 162.6 ps, estimate
+     - 106.2 ps, estimate
 
 The ``scan_out`` figures are estimates because chains 0 to 9 end in a
 partition, which the top's sign-off times through its Liberty view.
@@ -421,10 +430,11 @@ The block has 11 scan chains, all on the west edge. In functional mode
 ``scan_en`` and ``scan_mode`` are held at 0. In shift mode both are 1, both
 clocks run at 10 ns and the resets are held inactive. The ASAP7 scan flop has
 only an inverted output, so a chain inverts at some stages. Chain lengths are
-those of run 8's final databases, as the floorplan check counts them. In
-run 8's scan shift simulation both chains of the slice (2,582 flops) and of
-the batch former (1,037 flops) shifted without a wrong bit, and so did all 11
-chains of the top with the partitions' final netlists inside it.
+those of run 14's final databases, as the floorplan check counts them, and
+are the same as run 8's. In run 14's scan shift simulation both chains of the
+slice (2,582 flops) and of the batch former (1,037 flops) shifted without a
+wrong bit, and so did all 11 chains of the top with the partitions' final
+netlists inside it.
 
 ==========  ===================================  ==========
 Chain       Path                                 Flops
@@ -444,7 +454,7 @@ The longest chain shifts in 27.3 us at 100 MHz.
 Hand-off files
 ==============
 
-``make handoff RUN=8``, run after ``make signoff`` in the same checkout,
+``make handoff RUN=14``, run after ``make signoff`` in the same checkout,
 packs each level's final database, extracted parasitics and sign-off
 constraints into ``build/handoff/LEVEL/``. It rebuilds nothing in the flow.
 The final databases, the partitions' views (``make views-PARTITION``) and
@@ -454,7 +464,7 @@ for it. ``SDC_COMMIT`` takes the constraints from an older commit when they
 have changed since that sign-off run. Every step reads the hand-off's copy of
 the constraints, with ``SIGNOFF_MODE`` set to ``func`` as in sign-off. The
 target ends with HANDOFF COMPLETE, or HANDOFF INCOMPLETE and the files or
-checks that failed. The hand-off of run 8 ends HANDOFF INCOMPLETE on its
+checks that failed. The hand-off of run 14 ends HANDOFF INCOMPLETE on its
 timing check (see Open items).
 
 .. list-table::
@@ -515,18 +525,25 @@ The integration checks read the files the way the chip team would:
 damaged copy, and ``make check-handoff`` runs the other checks on a damaged
 copy of the last hand-off. Each must report every damage.
 
-``make handoff RUN=8`` built every file of run 8's hand-off, 49 in all, with
-none missing (handoff/manifest.tsv gives each file's size, checksum, commit
-and run). The read check, the GDS merge and the pin check pass. Every input
-group of every level now reads within 10 ps of the sign-off runs, where run 7
-read up to 54.5 ps optimistic, since the views carry the derates in their
-setup and hold arcs. The timing check still fails on output groups: output
-hold reads up to 29.5 ps optimistic (the batch former's ``force_bank[3]`` at
-SS) and the top's ``credit_return`` setup 11.5 ps (handoff/checks.txt). A
-model holds one clock-to-output delay, the late one, and the level above
+``make handoff RUN=14`` built every file of run 14's hand-off, 49 in all,
+with none missing (handoff/manifest.tsv gives each file's size, checksum,
+commit and run). Its manifest names the commit as be57e0a with "+changes",
+since ``RECORD=1`` had renewed runs/signoff.csv in the checkout. The read
+check, the reference check, the GDS merge, the pin check and flat timing on
+the hand-off's files pass. The timing check misses 5, 3 and 3 groups at SS,
+FF and TT (handoff/checks.txt):
+
+* output hold reads up to 28.7 ps more optimistic than sign-off (the batch
+  former's ``force_bank[7]`` at SS; the slice's ``write_count[2]`` 21.2 ps,
+  the top's ``grant_data[40]`` 20.2 ps);
+* the top's ``credit_return`` setup reads 11.5 ps optimistic at SS;
+* the top's ``scan_in[4]`` hold reads 10.3 ps optimistic at SS.
+
+A model holds one clock-to-output delay, the late one, and the level above
 takes its early derate of that, which lies above the early arrival that
 sign-off times. Until the views carry an early arc, the chip must time the
-block's output hold with that margin, or use the flat figures.
+block's output hold with that margin, or use the flat figures. The hand-off
+was not run on runs 9 to 13.
 
 
 Budget sets
@@ -579,13 +596,17 @@ sign-off's port limits give each direction one range under ``"*"`` that every
 group may only tighten. The other groups keep run 6's delays.
 
 
-Sign-off of run 12
+Sign-off of run 14
 ==================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
 FF, on parasitics that the run extracts itself. The partitions are timed
 against their rebudget set. Setup is the worst slack at SS and hold the
 worst at FF, in functional mode; port skew is the functional mode's at SS.
+The verdicts are those of the slice's and the top's sign-off run again on
+the same build after the slice's pending row was added; in ``make signoff``
+the slice read SIGNOFF FAIL on that item, and the top SIGNOFF FAIL on its
+check of the slice's verdict.
 
 .. list-table::
    :header-rows: 1
@@ -598,10 +619,10 @@ worst at FF, in functional mode; port skew is the functional mode's at SS.
      - Port skew, SS
      - Routing, DRC and LVS
    * - ``queue_slice``
-     - SIGNOFF PASS, 27 checks
-     - +21.7 ps
-     - +7.0 ps
-     - 9.8 ps
+     - SIGNOFF OPEN, 27 passed, open: electrical
+     - +22.3 ps
+     - +8.1 ps
+     - 10.3 ps
      - no violation, clean
    * - ``batch_former``
      - SIGNOFF PASS, 26 checks
@@ -610,28 +631,28 @@ worst at FF, in functional mode; port skew is the functional mode's at SS.
      - 13.1 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF FAIL, 28 passed, failed: electrical
-     - +27.6 ps
-     - +9.8 ps
-     - 49.3 ps
+     - SIGNOFF OPEN, 29 passed, open: levels (the slice's open verdict)
+     - +24.2 ps
+     - +9.9 ps
+     - 55.9 ps
      - no violation, clean
    * - flat timing
      - FLAT PASS
-     - +21.4 ps
-     - +8.7 ps
+     - +22.3 ps
+     - +7.8 ps
      -
      -
 
 The port skew limit is 62.5 ps. Both partitions caught all 30 of their
 mutants (of the control mutants, 20 of 20 in the slice and 19 of 20 in the
 batch former), covered every line and branch, and passed all their gate-level
-runs.
+runs. The slice's open item is the slew at six loads of ``net2695``, 0.3217 ns
+at FF against 0.32 ns, in both modes.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
 through a partition are estimates. It caught 29 of 30 mutants (control 20 of
 20), covered 99.8% of lines and 99.3% of branches, and every bench run
-passed. Its one failing item is the slew at ``u_slice3/clk`` in functional
-mode: 0.336 ns at SS, 0.332 ns at TT and 0.333 ns at FF, against 0.32 ns.
+passed. Every pin meets the slew limit.
 
 The project's own checks ran after the top's sign-off and all passed: the
 floorplan check at every level, the scan shift simulation of every level, and
@@ -641,8 +662,7 @@ flat timing across both levels at both corners.
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 13, or of
-the last run that measured it.
+Each item below stands in signoff/pending with the figure of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -650,21 +670,19 @@ the last run that measured it.
 
    * - Item
      - Figure
-   * - Top slew at ``side_buffer_50/A``
-     - 0.3236 ns at SS against 0.32 ns (run 13), on a net that the ECO
-       stage's repeater procedure left through a fault of its own. Run 12's
-       miss at ``u_slice3/clk`` is cleared by the tree stage's partition
-       clock leaves
-   * - Flat hold at FF
-     - -7.1 ps on clk input ports (run 13): the slices' registers come up to
-       39 ps before the top's own, which moves the mean over every register
-       that flat timing counts the budgets from
+   * - Slice slew at the loads of ``net2695``
+     - 0.3217 ns at FF against 0.32 ns (run 14), on six of the net's 49
+       loads, 42 um from its driver. Placement's and global routing's
+       parasitics gave 122.7 and 248.1 ps, so no repair before detailed
+       routing saw the net, and the slice keeps its routing for slew misses
+       alone
    * - ECO rerouting
-     - converges at the top (runs 7, 8, 10, 11, 12), not for a slew repair
-       alone on the slice (run 7), so a partition keeps its routing for slew
-       misses alone
+     - converges at the top (runs 7, 8 and 10 to 14), not for a slew repair
+       alone on the slice: run 7's stalled at 1,037 violations and a trial
+       on run 14's slice at 1,004, of M1 and M2 spacing away from the
+       changed nets. A partition keeps its routing for slew misses alone
    * - Hand-off timing
-     - the Liberty views' output hold groups read up to 29.5 ps more
-       optimistic than sign-off (the batch former's ``force_bank[3]`` at SS),
-       and the top's ``credit_return`` setup 11.5 ps (run 8's hand-off; the
-       hand-off was not run on runs 9 to 12)
+     - the Liberty views' output hold groups read up to 28.7 ps more
+       optimistic than sign-off (the batch former's ``force_bank[7]`` at SS),
+       the top's ``credit_return`` setup 11.5 ps and its ``scan_in[4]`` hold
+       10.3 ps (run 14's hand-off; it was not run on runs 9 to 13)

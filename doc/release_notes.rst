@@ -2,6 +2,58 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is made from run 14 (runs/014_flat_hold_margin.rst). The batch
+former signs off, the top meets every check of its own, and flat timing meets
+at both corners. The slice is open on one listed item, and the top's check of
+the partitions' verdicts is open with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off in run 14
+     - Open at this level
+   * - ``queue_slice``
+     - SIGNOFF OPEN under its pending row (SIGNOFF FAIL in ``make signoff``,
+       before the row)
+     - slew at six loads of one net, 0.3217 ns at FF against 0.32 ns
+   * - ``batch_former``
+     - SIGNOFF PASS
+     - none
+   * - ``snipefish``
+     - SIGNOFF OPEN on the slice's verdict alone (SIGNOFF FAIL in ``make
+       signoff``)
+     - none of its own (setup +24.2 ps at SS, hold +9.9 ps at FF, port skew
+       55.9 ps at SS)
+   * - flat timing
+     - FLAT PASS
+     - none (setup +22.3 ps at SS, hold +7.8 ps at FF)
+
+Changes against release 1.2 (runs 9 to 14):
+
+* M7 is kept off the partitions' edges at the top, and the port registers'
+  clocks are balanced on extracted parasitics (run 9).
+* Delay cells at the ports, a lighter scan enable tree, and no dummy clock
+  loads (run 10).
+* The top's routing stage repeats its repair rounds while slew misses remain
+  (run 11).
+* The partitions' ``rst_n`` is a budget group of its own, from the core reset
+  synchronizer (run 12).
+* The top's tree stage gives each partition clock pin far from its leaf driver
+  a copy of that driver beside it, so the long wire lies on a trunk net that
+  global routing puts on M4 and up (run 13).
+* At the top, the ECO stage gives a repeater to each pin over the slew limit
+  whose path along the routed wire is longer than 60 um, and repeats its
+  rerouting round up to three times (runs 13 and 14).
+* The top's flow repairs the hold of its ``clk`` inputs 30 ps inside the
+  budget, since flat timing counts the budgets from the mean over every
+  register of the block (run 14).
+* The hand-off of run 14 builds every file. Its timing check still reads
+  output hold up to 28.7 ps optimistic (handoff/checks.txt).
+
 Release 1.2
 ===========
 

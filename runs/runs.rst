@@ -350,3 +350,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 14
+     - queue_slice
+     - final, sign-off run (SIGNOFF FAIL on six pins' slew; SIGNOFF OPEN under its pending row)
+     - +22.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,139
+   * - 14
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +29.2
+     - 0
+     - +7.9
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 14
+     - snipefish
+     - final, sign-off run (SIGNOFF FAIL on the slice's verdict alone; SIGNOFF OPEN rerun under the slice's row); flat timing passes, hold at FF +7.8
+     - +24.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 53,301

@@ -11,55 +11,69 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**Both partitions end SIGNOFF PASS; the top ends SIGNOFF OPEN on one pin's slew, and flat
-timing misses hold at FF by 7.1 ps**, both listed in signoff/pending. Run 13
-(runs/013_partition_clock_leaves.rst) is one `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`
-from a clean checkout at b1946b8 with `build/` linked to an empty folder. It clears run 12's
-miss at `u_slice3/clk`: the top's tree stage now gives each far partition clock pin a copy of
-its leaf driver beside it (flow/top_clock.tcl). The top's one slew miss is `side_buffer_50/A`,
-0.3236 ns at SS, on a net that the ECO stage's new repeater procedure left through a fault of
-its own. Flat hold misses on clk input ports, because the slices' registers come up to 39 ps
-before the top's own at FF, which moves the mean that flat timing counts the budgets from.
-This checkout is release 1.2 of the block (doc/release_notes.rst); runs 9 to 13 are newer.
+**The batch former ends SIGNOFF PASS. The slice ends SIGNOFF OPEN on slew alone, on six loads
+of one net at 0.3217 ns at FF, and the top ends SIGNOFF OPEN on its levels check alone, on the
+slice's verdict. Flat timing passes at both corners.** The slice's miss stands in signoff/pending. Run 14
+(runs/014_flat_hold_margin.rst) is one `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at be57e0a
+with `build/` linked to an empty folder. Its partitions were built in the same checkout by `make`
+at 14f759e, which differs only in files that no partition stage reads. The run clears both of run
+13's open items at the top:
+
+- The ECO stage's repeater procedure now finds every branch of a routed wire and every pin by
+  its reported name (flow/top_eco.tcl). The top has no slew miss.
+- The flow repairs the clk inputs' hold 30 ps inside the budget (constraints/snipefish.func.sdc),
+  since flat timing counts the budgets from a mean arrival that the partitions' earlier clocks put
+  21 ps before the top's own. Flat hold at FF is +7.8 ps, against -7.1 ps in run 13.
+
+The slice's miss is new: its tree stage does not repeat, and this slice has a 49-load net whose
+detailed wire is 30% slower than global routing estimated. This checkout is release 1.3 of the
+block (doc/release_notes.rst).
 
 ## Targets and results
 
-The figures come from run 13's `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at b1946b8, from a
-clean checkout.
+The figures come from run 14's `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at be57e0a (partitions
+built by `make` in the same checkout at 14f759e), and from the reruns of the slice's and the top's
+sign-off after the slice's pending row (runs/014_flat_hold_margin.rst).
 
-| Target | Specification | Measured (run 13) | Status |
+| Target | Specification | Measured (run 14) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +22.7 ps, batch former +29.2 ps, top +21.2 ps; flat +21.2 ps | met |
-| Hold at FF | met in func and shift | slice +8.6 ps, batch former +7.9 ps, top +10.1 ps, in func and shift; flat -7.1 ps at FF on clk input ports | flat missed (signoff/pending) |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +22.3 ps, batch former +29.2 ps, top +24.2 ps; flat +22.3 ps | met |
+| Hold at FF | met in func and shift | slice +8.1 ps, batch former +7.9 ps, top +9.9 ps, in func and shift; flat +7.8 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,734 placed | each level within its locked ceiling |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,770 placed | each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.8% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0, batch former 1 of 10,051, top 4 of 9,734 cells | met |
+| SLVT share | at most 25% of cells | slice 1 of 31,527, batch former 1 of 10,051, top 0 of 9,770 cells | met |
 | Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.73% | met |
-| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.02 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 10.0 ps, batch former 13.1 ps, top 51.1 ps, functional mode at SS | met |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the partitions pass both; at the top every clock pin passes (run 12's `u_slice3/clk` cleared) and one data pin, `side_buffer_50/A`, reads 0.3236 ns at SS | top missed (signoff/pending) |
+| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.03 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 10.3 ps, batch former 13.1 ps, top 55.9 ps, functional mode at SS | met |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the batch former and the top pass both; the slice's clock pins pass, and six loads of `net2695` read 0.3217 ns at FF | slice missed (signoff/pending) |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
-| Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% (run 12) | met |
-| Mutants | 85% of 30, 70% of 20 in control | run 12: slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS, snipefish SIGNOFF OPEN on electrical alone (one pin's slew), flat timing passes at SS and misses hold at FF (run 13) | top and flat open (signoff/pending) |
+| Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | batch_former SIGNOFF PASS; queue_slice SIGNOFF OPEN on electrical (six pins' slew); snipefish SIGNOFF OPEN on levels alone; flat timing passes at SS and FF (run 14) | slice open (signoff/pending) |
 
-Open items stand in signoff/pending with their figures and causes. The top's slew miss at
-`side_buffer_50/A` is on a net that the ECO stage's repeater procedure left: it measured the
-net's path along its routed wire as 0.0 um, and it missed two other pins by their escaped names.
-On run 12's partitions the same stage cleared every slew miss. The flat hold miss needs the
-partitions' clocks balanced to the top's registers on routed parasitics, or a flow margin on the
-top's clk input hold (runs/013_partition_clock_leaves.rst). The coverage and mutant rows give
-run 12's figures; run 13's sign-off passed the same checks. The hand-off was not run on runs 10
-to 13. On run 9's build, `make handoff RUN=9` built every hand-off file, and its read, GDS and
-pin checks passed. Its timing check read the output groups up to 29.5 ps optimistic, since a
-model holds one clock-to-output delay and the level above applies its early derate to the late
-value.
+Open items stand in signoff/pending with their figures and causes.
+
+- **The slice's slew.** `net2695` has 49 loads, and its far loads lie 42 um from the driver. The
+  slew there is the wire's: 78.8 ps at the driver and 321.7 ps at the far pin on extraction.
+  The same pin reads 122.7 ps on placement parasitics and 248.1 ps on global routing's, so no
+  repair before detailed routing saw the net. Three fixes were tried on the routed slice, and
+  none cleared it:
+  - LVT, then SLVT, on the driver;
+  - SLVT on the driver's own driver;
+  - the ECO stage's rerouting session, which stalled at 1,004 violations of M1 and M2 spacing,
+    as in run 7.
+
+  Splitting such nets before detailed routing was not run.
+- **Hand-off timing.** `make handoff RUN=14` built every file, and its read, reference, GDS, pin
+  and flat timing checks pass. Its timing check reads output hold up to 28.7 ps optimistic,
+  since a model holds one clock-to-output delay and the level above applies its early derate to
+  the late value. The hand-off was not run on runs 9 to 13.
 
 ## Layout
 
@@ -71,7 +85,7 @@ make final-queue_slice             # one level; stages: synth floorplan macros p
 make signoff THREADS=4 TOP_THREADS=7
                                    # every level built and run whole in both modes, then own checks
 make eco-queue_slice               # timing repair on the routed database (flow/eco.tcl)
-make handoff RUN=9                 # hand-off views of every level from the last run (build/handoff)
+make handoff RUN=14                # hand-off views of every level from the last run (build/handoff)
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
 scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
@@ -89,7 +103,8 @@ sign-off times it with the hand-off views in `build/<partition>/views/`, written
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
 thread count: runs 6 to 10 built the slice at 8 threads, the batch former at 4 and the top at 7;
-runs 12 and 13 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`.
+runs 12 and 13 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`, and
+run 14 by `make -j 2 THREADS=4` ahead of it.
 
 | Folder | Contents |
 |---|---|
