@@ -68,7 +68,14 @@ record_repair routed
 # after detailed routing, all on one net that read within the limit here, and the top's place1321/A
 # reached 0.3235 ns at SS; the ECO stage keeps the routing for slew misses, since rerouting the
 # slice for them did not converge.
-repair_design -slew_margin 10
+# A partition repairs to 25% inside the limit, since its ECO stage cannot reroute for slew. In
+# run 14's slice, the far loads of net2695 (49 loads, 42 um from the driver) read 248.1 ps here
+# and 321.7 ps after detailed routing, 30% more. A scratch build of that slice from this stage
+# with 25% repaired 14 nets with 22 buffers here, against 5 nets with 7 at 10%, kept the setup
+# slack after legalization (+13.0 ps), and ended the ECO stage with no slew miss. The top keeps
+# 10%: its ECO stage reroutes, and its repeaters take the nets that detailed routing detours.
+set route_slew_margin [expr {$level in $partitions ? 25 : 10}]
+repair_design -slew_margin $route_slew_margin
 repair_setup setup
 hold_port_buffers {estimate_parasitics -global_routing}
 record_repair port_hold
@@ -107,7 +114,7 @@ if {$level eq "snipefish"} {
   }
   for {set round 1} {$round <= 3 && ([sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
                                       || [sta::max_slew_violation_count] > 0)} {incr round} {
-    repair_design -slew_margin 10
+    repair_design -slew_margin $route_slew_margin
     repair_setup setup_round$round
     repair_hold hold_round$round
     global_route -start_incremental

@@ -69,7 +69,11 @@ Open items stand in signoff/pending with their figures and causes.
   - the ECO stage's rerouting session, which stalled at 1,004 violations of M1 and M2 spacing,
     as in run 7.
 
-  Splitting such nets before detailed routing was not run.
+  After run 14, flow/route.tcl makes the partitions' routing stage repair slew 25% inside the
+  limit, in place of 10%. A scratch build of run 14's slice from that stage repaired the net
+  there, with 14 more cells. Its ECO stage ended with no slew miss, but the flow's hold there was
+  +2.9 ps, against +6.6 ps in run 14. No run or sign-off has been made with the change, so the
+  figures above are those of be57e0a's flow.
 - **Hand-off timing.** `make handoff RUN=14` built every file, and its read, reference, GDS, pin
   and flat timing checks pass. Its timing check reads output hold up to 28.7 ps optimistic,
   since a model holds one clock-to-output delay and the level above applies its early derate to
