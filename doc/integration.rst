@@ -543,7 +543,7 @@ A model holds one clock-to-output delay, the late one, and the level above
 takes its early derate of that, which lies above the early arrival that
 sign-off times. Until the views carry an early arc, the chip must time the
 block's output hold with that margin, or use the flat figures. The hand-off
-was not run on runs 9 to 13.
+was not run on runs 10 to 13.
 
 
 Budget sets
@@ -685,4 +685,4 @@ Each item below stands in signoff/pending with the figure of run 14.
      - the Liberty views' output hold groups read up to 28.7 ps more
        optimistic than sign-off (the batch former's ``force_bank[7]`` at SS),
        the top's ``credit_return`` setup 11.5 ps and its ``scan_in[4]`` hold
-       10.3 ps (run 14's hand-off; it was not run on runs 9 to 13)
+       10.3 ps (run 14's hand-off; it was not run on runs 10 to 13)

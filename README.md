@@ -77,7 +77,7 @@ Open items stand in signoff/pending with their figures and causes.
 - **Hand-off timing.** `make handoff RUN=14` built every file, and its read, reference, GDS, pin
   and flat timing checks pass. Its timing check reads output hold up to 28.7 ps optimistic,
   since a model holds one clock-to-output delay and the level above applies its early derate to
-  the late value. The hand-off was not run on runs 9 to 13.
+  the late value. The hand-off was not run on runs 10 to 13.
 
 ## Layout
 
