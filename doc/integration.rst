@@ -481,11 +481,22 @@ timing check (see Open items).
      - Abstract. The partitions' are their hand-off views, the top's is
        written from its final database.
    * - ``LEVEL.SS.lib``, ``.FF.lib``, ``.TT.lib``
-     - Timing model, one corner per OpenROAD session, written from
-       constraints without ``set_driving_cell`` and ``set_load``. The
-       constraints' derates are folded into the setup and hold arcs, and the
-       delay arcs keep their nominal values, since the level above derates
-       a model's delay arcs as it does any cell's (flow/timing_model.tcl).
+     - Late timing model, for late paths (``read_liberty -max``). It is
+       written one corner per OpenROAD session, from constraints without
+       ``set_driving_cell`` and ``set_load``. The constraints' derates are
+       folded into the setup and hold arcs, and the delay arcs keep their
+       nominal values, since the level above derates a model's delay arcs
+       as it does any cell's (flow/timing_model.tcl). A partition's late
+       model is the view that the top was built and signed off with.
+   * - ``LEVEL.SS.min.lib``, ``.FF.min.lib``, ``.TT.min.lib``
+     - Early timing model, for early paths (``read_liberty -min``). The
+       late model gives each output the clock-to-output delay of its
+       latest path, which made output hold read up to 28.7 ps optimistic
+       in run 14's hand-off. The early model is the late one with each
+       clock-to-output table moved so that, after the level above's early
+       derate of 0.95, it gives the port's earliest arrival at that corner
+       (flow/early_model.tcl). Slew tables and setup and hold arcs are the
+       late model's.
    * - ``LEVEL.v``
      - Netlist without taps, fillers and decaps
    * - ``LEVEL.physical.v``
@@ -512,7 +523,8 @@ The integration checks read the files the way the chip team would:
 
 * OpenROAD reads the kit's and the partitions' LEF and SS Liberty, links the
   top netlist, and compares each abstract's pins with its netlist's ports.
-* OpenSTA links the top netlist to the partitions' Liberty at each corner. It
+* OpenSTA links the top netlist to the partitions' Liberty at each corner,
+  the late models read with ``-max`` and the early ones with ``-min``. It
   times each level's Liberty alone, with the sign-off run's clocks, derates,
   drivers, loads and budgets, and compares the slack at each port with the
   sign-off run's, within 10 ps.

@@ -1,4 +1,4 @@
-# Hand-off files of one level from its final database: netlists, or the top's abstract or one corner's timing model
+# Hand-off files of one level from its final database: netlists, or the top's abstract or one corner's timing models
 source [file dirname [info script]]/settings.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -10,7 +10,8 @@ suppress_message STA 1212
 file mkdir $folder
 
 # Liberty of one corner
-# The top is timed with the partitions' hand-off views, as sign-off times it.
+# The top is timed with the partitions' views, as sign-off times it: the late view for late
+# paths, and for early paths the early view that this hand-off wrote beside it.
 set corner [expr {$view eq "netlist" ? "slow" : $view}]
 if {$view ne "lef"} {
   define_corners $corner
@@ -20,7 +21,13 @@ if {$view ne "lef"} {
   read_liberty -corner $corner $sram_liberty
   if {$level ni $partitions} {
     foreach partition $partitions {
-      read_liberty -corner $corner $builds/$partition/views/$partition.$corner.lib
+      set tag [dict get $corner_tags $corner]
+      if {$view eq "netlist"} {
+        read_liberty -corner $corner $builds/$partition/views/$partition.$corner.lib
+      } else {
+        read_liberty -corner $corner -max $builds/$partition/views/$partition.$corner.lib
+        read_liberty -corner $corner -min [file dirname $folder]/$partition/$partition.$tag.min.lib
+      }
     }
   }
 }
@@ -73,11 +80,27 @@ set file [open $sdc w]
 puts $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
-tee -variable log [list read_sdc $sdc]
+set code [catch {tee -variable log [list read_sdc $sdc]} result]
+file delete $sdc
+if {$code} {
+  error "$sdc: $result"
+}
 if {[regexp -line {^\[WARNING STA-\d+\].*$} $log warning]} {
   error "$sdc: $warning"
 }
-file delete $sdc
 set_propagated_clock [all_clocks]
-source [file dirname [info script]]/timing_model.tcl
-write_derated_timing_model $lines $corner ${level}_$corner $level $folder/$level.[dict get $corner_tags $corner].lib
+
+# Late and early models
+# A partition's late model is the view that the top was built and signed off with, so only its
+# early model is written here. The top's late model is written here first.
+source [file dirname [info script]]/early_model.tcl
+set arrivals [early_output_arrivals]
+set tag [dict get $corner_tags $corner]
+if {$level in $partitions} {
+  set late $builds/$level/views/$level.$corner.lib
+} else {
+  source [file dirname [info script]]/timing_model.tcl
+  set late $folder/$level.$tag.lib
+  write_derated_timing_model $lines $corner ${level}_$corner $level $late
+}
+write_early_timing_model $late $folder/$level.$tag.min.lib $arrivals [early_cell_derate $lines]

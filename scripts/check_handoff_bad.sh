@@ -27,6 +27,11 @@ rm "$damaged/batch_former/batch_former.SS.lib"
 awk '/^ *pin\("rst_n"\) \{$/ {skip = 1; depth = 0} skip {depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next} {print}' \
   "$handoff/batch_former/batch_former.SS.lib" > "$damaged/batch_former/batch_former.SS.lib"
 
+# The slice's SS early model replaced by its late model, as the hand-off was before it had one
+rm "$damaged/queue_slice/queue_slice.SS.min.lib"
+sed '1s/^library (\([^)]*\))/library (\1_min)/' "$handoff/queue_slice/queue_slice.SS.lib" \
+  > "$damaged/queue_slice/queue_slice.SS.min.lib"
+
 # A kit cell emptied in the batch former's GDS
 rm "$damaged/batch_former/batch_former.gds"
 "$PYTHON_EXE" - "$handoff/batch_former/batch_former.gds" "$damaged/batch_former/batch_former.gds" <<'EOF'
@@ -56,6 +61,7 @@ failures=0
 for pattern in \
     '^MISS queue_slice: LEF pin .* is not|^MISS queue_slice: port echo_row\[3\] of the netlist has no pin in the LEF' \
     '^MISS SS: batch_former: port rst_n of the netlist is not in the Liberty cell' \
+    '^MISS SS: queue_slice output hold: [0-9]+ of 263 ports beyond 10 ps' \
     '^MISS batch_former: master TAPCELL_ASAP7_75t_R has an empty cell in the GDS' \
     '^HANDOFF READ: [0-9]+ misses' \
     '^HANDOFF GDS: [0-9]+ misses'; do

@@ -87,8 +87,10 @@ set view [dict get {SS slow FF fast TT typical} $corner]
 foreach file [concat [dict get $liberty $view] [list $sram_liberty]] {
   read_liberty $file
 }
+# Each level's late model serves late paths and its early model early paths.
 foreach partition $partitions {
-  read_checked "read_liberty $partition" [list read_liberty $handoff/$partition/$partition.$corner.lib]
+  read_checked "read_liberty $partition" [list read_liberty -max $handoff/$partition/$partition.$corner.lib]
+  read_checked "read_liberty $partition early" [list read_liberty -min $handoff/$partition/$partition.$corner.min.lib]
 }
 
 # Reference arrivals
@@ -162,7 +164,8 @@ foreach level $levels {
     miss "$level: no sign-off timing or reference arrivals at $corner"
     continue
   }
-  if {$level eq "snipefish" && ![read_checked "read_liberty snipefish" [list read_liberty $handoff/$level/$level.$corner.lib]]} {
+  if {$level eq "snipefish" && (![read_checked "read_liberty snipefish" [list read_liberty -max $handoff/$level/$level.$corner.lib]]
+      || ![read_checked "read_liberty snipefish early" [list read_liberty -min $handoff/$level/$level.$corner.min.lib]])} {
     continue
   }
   set ports [declarations $handoff/$level/$level.v $level]

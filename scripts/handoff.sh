@@ -71,14 +71,26 @@ for level in $levels; do
     fi
   done
 done
+# Budget sets
+# The rebudget set follows the first flat run with extracted parasitics across both levels. The
+# partitions' constraints source it, so it is in place before the timing models are written.
+# The rebudget set's own port slack follows the first run built on it, so it goes with the
+# delivered delays that it was set from.
+for partition in $partitions; do
+  mkdir -p "$out/$partition/budgets"
+  for file in first.tcl first.slack rebudget.tcl rebudget.delivered; do
+    take "$root/constraints/budgets/$partition.$file" "$out/$partition/budgets/$partition.$file"
+  done
+done
 python3 "$root/scripts/handoff_inputs.py" "$build" "$out" $levels || failed=$((failed + 1))
 
-# Netlists, and the top's abstract and timing models
+# Netlists, the top's abstract and late timing models, and every level's early timing models
 # One OpenROAD session for each file set and corner, as for the partitions' views. Every step
 # from here reads the hand-off's copy of the constraints in functional mode, as sign-off does.
+# The partitions go first, since the top's early models are timed on theirs.
 export SIGNOFF_MODE=func
 for level in $levels; do
-  views="netlist"
+  views="netlist slow fast typical"
   [ "$level" = snipefish ] && views="netlist lef slow fast typical"
   for view in $views; do
     log=$work/${level}_$view.log
@@ -102,15 +114,6 @@ for partition in $partitions; do
   take "$build/$partition/views/$partition.lef" "$out/$partition/$partition.lef"
   for corner in $corners; do
     take "$build/$partition/views/$partition.${corner%:*}.lib" "$out/$partition/$partition.${corner#*:}.lib"
-  done
-
-  # Budget sets
-  # The rebudget set follows the first flat run with extracted parasitics across both levels.
-  mkdir -p "$out/$partition/budgets"
-  # The rebudget set's own port slack follows the first run built on it, so it goes with the
-  # delivered delays that it was set from.
-  for file in first.tcl first.slack rebudget.tcl rebudget.delivered; do
-    take "$root/constraints/budgets/$partition.$file" "$out/$partition/budgets/$partition.$file"
   done
 done
 take "$root/constraints/snipefish.pins" "$out/snipefish/snipefish.pins"

@@ -146,7 +146,7 @@ These cover what `signoff` does not judge. Each was run once on a damaged input 
 | flow/pdn.tcl, flow/macros.tcl | no unconnected supply, legal macros | a buffer without supply; a macro outside the core |
 | flow/crossings.tcl | at most 200 of the top's nets cross the batch former, counted by interface on the placed top | run 3's placement (490), an unfenced placement of the new top (283), and run 8's first placement with the placer's repair trees across the batch former (262) |
 | scripts/check_pins.tcl | the top's pins in the database match constraints/snipefish.pins by edge, order, layer and position | scripts/check_pins_bad.tcl: two descriptor bits swapped, reg_clk one track north, grant_valid on M3, cfg_ack left out of the file |
-| scripts/check_handoff_*.tcl, .py | hand-off views read with the top netlist, Liberty port timing against sign-off's port slack, GDS merged with every cell | scripts/check_handoff_bad.sh: a LEF pin dropped, a Liberty pin dropped, a GDS cell emptied |
+| scripts/check_handoff_*.tcl, .py | hand-off views read with the top netlist, Liberty port timing against sign-off's port slack, GDS merged with every cell | scripts/check_handoff_bad.sh: a LEF pin dropped, a Liberty pin dropped, the slice's SS early model replaced by its late model, a GDS cell emptied |
 
 ## Tests
 
