@@ -255,3 +255,115 @@ proc route_repeaters {} {
   }
   puts "repeaters: $inserted inserted"
 }
+
+# Late port registers (top)
+# balance_port_registers (flow/clock_balance.tcl) delays leaf nets of port registers that are
+# clocked early. A port register clocked late needs an earlier tap instead. In run 15's top,
+# u_grant_port.grant_valid read 0.657 ns at SS against sign-off's mean of 0.580 ns, 77.0 ps
+# against the 62.5 ps limit. The tree stage had given it a buffer of its own (clkbuf_far_*,
+# flow/cts.tcl), since it stood far from its leaf driver, and at SS that buffer and its wire took
+# 66.4 ps behind the leaf driver's 47.7 ps. Such a register's own buffer, which drives that
+# register alone, takes its input from the net ahead of the leaf driver, one level up the tree.
+# A late register without a buffer of its own is reported and left to sign-off.
+proc late_port_registers {clock pins target} {
+  # The arrivals are read from the timing graph, which a slack query brings up to date.
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival $clock slow]
+  set late {}
+  foreach pin $pins {
+    set after [expr {[midway_slow_arrival $clock $pin] - $mean}]
+    if {$after > $target} {
+      lappend late [list $pin $after]
+    }
+  }
+  return [list $late $mean]
+}
+
+proc late_port_register_count {} {
+  set count 0
+  dict for {clock pins} [port_register_clock_pins] {
+    set target [expr {$::port_skew_share * [get_property [get_clocks $clock] period]}]
+    lassign [late_port_registers $clock $pins $target] late mean
+    foreach entry $late {
+      lassign $entry pin after
+      puts [format "%s: port register %s of %s %.1f ps after its mean of %.1f ps" $::level \
+        [get_full_name $pin] $clock $after $mean]
+    }
+    incr count [llength $late]
+  }
+  return $count
+}
+
+proc advance_late_port_registers {share} {
+  set moved 0
+  dict for {clock pins} [port_register_clock_pins] {
+    set target [expr {$share * [get_property [get_clocks $clock] period]}]
+    lassign [late_port_registers $clock $pins $target] late mean
+    foreach entry $late {
+      lassign $entry pin after
+      set name [get_full_name $pin]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set own [$net getFirstOutput]
+      if {$own eq "NULL" || [llength [$net getITerms]] != 2
+          || ![string match BUF* [[[$own getInst] getMaster] getName]]} {
+        puts [format "late port registers: %s %.1f ps after the mean, without a buffer of its own, left" $name $after]
+        continue
+      }
+      set own_input ""
+      foreach iterm [[$own getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set own_input $iterm
+        }
+      }
+      set leaf [$own_input getNet]
+      set leaf_driver [$leaf getFirstOutput]
+      set upper ""
+      if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        foreach iterm [[$leaf_driver getInst] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set upper [$iterm getNet]
+          }
+        }
+      }
+      if {$upper eq "" || $upper eq "NULL"} {
+        puts [format "late port registers: %s %.1f ps after the mean, its leaf driver has no buffer ahead, left" $name $after]
+        continue
+      }
+      $own_input disconnect
+      $own_input connect $upper
+      puts [format "late port registers: %s %.1f ps after the mean of %.1f ps, %s moves from %s to %s" $name $after \
+        $mean [[$own getInst] getName] [$leaf getName] [$upper getName]]
+      incr moved
+    }
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+    read_extracted_again
+    dict for {clock pins} [port_register_clock_pins] {
+      lassign [late_port_registers $clock $pins 0.0] late mean
+      foreach entry $late {
+        lassign $entry pin after
+        if {$after > $share * [get_property [get_clocks $clock] period]} {
+          puts [format "late port registers: %s still %.1f ps after the mean of %.1f ps" [get_full_name $pin] $after $mean]
+        }
+      }
+    }
+  }
+  puts "late port registers: $moved moved up the tree"
+  return $moved
+}
+
+# At the top the ECO stage's port register procedures also take late registers. Both are wrapped
+# here rather than changed in flow/eco.tcl and flow/clock_balance.tcl, so that the partitions'
+# ECO stage, which does not read this file, keeps its inputs: the first session's count of early
+# leaf nets, which sends the stage to the rerouting session, counts late registers too, and the
+# rerouting session moves late registers up the tree before it buffers early leaf nets.
+rename early_port_leaf_count early_port_leaf_count_alone
+proc early_port_leaf_count {} {
+  return [expr {[early_port_leaf_count_alone] + [late_port_register_count]}]
+}
+rename balance_port_registers balance_early_port_registers
+proc balance_port_registers {share} {
+  advance_late_port_registers $share
+  return [balance_early_port_registers $share]
+}
