@@ -8,17 +8,16 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 14.** Run 14 (runs/014_flat_hold_margin.rst) built
-the top with one ``make signoff`` at be57e0a, on partitions that ``make``
-built in the same checkout at 14f759e; the two commits differ only in files
-that no partition stage reads. The batch former ends SIGNOFF PASS. The slice
-misses one item: six loads of one net read 0.3217 ns at FF against 0.32 ns.
-That item stands in signoff/pending, and the top misses only its check of the
-slice's verdict. Every other check of the top passes: setup +24.2 ps at SS,
-hold +9.9 ps at FF and port skew 55.9 ps at SS. Power is 62.03 mW for the
-block (estimate) and IR drop 0.73%. Flat timing passes at both corners (setup
-+22.3 ps at SS, hold +7.8 ps at FF). The sections below give run 14's
-figures, or run 8's where they say so. Figures that rest on a partition's
+**Sign-off status: run 15.** Run 15 (runs/015_routing_slew_margin.rst) built
+every level from synthesis in one checkout, and its last ``make signoff`` ran
+every sign-off run and own check at e55e02b. Both partitions end SIGNOFF
+PASS. The top misses one item: port skew reads 77.0 ps at SS and 65.0 ps at
+TT against 62.5 ps, on the one register ``u_grant_port.grant_valid``. That
+item stands in signoff/pending. Every other check of the top passes: setup
++21.6 ps at SS, hold +10.0 ps at FF. Power is 62.04 mW for the block
+(estimate) and IR drop 0.82%. Flat timing passes at both corners (setup
++21.6 ps at SS, hold +9.2 ps at FF). The sections below give run 15's
+figures, or run 8's or 14's where they say so. Figures that rest on a partition's
 abstract or Liberty view, or on the SRAM's typical-only model, are marked as
 estimates.
 
@@ -239,28 +238,28 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 14)
-     - IR drop (run 14)
+     - Power (run 15)
+     - IR drop (run 15)
      - Limit
    * - ``queue_slice``, each of four
      - 13.84 mW, estimate (7.24 mW of it comes from the SRAMs'
        typical-only model)
-     - 0.24% (1.68 mV), estimate for the same reason
+     - 0.24% (1.67 mV), estimate for the same reason
      - 0.6%
    * - ``batch_former``
      - 3.11 mW
      - 0.21% (1.49 mV)
      - 0.6%
    * - ``snipefish`` top
-     - 62.03 mW for the block, estimate (58.46 mW of it is the partitions'
-       figures above, 3.57 mW the top's own cells)
-     - 0.73% (5.14 mV), estimate
+     - 62.04 mW for the block, estimate (58.46 mW of it is the partitions'
+       figures above, 3.58 mW the top's own cells)
+     - 0.82% (5.76 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
 net in the slice, 84 in the batch former). The top's run counts each
 partition with the power of its own run, so the top's figures are estimates
-on the same grounds as the slice's. Added, the two levels drop at most 0.91%
+on the same grounds as the slice's. Added, the two levels drop at most 1.06%
 against the specification's 2%.
 
 
@@ -275,7 +274,7 @@ balance its clock against that arrival, not against the clock pin. The late
 arrival counts for setup and the early one for hold.
 
 The top's sign-off takes one port register near the mean as the reference of
-the budgets. Its mean arrival in run 14 is below. The late and early arrivals
+the budgets. Its mean arrival in run 15 is below. The late and early arrivals
 lie either side of it through the 5% derates. The sign-off report gives only
 the mean, and the hand-off's reference check prints both.
 
@@ -289,20 +288,21 @@ the mean, and the hand-off's reference check prints both.
      - TT
      - FF
    * - ``clk``
-     - in ``u_intake`` (SS, FF) or ``u_echo_fanout`` (TT)
-     - 576.8 ps
-     - 433.7 ps
-     - 353.4 ps
+     - in ``u_intake``
+     - 580.0 ps
+     - 436.1 ps
+     - 355.1 ps
    * - ``reg_clk``
      - in ``u_register_port``
-     - 156.5 ps
+     - 155.6 ps
      - 114.0 ps
-     - 91.3 ps
+     - 91.2 ps
 
-The ``clk`` port registers lie within 55.9 ps of the mean at SS in run 14,
-against the specification's 62.5 ps, and within 45.5 and 38.1 ps at TT and
-FF (49.3 ps at SS in run 12). The latest is ``u_grant_port.grant_valid`` at
-every corner.
+The ``clk`` port registers lie within 77.0 ps of the mean at SS in run 15,
+against the specification's 62.5 ps, and within 65.0 and 56.2 ps at TT and
+FF (55.9 ps at SS in run 14). The latest is ``u_grant_port.grant_valid`` at
+every corner, and it is the only register beyond 62.5 ps. Its clock passes
+its leaf driver and then a buffer of its own (Open items).
 
 
 Port budgets
@@ -315,7 +315,7 @@ output loaded with 4 fF. In shift mode the functional budgets stand, and
 ``scan_in``, ``scan_out`` and ``scan_en`` have 2.5 ns outside the block, a
 quarter of the shift cycle.
 
-The slack is the block's margin inside against these budgets in run 14's
+The slack is the block's margin inside against these budgets in run 15's
 sign-off of the top, the worst over the ports of each group in functional
 mode. The top's flow repairs the hold of the ``clk`` inputs (``desc_*``,
 ``echo_*``, ``scan_in[0]`` to ``scan_in[9]``) from a minimum input delay of
@@ -338,50 +338,50 @@ by 7.1 ps on a ``scan_in`` port without the margin.
      - in
      - ``clk``
      - 500 ps
-     - 30.5 ps
-     - 45.9 ps
+     - 161.8 ps
+     - 52.9 ps
    * - ``echo_data``
      - in
      - ``clk``
      - 560 ps
-     - 167.7 ps
-     - 40.9 ps
+     - 148.3 ps
+     - 51.3 ps
    * - ``credit_return``
      - out
      - ``clk``
      - 500 ps
-     - 550.6 ps
-     - 58.1 ps
+     - 532.5 ps
+     - 67.7 ps
    * - ``grant_valid``, ``grant_data``
      - out
      - ``clk``
      - 625 ps
-     - 198.8 ps
-     - 36.6 ps
+     - 194.8 ps
+     - 32.7 ps
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - ``reg_clk``
      - 4 ns
-     - 5,645.2 ps
-     - 11.3 ps
+     - 5,652.3 ps
+     - 11.7 ps
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - ``reg_clk``
      - 4 ns
-     - 5,673.6 ps
-     - 59.0 ps
+     - 5,663.7 ps
+     - 58.3 ps
    * - ``scan_in``
      - in
      - chains 0 to 9 ``clk``, 10 ``reg_clk``
      - 500 ps, 4 ns
-     - 206.4 ps
-     - 24.4 ps
+     - 192.3 ps
+     - 30.1 ps
    * - ``scan_out``
      - out
      - as ``scan_in``
      - 500 ps, 4 ns
-     - 162.6 ps, estimate
-     - 106.2 ps, estimate
+     - 214.8 ps, estimate
+     - 111.7 ps, estimate
 
 The ``scan_out`` figures are estimates because chains 0 to 9 end in a
 partition, which the top's sign-off times through its Liberty view.
@@ -430,8 +430,8 @@ The block has 11 scan chains, all on the west edge. In functional mode
 ``scan_en`` and ``scan_mode`` are held at 0. In shift mode both are 1, both
 clocks run at 10 ns and the resets are held inactive. The ASAP7 scan flop has
 only an inverted output, so a chain inverts at some stages. Chain lengths are
-those of run 14's final databases, as the floorplan check counts them, and
-are the same as run 8's. In run 14's scan shift simulation both chains of the
+those of run 15's final databases, as the floorplan check counts them, and
+are the same as run 8's. In run 15's scan shift simulation both chains of the
 slice (2,582 flops) and of the batch former (1,037 flops) shifted without a
 wrong bit, and so did all 11 chains of the top with the partitions' final
 netlists inside it.
@@ -454,7 +454,7 @@ The longest chain shifts in 27.3 us at 100 MHz.
 Hand-off files
 ==============
 
-``make handoff RUN=14``, run after ``make signoff`` in the same checkout,
+``make handoff RUN=15``, run after ``make signoff`` in the same checkout,
 packs each level's final database, extracted parasitics and sign-off
 constraints into ``build/handoff/LEVEL/``. It rebuilds nothing in the flow.
 The final databases, the partitions' views (``make views-PARTITION``) and
@@ -464,7 +464,7 @@ for it. ``SDC_COMMIT`` takes the constraints from an older commit when they
 have changed since that sign-off run. Every step reads the hand-off's copy of
 the constraints, with ``SIGNOFF_MODE`` set to ``func`` as in sign-off. The
 target ends with HANDOFF COMPLETE, or HANDOFF INCOMPLETE and the files or
-checks that failed. The hand-off of run 14 ends HANDOFF INCOMPLETE on its
+checks that failed. The hand-off of run 15 ends HANDOFF INCOMPLETE on its
 timing check (see Open items).
 
 .. list-table::
@@ -537,25 +537,30 @@ The integration checks read the files the way the chip team would:
 damaged copy, and ``make check-handoff`` runs the other checks on a damaged
 copy of the last hand-off. Each must report every damage.
 
-``make handoff RUN=14`` built every file of run 14's hand-off, 49 in all,
+``make handoff RUN=15`` built every file of run 15's hand-off, 58 in all,
 with none missing (handoff/manifest.tsv gives each file's size, checksum,
-commit and run). Its manifest names the commit as be57e0a with "+changes",
+commit and run). Its manifest names the commit as e55e02b with "+changes",
 since ``RECORD=1`` had renewed runs/signoff.csv in the checkout. The read
 check, the reference check, the GDS merge, the pin check and flat timing on
-the hand-off's files pass. The timing check misses 5, 3 and 3 groups at SS,
-FF and TT (handoff/checks.txt):
+the hand-off's files pass. The timing check passes at FF and misses 2 and 1
+groups at SS and TT, all at the top (handoff/checks.txt; run 14: 5, 3 and 3):
 
-* output hold reads up to 28.7 ps more optimistic than sign-off (the batch
-  former's ``force_bank[7]`` at SS; the slice's ``write_count[2]`` 21.2 ps,
-  the top's ``grant_data[40]`` 20.2 ps);
-* the top's ``credit_return`` setup reads 11.5 ps optimistic at SS;
-* the top's ``scan_in[4]`` hold reads 10.3 ps optimistic at SS.
-
-A model holds one clock-to-output delay, the late one, and the level above
-takes its early derate of that, which lies above the early arrival that
-sign-off times. Until the views carry an early arc, the chip must time the
-block's output hold with that margin, or use the flat figures. The hand-off
-was not run on runs 10 to 13.
+* every port group of both partitions reads within 10 ps of their sign-off
+  runs at every corner, from -4.6 to +7.2 ps; with the late models alone,
+  run 14's output hold read up to 28.7 ps optimistic;
+* the top's ``scan_out`` hold reads up to 24.0 ps more pessimistic than the
+  top's sign-off at SS (``scan_out[6]``), and 14.8 ps at TT. These ports are
+  driven from the partitions, and the top's sign-off times a partition's
+  early paths on its late view, which is what made run 14's partition groups
+  optimistic. On run 14's databases, flat timing put ``scan_out[4]``'s early
+  arrival at SS 9.2 ps after the early model's and 14.7 ps before the top's
+  sign-off's;
+* the top's ``credit_return`` setup reads 11.7 ps optimistic at SS. Every
+  output group reads optimistic in setup at SS, by 6.0 to 7.2 ps in the
+  partitions and 8.9 to 11.7 ps at the top. The models are written with an
+  ideal edge at the clock port, while the level's sign-off drives it from a
+  cell: in the slice at SS that edge's 18.9 ps of slew makes the first clock
+  buffer 5.6 ps slower (25.0 against 19.4 ps).
 
 
 Budget sets
@@ -608,17 +613,14 @@ sign-off's port limits give each direction one range under ``"*"`` that every
 group may only tighten. The other groups keep run 6's delays.
 
 
-Sign-off of run 14
+Sign-off of run 15
 ==================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
 FF, on parasitics that the run extracts itself. The partitions are timed
 against their rebudget set. Setup is the worst slack at SS and hold the
 worst at FF, in functional mode; port skew is the functional mode's at SS.
-The verdicts are those of the slice's and the top's sign-off run again on
-the same build after the slice's pending row was added; in ``make signoff``
-the slice read SIGNOFF FAIL on that item, and the top SIGNOFF FAIL on its
-check of the slice's verdict.
+The verdicts are those of the last ``make signoff`` of run 15, at e55e02b.
 
 .. list-table::
    :header-rows: 1
@@ -631,35 +633,34 @@ check of the slice's verdict.
      - Port skew, SS
      - Routing, DRC and LVS
    * - ``queue_slice``
-     - SIGNOFF OPEN, 27 passed, open: electrical
-     - +22.3 ps
-     - +8.1 ps
-     - 10.3 ps
+     - SIGNOFF PASS, 27 checks
+     - +21.6 ps
+     - +5.5 ps
+     - 10.1 ps
      - no violation, clean
    * - ``batch_former``
      - SIGNOFF PASS, 26 checks
-     - +29.2 ps
+     - +21.9 ps
      - +7.9 ps
-     - 13.1 ps
+     - 12.9 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF OPEN, 29 passed, open: levels (the slice's open verdict)
-     - +24.2 ps
-     - +9.9 ps
-     - 55.9 ps
+     - SIGNOFF FAIL, 28 passed, failed: clocks (port skew)
+     - +21.6 ps
+     - +10.0 ps
+     - 77.0 ps
      - no violation, clean
    * - flat timing
      - FLAT PASS
-     - +22.3 ps
-     - +7.8 ps
+     - +21.6 ps
+     - +9.2 ps
      -
      -
 
 The port skew limit is 62.5 ps. Both partitions caught all 30 of their
 mutants (of the control mutants, 20 of 20 in the slice and 19 of 20 in the
 batch former), covered every line and branch, and passed all their gate-level
-runs. The slice's open item is the slew at six loads of ``net2695``, 0.3217 ns
-at FF against 0.32 ns, in both modes.
+runs. Every pin of both partitions meets the slew limit.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
 through a partition are estimates. It caught 29 of 30 mutants (control 20 of
@@ -674,7 +675,7 @@ flat timing across both levels at both corners.
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 14.
+Each item below stands in signoff/pending with the figure of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -682,19 +683,20 @@ Each item below stands in signoff/pending with the figure of run 14.
 
    * - Item
      - Figure
-   * - Slice slew at the loads of ``net2695``
-     - 0.3217 ns at FF against 0.32 ns (run 14), on six of the net's 49
-       loads, 42 um from its driver. Placement's and global routing's
-       parasitics gave 122.7 and 248.1 ps, so no repair before detailed
-       routing saw the net, and the slice keeps its routing for slew misses
-       alone
+   * - Port skew at the top
+     - ``u_grant_port.grant_valid`` at 77.0 ps from the mean at SS and
+       65.0 ps at TT, against 62.5 ps (run 15). Its clock passes its leaf
+       driver and then a buffer of its own. The top's ECO stage now moves
+       such a buffer one level up the tree; a scratch build of run 15's top
+       from that stage read 29.7 ps and passed sign-off (hold +1.7 ps), but
+       no whole run has been made with it
    * - ECO rerouting
-     - converges at the top (runs 7, 8 and 10 to 14), not for a slew repair
+     - converges at the top (runs 7, 8 and 10 to 15), not for a slew repair
        alone on the slice: run 7's stalled at 1,037 violations and a trial
        on run 14's slice at 1,004, of M1 and M2 spacing away from the
        changed nets. A partition keeps its routing for slew misses alone
    * - Hand-off timing
-     - the Liberty views' output hold groups read up to 28.7 ps more
-       optimistic than sign-off (the batch former's ``force_bank[7]`` at SS),
-       the top's ``credit_return`` setup 11.5 ps and its ``scan_in[4]`` hold
-       10.3 ps (run 14's hand-off; it was not run on runs 10 to 13)
+     - every partition port group within 10 ps of sign-off; at the top
+       ``scan_out`` hold up to 24.0 ps more pessimistic than the top's
+       sign-off, and ``credit_return`` setup 11.7 ps optimistic at SS (run
+       15's hand-off)

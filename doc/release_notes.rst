@@ -2,6 +2,43 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is made from run 15 (runs/015_routing_slew_margin.rst). Both
+partitions sign off, and flat timing meets at both corners. The top is open
+on one listed item, the port skew of one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off in run 15
+     - Open at this level
+   * - ``queue_slice``
+     - SIGNOFF PASS
+     - none
+   * - ``batch_former``
+     - SIGNOFF PASS
+     - none
+   * - ``snipefish``
+     - SIGNOFF FAIL on its clocks check alone
+     - port skew of ``u_grant_port.grant_valid``, 77.0 ps at SS and 65.0 ps
+       at TT against 62.5 ps (setup +21.6 ps at SS, hold +10.0 ps at FF)
+   * - flat timing
+     - FLAT PASS
+     - none (setup +21.6 ps at SS, hold +9.2 ps at FF)
+
+Changes against release 1.3 (run 15):
+
+* The partitions' routing stage repairs slew 25% inside the limit, in place
+  of 10%. The slice's slew miss of run 14 is gone.
+* The hand-off gives every level an early timing model for each corner
+  (``LEVEL.CORNER.min.lib``, read with ``read_liberty -min``). Every port
+  group of both partitions reads within 10 ps of their sign-off runs; the
+  hand-off's timing check misses 2, 0 and 1 groups at SS, FF and TT, all at
+  the top (run 14: 5, 3 and 3).
+
 Release 1.3
 ===========
 

@@ -377,3 +377,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 15
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,139
+   * - 15
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.9
+     - 0
+     - +7.9
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 15
+     - snipefish
+     - final, sign-off run (SIGNOFF FAIL on port skew alone, 77.0 ps at SS on one register); flat timing passes, hold at FF +9.2
+     - +21.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 53,301

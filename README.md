@@ -11,73 +11,67 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**The batch former ends SIGNOFF PASS. The slice ends SIGNOFF OPEN on slew alone, on six loads
-of one net at 0.3217 ns at FF, and the top ends SIGNOFF OPEN on its levels check alone, on the
-slice's verdict. Flat timing passes at both corners.** The slice's miss stands in signoff/pending. Run 14
-(runs/014_flat_hold_margin.rst) is one `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at be57e0a
-with `build/` linked to an empty folder. Its partitions were built in the same checkout by `make`
-at 14f759e, which differs only in files that no partition stage reads. The run clears both of run
-13's open items at the top:
+**Both partitions end SIGNOFF PASS. The top ends SIGNOFF FAIL on one item, port skew on one
+register: `u_grant_port.grant_valid` at 77.0 ps from the mean at SS against 62.5 ps. Flat
+timing passes at both corners.** The top's miss stands in signoff/pending. Run 15
+(runs/015_routing_slew_margin.rst) built every level from synthesis in one checkout with
+`build/` linked to an empty folder, and its last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`
+ran every sign-off run and own check at e55e02b, with every stage up to date. The run clears run
+14's open items:
 
-- The ECO stage's repeater procedure now finds every branch of a routed wire and every pin by
-  its reported name (flow/top_eco.tcl). The top has no slew miss.
-- The flow repairs the clk inputs' hold 30 ps inside the budget (constraints/snipefish.func.sdc),
-  since flat timing counts the budgets from a mean arrival that the partitions' earlier clocks put
-  21 ps before the top's own. Flat hold at FF is +7.8 ps, against -7.1 ps in run 13.
+- The partitions' routing stage repairs slew 25% inside the limit (flow/route.tcl). The slice has
+  no slew miss, and its pending row is gone.
+- The hand-off gives every level an early timing model beside the late one (flow/early_model.tcl).
+  Every port group of both partitions now reads within 10 ps of their sign-off runs at every
+  corner; with the late models alone, output hold read up to 28.7 ps optimistic.
 
-The slice's miss is new: its tree stage does not repeat, and this slice has a 49-load net whose
-detailed wire is 30% slower than global routing estimated. This checkout is release 1.3 of the
-block (doc/release_notes.rst).
+The top's miss: the tree stage gave `grant_valid`, which stands far from its leaf driver, a
+buffer of its own, and that buffer's delay comes on top of the leaf's. This checkout is
+release 1.4 of the block (doc/release_notes.rst).
 
 ## Targets and results
 
-The figures come from run 14's `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at be57e0a (partitions
-built by `make` in the same checkout at 14f759e), and from the reruns of the slice's and the top's
-sign-off after the slice's pending row (runs/014_flat_hold_margin.rst).
+The figures come from run 15's last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at e55e02b,
+on the levels that the run built from synthesis in the same checkout at 79972ff
+(runs/015_routing_slew_margin.rst).
 
-| Target | Specification | Measured (run 14) | Status |
+| Target | Specification | Measured (run 15) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +22.3 ps, batch former +29.2 ps, top +24.2 ps; flat +22.3 ps | met |
-| Hold at FF | met in func and shift | slice +8.1 ps, batch former +7.9 ps, top +9.9 ps, in func and shift; flat +7.8 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.6 ps, batch former +21.9 ps, top +21.6 ps; flat +21.6 ps | met |
+| Hold at FF | met in func and shift | slice +5.5 ps, batch former +7.9 ps, top +10.0 ps, in func and shift; flat +9.2 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,527, 10,051 and 9,770 placed | each level within its locked ceiling |
-| Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.5% slice (final), 57.8% batch former (final) | met |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,541, 10,051 and 9,777 placed | each level within its locked ceiling |
+| Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.6% slice (final), 57.8% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 1 of 31,527, batch former 1 of 10,051, top 0 of 9,770 cells | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.73% | met |
-| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.03 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 10.3 ps, batch former 13.1 ps, top 55.9 ps, functional mode at SS | met |
-| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | the batch former and the top pass both; the slice's clock pins pass, and six loads of `net2695` read 0.3217 ns at FF | slice missed (signoff/pending) |
+| SLVT share | at most 25% of cells | slice 0 of 31,541, batch former 0 of 10,051, top 3 of 9,777 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.82% | met |
+| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.04 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 10.1 ps, batch former 12.9 ps, top 77.0 ps at SS and 65.0 ps at TT (`u_grant_port.grant_valid`), functional mode | top missed (signoff/pending) |
+| Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | every level passes both | met |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
 | Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% | met |
 | Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | batch_former SIGNOFF PASS; queue_slice SIGNOFF OPEN on electrical (six pins' slew); snipefish SIGNOFF OPEN on levels alone; flat timing passes at SS and FF (run 14) | slice open (signoff/pending) |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS; snipefish SIGNOFF FAIL on clocks (port skew) alone; flat timing passes at SS and FF (run 15) | top open (signoff/pending) |
 
 Open items stand in signoff/pending with their figures and causes.
 
-- **The slice's slew.** `net2695` has 49 loads, and its far loads lie 42 um from the driver. The
-  slew there is the wire's: 78.8 ps at the driver and 321.7 ps at the far pin on extraction.
-  The same pin reads 122.7 ps on placement parasitics and 248.1 ps on global routing's, so no
-  repair before detailed routing saw the net. Three fixes were tried on the routed slice, and
-  none cleared it:
-  - LVT, then SLVT, on the driver;
-  - SLVT on the driver's own driver;
-  - the ECO stage's rerouting session, which stalled at 1,004 violations of M1 and M2 spacing,
-    as in run 7.
-
-  After run 14, flow/route.tcl makes the partitions' routing stage repair slew 25% inside the
-  limit, in place of 10%. A scratch build of run 14's slice from that stage repaired the net
-  there, with 14 more cells. Its ECO stage ended with no slew miss, but the flow's hold there was
-  +2.9 ps, against +6.6 ps in run 14. No run or sign-off has been made with the change, so the
-  figures above are those of be57e0a's flow.
-- **Hand-off timing.** `make handoff RUN=14` built every file, and its read, reference, GDS, pin
-  and flat timing checks pass. Its timing check reads output hold up to 28.7 ps optimistic,
-  since a model holds one clock-to-output delay and the level above applies its early derate to
-  the late value. The hand-off was not run on runs 10 to 13.
+- **The top's port skew.** `u_grant_port.grant_valid` is clocked 77.0 ps after the mean of the
+  177 port registers of `clk` at SS, and 65.0 ps at TT, against 62.5 ps (run 14: 55.9 ps). The
+  tree stage gave it a buffer of its own, since it stands more than 40 um from its leaf driver,
+  and that buffer and its wire take 66.4 ps behind the leaf driver. The ECO stage balanced only
+  registers clocked early. Since run 15 the top's ECO stage moves such a register's own buffer
+  one level up the tree (flow/top_eco.tcl).
+  In a scratch build of run 15's top from its ECO stage, at 7 threads, this took `grant_valid` to 29.7 ps from the mean at SS, and the top's `signoff run` ended SIGNOFF PASS (30 checks) with setup +24.9 ps and hold +1.7 ps; flat timing passed (+21.6 ps at SS, +1.7 ps at FF). No whole `make signoff` has been made with it, so the figures above are run 15's.
+- **Hand-off timing.** `make handoff RUN=15` built every file, and its read, reference, GDS, pin
+  and flat timing checks pass. Its timing check passes at FF and misses 2 and 1 groups at SS and
+  TT, all at the top. The top's `scan_out` hold reads up to 24.0 ps more pessimistic than the
+  top's sign-off, which times a partition's early paths on its late view. The top's
+  `credit_return` setup reads 11.7 ps optimistic, since the models are written with an ideal
+  edge at the clock port.
 
 ## Layout
 
@@ -89,7 +83,7 @@ make final-queue_slice             # one level; stages: synth floorplan macros p
 make signoff THREADS=4 TOP_THREADS=7
                                    # every level built and run whole in both modes, then own checks
 make eco-queue_slice               # timing repair on the routed database (flow/eco.tcl)
-make handoff RUN=14                # hand-off views of every level from the last run (build/handoff)
+make handoff RUN=15                # hand-off views of every level from the last run (build/handoff)
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
 scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
@@ -107,8 +101,8 @@ sign-off times it with the hand-off views in `build/<partition>/views/`, written
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
 thread count: runs 6 to 10 built the slice at 8 threads, the batch former at 4 and the top at 7;
-runs 12 and 13 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`, and
-run 14 by `make -j 2 THREADS=4` ahead of it.
+runs 12, 13 and 15 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`,
+and run 14 by `make -j 2 THREADS=4` ahead of it.
 
 | Folder | Contents |
 |---|---|
