@@ -8,18 +8,18 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
-**Sign-off status: run 15.** Run 15 (runs/015_routing_slew_margin.rst) built
-every level from synthesis in one checkout, and its last ``make signoff`` ran
-every sign-off run and own check at e55e02b. Both partitions end SIGNOFF
-PASS. The top misses one item: port skew reads 77.0 ps at SS and 65.0 ps at
-TT against 62.5 ps, on the one register ``u_grant_port.grant_valid``. That
-item stands in signoff/pending. Every other check of the top passes: setup
-+21.6 ps at SS, hold +10.0 ps at FF. Power is 62.04 mW for the block
-(estimate) and IR drop 0.82%. Flat timing passes at both corners (setup
-+21.6 ps at SS, hold +9.2 ps at FF). The sections below give run 15's
-figures, or run 8's or 14's where they say so. Figures that rest on a partition's
-abstract or Liberty view, or on the SRAM's typical-only model, are marked as
-estimates.
+**Sign-off status: run 16.** Run 16 (runs/016_new_machine.rst) built every
+level from synthesis on a new machine, in one checkout at dd559b6, by one
+``make signoff`` (the top's stages up to placement by a make call of their
+own beside it, in the same checkout). Every level ends SIGNOFF PASS. The top's setup is +23.5 ps at
+SS and its hold +10.6 ps at FF, and its port skew 32.0 ps at SS against 62.5
+ps. Power is 62.05 mW for the block (estimate) and IR drop 0.81%. Flat timing
+passes at both corners (setup +21.6 ps at SS, hold +9.2 ps at FF). Both
+partitions came out as in run 15, figure for figure. The sections below give
+run 16's figures where they say so, and run 15's, 14's or 8's elsewhere; a
+figure of run 15 that rests on the top (port budgets, the hand-off) was not
+measured again on run 16. Figures that rest on a partition's abstract or
+Liberty view, or on the SRAM's typical-only model, are marked as estimates.
 
 
 Outline and layers
@@ -238,8 +238,8 @@ Each figure is the worse of the two rails, from the level's sign-off run.
    :widths: 22 34 30 14
 
    * - Level
-     - Power (run 15)
-     - IR drop (run 15)
+     - Power (run 16)
+     - IR drop (run 16)
      - Limit
    * - ``queue_slice``, each of four
      - 13.84 mW, estimate (7.24 mW of it comes from the SRAMs'
@@ -251,15 +251,15 @@ Each figure is the worse of the two rails, from the level's sign-off run.
      - 0.21% (1.49 mV)
      - 0.6%
    * - ``snipefish`` top
-     - 62.04 mW for the block, estimate (58.46 mW of it is the partitions'
+     - 62.05 mW for the block, estimate (58.46 mW of it is the partitions'
        figures above, 3.58 mW the top's own cells)
-     - 0.82% (5.76 mV), estimate
+     - 0.81% (5.68 mV), estimate
      - 1.4%
 
 A partition's IR drop takes the supply at its own M6 pin shapes (39 of each
 net in the slice, 84 in the batch former). The top's run counts each
 partition with the power of its own run, so the top's figures are estimates
-on the same grounds as the slice's. Added, the two levels drop at most 1.06%
+on the same grounds as the slice's. Added, the two levels drop at most 1.05%
 against the specification's 2%.
 
 
@@ -298,11 +298,13 @@ the mean, and the hand-off's reference check prints both.
      - 114.0 ps
      - 91.2 ps
 
-The ``clk`` port registers lie within 77.0 ps of the mean at SS in run 15,
-against the specification's 62.5 ps, and within 65.0 and 56.2 ps at TT and
-FF (55.9 ps at SS in run 14). The latest is ``u_grant_port.grant_valid`` at
-every corner, and it is the only register beyond 62.5 ps. Its clock passes
-its leaf driver and then a buffer of its own (Open items).
+The ``clk`` port registers lie within 32.0 ps of the mean at SS in run 16,
+against the specification's 62.5 ps (run 15: 77.0 ps, on
+``u_grant_port.grant_valid``). That register stands on the south edge, more
+than 40 um from its leaf driver, so the tree stage gives it a buffer of its
+own; the top's ECO stage takes that buffer's input one level up the tree
+(flow/top_eco.tcl), which took the register from 73.2 ps after the mean to
+within the limit in run 16.
 
 
 Port budgets
@@ -613,14 +615,14 @@ sign-off's port limits give each direction one range under ``"*"`` that every
 group may only tighten. The other groups keep run 6's delays.
 
 
-Sign-off of run 15
+Sign-off of run 16
 ==================
 
 Each level is judged by its whole ``signoff run`` in both modes at SS, TT and
 FF, on parasitics that the run extracts itself. The partitions are timed
 against their rebudget set. Setup is the worst slack at SS and hold the
 worst at FF, in functional mode; port skew is the functional mode's at SS.
-The verdicts are those of the last ``make signoff`` of run 15, at e55e02b.
+The verdicts are those of run 16's ``make signoff``, at dd559b6.
 
 .. list-table::
    :header-rows: 1
@@ -645,10 +647,10 @@ The verdicts are those of the last ``make signoff`` of run 15, at e55e02b.
      - 12.9 ps
      - no violation, clean
    * - ``snipefish``
-     - SIGNOFF FAIL, 28 passed, failed: clocks (port skew)
-     - +21.6 ps
-     - +10.0 ps
-     - 77.0 ps
+     - SIGNOFF PASS, 29 checks
+     - +23.5 ps
+     - +10.6 ps
+     - 32.0 ps
      - no violation, clean
    * - flat timing
      - FLAT PASS
@@ -663,19 +665,17 @@ batch former), covered every line and branch, and passed all their gate-level
 runs. Every pin of both partitions meets the slew limit.
 
 The top is timed with the partitions' Liberty views, so its figures for paths
-through a partition are estimates. It caught 29 of 30 mutants (control 20 of
-20), covered 99.8% of lines and 99.3% of branches, and every bench run
-passed. Every pin meets the slew limit.
+through a partition are estimates. It caught 29 of 30 mutants (control 20 of 20), covered 99.8% of lines and 99.3% of branches, and every bench run passed. Every pin meets the slew limit.
 
 The project's own checks ran after the top's sign-off and all passed: the
-floorplan check at every level, the scan shift simulation of every level, and
-flat timing across both levels at both corners.
+floorplan check at every level, the scan shift simulation of every level
+(2, 2 and 11 chains), and flat timing across both levels at both corners.
 
 
 Open items
 ==========
 
-Each item below stands in signoff/pending with the figure of run 15.
+Each item below stands in signoff/pending with the figure of the run it names.
 
 .. list-table::
    :header-rows: 1
@@ -683,15 +683,8 @@ Each item below stands in signoff/pending with the figure of run 15.
 
    * - Item
      - Figure
-   * - Port skew at the top
-     - ``u_grant_port.grant_valid`` at 77.0 ps from the mean at SS and
-       65.0 ps at TT, against 62.5 ps (run 15). Its clock passes its leaf
-       driver and then a buffer of its own. The top's ECO stage now moves
-       such a buffer one level up the tree; a scratch build of run 15's top
-       from that stage read 29.7 ps and passed sign-off (hold +1.7 ps), but
-       no whole run has been made with it
    * - ECO rerouting
-     - converges at the top (runs 7, 8 and 10 to 15), not for a slew repair
+     - converges at the top (runs 7, 8 and 10 to 16), not for a slew repair
        alone on the slice: run 7's stalled at 1,037 violations and a trial
        on run 14's slice at 1,004, of M1 and M2 spacing away from the
        changed nets. A partition keeps its routing for slew misses alone

@@ -2,6 +2,43 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 is made from run 16 (runs/016_new_machine.rst), which built every
+level from synthesis on a new machine in one ``make signoff``, with the top's
+stages up to placement built beside it in the same checkout. Every level
+signs off, and flat timing meets at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off in run 16
+     - Open at this level
+   * - ``queue_slice``
+     - SIGNOFF PASS
+     - none
+   * - ``batch_former``
+     - SIGNOFF PASS
+     - none
+   * - ``snipefish``
+     - SIGNOFF PASS
+     - none (setup +23.5 ps at SS, hold +10.6 ps at FF, port skew 32.0 ps
+       at SS)
+   * - flat timing
+     - FLAT PASS
+     - none (setup +21.6 ps at SS, hold +9.2 ps at FF)
+
+Changes against release 1.4 (run 16):
+
+* The top's ECO stage moves a late port register's own clock buffer one
+  level up the tree (flow/top_eco.tcl). ``u_grant_port.grant_valid`` reads
+  32.0 ps from the mean at SS (run 15: 77.0 ps), and the top's port skew
+  row is gone from signoff/pending.
+* The hand-off files in handoff/ are still run 15's: ``make handoff`` was not
+  run on run 16's build.
+
 Release 1.4
 ===========
 

@@ -404,3 +404,30 @@ table.
      - 0
      - 0
      - 53,301
+   * - 16
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,139
+   * - 16
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +21.9
+     - 0
+     - +7.9
+     - 0 (M3 and M5 derated 15%)
+     - 0
+     - 3,180
+   * - 16
+     - snipefish
+     - final, sign-off run (SIGNOFF PASS); flat timing passes, hold at FF +9.2
+     - +23.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 53,301

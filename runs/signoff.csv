@@ -32,17 +32,17 @@ queue_slice,wire_length_um,235227
 snipefish,bench_column_interval_cycles,2
 snipefish,bench_column_interval_refsb_cycles,2
 snipefish,bench_empty_latency_cycles,8
-snipefish,cell_area_um2,1453.31
+snipefish,cell_area_um2,1457.61
 snipefish,core_area_um2,52238.7
 snipefish,die_area_um2,53300.9
 snipefish,excepted_endpoints,1596
 snipefish,exceptions,15
-snipefish,hold_slack_ns,0.010036
+snipefish,hold_slack_ns,0.010617
 snipefish,max_delays_ns,1.25
 snipefish,outline_ratio,1.90698
 snipefish,period_ns,1.25
-snipefish,power_mw,62.0418
-snipefish,setup_slack_ns,0.02158
+snipefish,power_mw,62.0445
+snipefish,setup_slack_ns,0.023479
 snipefish,synth_cells,8236
 snipefish,timed_endpoints,11529
-snipefish,wire_length_um,165541
+snipefish,wire_length_um,165823

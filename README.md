@@ -11,67 +11,54 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**Both partitions end SIGNOFF PASS. The top ends SIGNOFF FAIL on one item, port skew on one
-register: `u_grant_port.grant_valid` at 77.0 ps from the mean at SS against 62.5 ps. Flat
-timing passes at both corners.** The top's miss stands in signoff/pending. Run 15
-(runs/015_routing_slew_margin.rst) built every level from synthesis in one checkout with
-`build/` linked to an empty folder, and its last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7`
-ran every sign-off run and own check at e55e02b, with every stage up to date. The run clears run
-14's open items:
-
-- The partitions' routing stage repairs slew 25% inside the limit (flow/route.tcl). The slice has
-  no slew miss, and its pending row is gone.
-- The hand-off gives every level an early timing model beside the late one (flow/early_model.tcl).
-  Every port group of both partitions now reads within 10 ps of their sign-off runs at every
-  corner; with the late models alone, output hold read up to 28.7 ps optimistic.
-
-The top's miss: the tree stage gave `grant_valid`, which stands far from its leaf driver, a
-buffer of its own, and that buffer's delay comes on top of the leaf's. This checkout is
-release 1.4 of the block (doc/release_notes.rst).
+**Every level ends SIGNOFF PASS, and flat timing passes at both corners.** Run 16
+(runs/016_new_machine.rst) built every level from synthesis on a new machine, in one checkout
+at dd559b6 with `build/` linked to an empty folder, by one `RECORD=1 make signoff THREADS=4
+TOP_THREADS=7`; the top's stages up to placement were built beside it by `make place-snipefish
+THREADS=7` in the same checkout, and the call found them up to date. Both partitions came out as
+in run 15, figure for figure. The top's ECO stage
+moved the late port register's own clock buffer one level up the tree (flow/top_eco.tcl), which
+took `u_grant_port.grant_valid` from 73.2 ps after the mean of the `clk` port registers to
+32.0 ps at SS, inside the 62.5 ps limit. The top's pending row is gone. The hand-off was not run on
+run 16; handoff/ holds run 15's (see Open items). This checkout is release 1.5 of the block
+(doc/release_notes.rst).
 
 ## Targets and results
 
-The figures come from run 15's last `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at e55e02b,
-on the levels that the run built from synthesis in the same checkout at 79972ff
-(runs/015_routing_slew_margin.rst).
+The figures come from run 16's `RECORD=1 make signoff THREADS=4 TOP_THREADS=7` at dd559b6, which
+built every level from synthesis in one checkout (runs/016_new_machine.rst).
 
-| Target | Specification | Measured (run 15) | Status |
+| Target | Specification | Measured (run 16) | Status |
 |---|---|---|---|
-| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.6 ps, batch former +21.9 ps, top +21.6 ps; flat +21.6 ps | met |
-| Hold at FF | met in func and shift | slice +5.5 ps, batch former +7.9 ps, top +10.0 ps, in func and shift; flat +9.2 ps | met |
+| clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.6 ps, batch former +21.9 ps, top +23.5 ps; flat +21.6 ps | met |
+| Hold at FF | met in func and shift | slice +5.5 ps, batch former +7.9 ps, top +10.6 ps, in func and shift; flat +9.2 ps | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
 | Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
-| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,541, 10,051 and 9,777 placed | each level within its locked ceiling |
+| Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,541, 10,051 and 9,807 placed | each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.6% slice (final), 57.8% batch former (final) | met |
 | Outline | about twice as wide as tall, fixed at RTL freeze | 318.816 x 167.184 um (1.91), 53,301 um² | met |
 | Channels | at most 12 um | 11.664 um between partitions and at the west edge, 9.936 um between the slices of a side | met |
-| SLVT share | at most 25% of cells | slice 0 of 31,541, batch former 0 of 10,051, top 3 of 9,777 cells | met |
-| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.82% | met |
-| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.04 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
-| Port skew | within 62.5 ps of the mean | slice 10.1 ps, batch former 12.9 ps, top 77.0 ps at SS and 65.0 ps at TT (`u_grant_port.grant_valid`), functional mode | top missed (signoff/pending) |
+| SLVT share | at most 25% of cells | slice 0 of 31,541, batch former 0 of 10,051, top 5 of 9,807 cells | met |
+| Static IR drop | 2% per rail (0.6% partitions, 1.4% top) | slice 0.24%, batch former 0.21%, top 0.81% | met |
+| Power | no limit | slice 13.84 mW, batch former 3.11 mW, block 62.05 mW at the top, an estimate on the partitions' Liberty views and the SRAM's typical model, all on the workload run at TT | measured |
+| Port skew | within 62.5 ps of the mean | slice 10.1 ps, batch former 12.9 ps, top 32.0 ps at SS, functional mode | met |
 | Clock and data slew | 60 ps at clock pins (TT), 0.32 ns | every level passes both | met |
 | Routing, DRC, LVS | clean | no router violation at any level; routing, DRC and LVS clean | met |
 | Crossings at the top | at most 200 nets across the batch former (plan, Channels) | 152 (placed top) | met |
 | Coverage | 90% lines and branches | slice and batch former 100% lines and branches, top 99.8% and 99.3% | met |
 | Mutants | 85% of 30, 70% of 20 in control | slice 100% and 100% in control, batch former 100% and 95%, top 96.7% and 100% | met |
-| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice and batch_former SIGNOFF PASS; snipefish SIGNOFF FAIL on clocks (port skew) alone; flat timing passes at SS and FF (run 15) | top open (signoff/pending) |
+| Sign-off | SIGNOFF PASS at every level, flat timing at both corners | queue_slice, batch_former and snipefish SIGNOFF PASS; flat timing passes at SS and FF (run 16) | met |
 
 Open items stand in signoff/pending with their figures and causes.
 
-- **The top's port skew.** `u_grant_port.grant_valid` is clocked 77.0 ps after the mean of the
-  177 port registers of `clk` at SS, and 65.0 ps at TT, against 62.5 ps (run 14: 55.9 ps). The
-  tree stage gave it a buffer of its own, since it stands more than 40 um from its leaf driver,
-  and that buffer and its wire take 66.4 ps behind the leaf driver. The ECO stage balanced only
-  registers clocked early. Since run 15 the top's ECO stage moves such a register's own buffer
-  one level up the tree (flow/top_eco.tcl).
-  In a scratch build of run 15's top from its ECO stage, at 7 threads, this took `grant_valid` to 29.7 ps from the mean at SS, and the top's `signoff run` ended SIGNOFF PASS (30 checks) with setup +24.9 ps and hold +1.7 ps; flat timing passed (+21.6 ps at SS, +1.7 ps at FF). No whole `make signoff` has been made with it, so the figures above are run 15's.
 - **Hand-off timing.** `make handoff RUN=15` built every file, and its read, reference, GDS, pin
   and flat timing checks pass. Its timing check passes at FF and misses 2 and 1 groups at SS and
   TT, all at the top. The top's `scan_out` hold reads up to 24.0 ps more pessimistic than the
   top's sign-off, which times a partition's early paths on its late view. The top's
   `credit_return` setup reads 11.7 ps optimistic, since the models are written with an ideal
-  edge at the clock port.
+  edge at the clock port. `make handoff` was not run on run 16's build, so handoff/ holds run
+  15's hand-off, whose top is not run 16's.
 
 ## Layout
 
@@ -101,7 +88,7 @@ sign-off times it with the hand-off views in `build/<partition>/views/`, written
 database and its SPEF, one corner a session. `make signoff` must run with the default `build/`,
 since the sign-off configurations name it. Detailed routing repeats exactly only at the same
 thread count: runs 6 to 10 built the slice at 8 threads, the batch former at 4 and the top at 7;
-runs 12, 13 and 15 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`,
+runs 12, 13, 15 and 16 built both partitions at 4 threads inside `make signoff THREADS=4 TOP_THREADS=7`,
 and run 14 by `make -j 2 THREADS=4` ahead of it.
 
 | Folder | Contents |
