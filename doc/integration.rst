@@ -456,7 +456,7 @@ The longest chain shifts in 27.3 us at 100 MHz.
 Hand-off files
 ==============
 
-``make handoff RUN=15``, run after ``make signoff`` in the same checkout,
+``make handoff RUN=16``, run after ``make signoff`` in the same checkout,
 packs each level's final database, extracted parasitics and sign-off
 constraints into ``build/handoff/LEVEL/``. It rebuilds nothing in the flow.
 The final databases, the partitions' views (``make views-PARTITION``) and
@@ -466,7 +466,7 @@ for it. ``SDC_COMMIT`` takes the constraints from an older commit when they
 have changed since that sign-off run. Every step reads the hand-off's copy of
 the constraints, with ``SIGNOFF_MODE`` set to ``func`` as in sign-off. The
 target ends with HANDOFF COMPLETE, or HANDOFF INCOMPLETE and the files or
-checks that failed. The hand-off of run 15 ends HANDOFF INCOMPLETE on its
+checks that failed. The hand-off of run 16 ends HANDOFF INCOMPLETE on its
 timing check (see Open items).
 
 .. list-table::
@@ -539,13 +539,15 @@ The integration checks read the files the way the chip team would:
 damaged copy, and ``make check-handoff`` runs the other checks on a damaged
 copy of the last hand-off. Each must report every damage.
 
-``make handoff RUN=15`` built every file of run 15's hand-off, 58 in all,
+``make handoff RUN=16`` built every file of run 16's hand-off, 58 in all,
 with none missing (handoff/manifest.tsv gives each file's size, checksum,
-commit and run). Its manifest names the commit as e55e02b with "+changes",
-since ``RECORD=1`` had renewed runs/signoff.csv in the checkout. The read
-check, the reference check, the GDS merge, the pin check and flat timing on
-the hand-off's files pass. The timing check passes at FF and misses 2 and 1
-groups at SS and TT, all at the top (handoff/checks.txt; run 14: 5, 3 and 3):
+commit and run; the commit is dcb1177, which changes no input of a stage
+since dd559b6). The read check, the reference check, the GDS merge, the pin
+check and flat timing on the hand-off's files pass. The timing check passes
+at FF and misses 2 and 1 groups at SS and TT, all at the top, as in run 15
+(handoff/checks.txt; run 14: 5, 3 and 3). The figures below are run 15's
+where they say so; in run 16 ``scan_out`` hold reads -23.7 ps at SS and
+-14.3 ps at TT (``scan_out[4]``), and ``credit_return`` setup +11.7 ps at SS:
 
 * every port group of both partitions reads within 10 ps of their sign-off
   runs at every corner, from -4.6 to +7.2 ps; with the late models alone,

@@ -36,8 +36,8 @@ Changes against release 1.4 (run 16):
   level up the tree (flow/top_eco.tcl). ``u_grant_port.grant_valid`` reads
   32.0 ps from the mean at SS (run 15: 77.0 ps), and the top's port skew
   row is gone from signoff/pending.
-* The hand-off files in handoff/ are still run 15's: ``make handoff`` was not
-  run on run 16's build.
+* ``make handoff RUN=16`` built all 58 files and ends HANDOFF INCOMPLETE on
+  the top's timing check alone, as in release 1.4 (handoff/checks.txt).
 
 Release 1.4
 ===========

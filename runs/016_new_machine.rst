@@ -131,11 +131,19 @@ inverted in the logic of ``u_batch.u_window.length_done``; no directed case for 
 this run. The batch former's run left its control mutant at ``rtl/age_matrix.sv:126`` alive, as
 in run 15.
 
+The hand-off
+------------
+
+``make handoff RUN=16`` ran after the call, from 06:34 to 06:57 UTC, at dcb1177, which changes no
+input of a stage since dd559b6. It built all 58 files and ends HANDOFF INCOMPLETE on its timing
+check alone: 2, 0 and 1 groups missed at SS, FF and TT, all at the top, as in run 15. The top's
+``scan_out`` hold reads up to 23.7 ps more pessimistic than its sign-off at SS, and
+``credit_return`` setup 11.7 ps optimistic (handoff/checks.txt). The read, reference, GDS, pin
+and flat timing checks pass.
+
 What was not run
 ----------------
 
-* ``make handoff`` was not run on run 16's build, so handoff/ still holds run 15's hand-off, whose
-  top is not run 16's.
 * The top's stages up to placement came from a make call of their own, run in the same checkout
   with the same commands and thread count as the call's top build would have run; no single
   ``make signoff`` built the top from synthesis in this run.

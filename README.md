@@ -19,8 +19,8 @@ THREADS=7` in the same checkout, and the call found them up to date. Both partit
 in run 15, figure for figure. The top's ECO stage
 moved the late port register's own clock buffer one level up the tree (flow/top_eco.tcl), which
 took `u_grant_port.grant_valid` from 73.2 ps after the mean of the `clk` port registers to
-32.0 ps at SS, inside the 62.5 ps limit. The top's pending row is gone. The hand-off was not run on
-run 16; handoff/ holds run 15's (see Open items). This checkout is release 1.5 of the block
+32.0 ps at SS, inside the 62.5 ps limit. The top's pending row is gone. `make handoff RUN=16` ends
+HANDOFF INCOMPLETE on the top's timing check alone, as run 15's did (see Open items). This checkout is release 1.5 of the block
 (doc/release_notes.rst).
 
 ## Targets and results
@@ -52,13 +52,12 @@ built every level from synthesis in one checkout (runs/016_new_machine.rst).
 
 Open items stand in signoff/pending with their figures and causes.
 
-- **Hand-off timing.** `make handoff RUN=15` built every file, and its read, reference, GDS, pin
+- **Hand-off timing.** `make handoff RUN=16` built every file, and its read, reference, GDS, pin
   and flat timing checks pass. Its timing check passes at FF and misses 2 and 1 groups at SS and
-  TT, all at the top. The top's `scan_out` hold reads up to 24.0 ps more pessimistic than the
+  TT, all at the top. The top's `scan_out` hold reads up to 23.7 ps more pessimistic than the
   top's sign-off, which times a partition's early paths on its late view. The top's
   `credit_return` setup reads 11.7 ps optimistic, since the models are written with an ideal
-  edge at the clock port. `make handoff` was not run on run 16's build, so handoff/ holds run
-  15's hand-off, whose top is not run 16's.
+  edge at the clock port. Run 15's hand-off read the same (24.0 ps and 11.7 ps).
 
 ## Layout
 
@@ -70,7 +69,7 @@ make final-queue_slice             # one level; stages: synth floorplan macros p
 make signoff THREADS=4 TOP_THREADS=7
                                    # every level built and run whole in both modes, then own checks
 make eco-queue_slice               # timing repair on the routed database (flow/eco.tcl)
-make handoff RUN=15                # hand-off views of every level from the last run (build/handoff)
+make handoff RUN=16                # hand-off views of every level from the last run (build/handoff)
 make check-pins                    # the top's pins against constraints/snipefish.pins
 make flat                          # flat timing from the three sign-off folders
 scripts/rebudget.py build/flat 6   # the partitions' rebudget set and sign-off port limits from that flat timing
