@@ -16,6 +16,8 @@ module bank_group (
     input  logic [1:0]  force_bank,
     input  logic        window_dir,
     input  logic [3:0]  load_activate,
+    input  logic [3:0]  load_refresh,
+    input  logic [3:0]  load_auto_close,
     input  logic [3:0]  load_precharge,
     input  logic [3:0]  row_open,
     input  logic [3:0]  column_done,
@@ -23,6 +25,7 @@ module bank_group (
     input  logic        write_other_group,
     input  logic [17:0] echo_row,
     input  logic [8:0]  activate_cycles,
+    input  logic [6:0]  close_cycles,
     input  logic [6:0]  precharge_cycles,
     input  logic [6:0]  column_cycles,
     input  logic [6:0]  write_same_cycles,
@@ -71,6 +74,7 @@ module bank_group (
     );
 
     logic [3:0] activate_ready;
+    logic [3:0] refresh_ready;
     logic [3:0] precharge_ready;
     logic [3:0] column_ready;
     logic       read_ready;
@@ -79,16 +83,20 @@ module bank_group (
         .clk                (clk),
         .rst_n              (rst_n),
         .load_activate      (load_activate),
+        .load_refresh       (load_refresh),
+        .load_auto_close    (load_auto_close),
         .load_precharge     (load_precharge),
         .load_column        (row_open),
         .write_same_group   (write_same_group),
         .write_other_group  (write_other_group),
         .activate_cycles    (activate_cycles),
+        .close_cycles       (close_cycles),
         .precharge_cycles   (precharge_cycles),
         .column_cycles      (column_cycles),
         .write_same_cycles  (write_same_cycles),
         .write_other_cycles (write_other_cycles),
         .activate_ready     (activate_ready),
+        .refresh_ready      (refresh_ready),
         .precharge_ready    (precharge_ready),
         .column_ready       (column_ready),
         .read_ready         (read_ready)
@@ -142,6 +150,7 @@ module bank_group (
         .expected_valid  (expected_valid),
         .expected_row    (expected_row),
         .activate_ready  (activate_ready),
+        .refresh_ready   (refresh_ready),
         .precharge_ready (precharge_ready),
         .column_ready    (column_ready),
         .read_ready      (read_ready),

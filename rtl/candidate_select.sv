@@ -14,6 +14,7 @@ module candidate_select (
     input  logic [3:0]       expected_valid,
     input  logic [3:0][17:0] expected_row,
     input  logic [3:0]       activate_ready,
+    input  logic [3:0]       refresh_ready,
     input  logic [3:0]       precharge_ready,
     input  logic [3:0]       column_ready,
     input  logic             read_ready,
@@ -76,7 +77,10 @@ module candidate_select (
             end else begin
                 hit[q] = expected_valid[q/2] && hold_hit[q];
             end
-            if (hit[q]) begin
+            // A refreshing bank is not ready whatever grants are in flight
+            if (!refresh_ready[q/2]) begin
+                ready[q] = 1'b0;
+            end else if (hit[q]) begin
                 ready[q] = column_ready[q/2] && (q % 2 == 1 || read_ready);
             end else if (expected_valid[q/2]) begin
                 ready[q] = precharge_ready[q/2];

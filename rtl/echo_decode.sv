@@ -20,12 +20,15 @@ module echo_decode (
     input  logic [9:0]  timing_rfc,
     input  logic [9:0]  timing_rfcsb,
     output logic [15:0] load_activate,
+    output logic [15:0] load_refresh,
+    output logic [15:0] load_auto_close,
     output logic [15:0] load_precharge,
     output logic [15:0] row_open,
     output logic [15:0] column_done,
     output logic [3:0]  write_same_group,
     output logic [3:0]  write_other_group,
     output logic [8:0]  activate_cycles,
+    output logic [6:0]  close_cycles,
     output logic [6:0]  precharge_cycles,
     output logic [6:0]  column_cycles,
     output logic [6:0]  write_same_cycles,
@@ -53,13 +56,16 @@ module echo_decode (
 
     // Auto-precharge sums
     // The sums are registered because the timings do not change in traffic. A new timing
-    // reaches them one cycle late, which only affects a load made in that cycle.
+    // reaches them one cycle late, which only affects a load made in that cycle. The bank
+    // timers add close_cycles to the precharge timer, which holds tRAS after the ACT, so an
+    // auto-precharge starts at the later of that and the column's own delay.
     logic [8:0] read_close_clocks;
     logic [8:0] write_close_clocks;
 
     always_ff @(posedge clk) begin
         read_close_clocks  <= {1'b0, timing_rtp} + {1'b0, timing_rp};
         write_close_clocks <= {1'b0, timing_wr} + {1'b0, timing_rp};
+        close_cycles       <= to_short_cycles(timing_rp, 2'd0);
     end
 
     // Command decode
@@ -68,8 +74,10 @@ module echo_decode (
     logic       is_column;
     logic       is_write;
     logic       is_bank_close;
+    logic       is_auto_close;
     logic       is_rank_close;
     logic       is_same_bank_close;
+    logic       is_refresh;
     logic [3:0] own_group;
     logic [3:0] bank_match;
 
@@ -77,9 +85,11 @@ module echo_decode (
     assign is_open_column     = echo_code == CODE_RD || echo_code == CODE_WR;
     assign is_column          = is_open_column || echo_code == CODE_RDA || echo_code == CODE_WRA;
     assign is_write           = echo_code == CODE_WR || echo_code == CODE_WRA;
-    assign is_bank_close      = echo_code == CODE_PRE || echo_code == CODE_RDA || echo_code == CODE_WRA;
+    assign is_auto_close      = echo_code == CODE_RDA || echo_code == CODE_WRA;
+    assign is_bank_close      = echo_code == CODE_PRE || is_auto_close;
     assign is_rank_close      = echo_code == CODE_PREAB || echo_code == CODE_REFAB;
     assign is_same_bank_close = echo_code == CODE_PRESB || echo_code == CODE_REFSB;
+    assign is_refresh         = echo_code == CODE_REFAB || echo_code == CODE_REFSB;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -121,6 +131,8 @@ module echo_decode (
                 load_activate[g*4+b]  = (own_group[g] && bank_match[b] && is_bank_close)
                                         || is_rank_close
                                         || (bank_match[b] && is_same_bank_close);
+                load_refresh[g*4+b]    = is_refresh && (echo_code == CODE_REFAB || bank_match[b]);
+                load_auto_close[g*4+b] = own_group[g] && bank_match[b] && is_auto_close;
                 load_precharge[g*4+b] = own_group[g] && bank_match[b] && (is_act || is_open_column);
                 row_open[g*4+b]       = own_group[g] && bank_match[b] && is_act;
                 column_done[g*4+b]    = own_group[g] && bank_match[b] && is_column;

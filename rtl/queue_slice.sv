@@ -174,12 +174,15 @@ module queue_slice (
 
     // Echo decode
     logic [15:0] load_activate;
+    logic [15:0] load_refresh;
+    logic [15:0] load_auto_close;
     logic [15:0] load_precharge;
     logic [15:0] row_open;
     logic [15:0] column_done;
     logic [3:0]  write_same_group;
     logic [3:0]  write_other_group;
     logic [8:0]  activate_cycles;
+    logic [6:0]  close_cycles;
     logic [6:0]  precharge_cycles;
     logic [6:0]  column_cycles;
     logic [6:0]  write_same_cycles;
@@ -202,12 +205,15 @@ module queue_slice (
         .timing_rfc         (timing_rfc_q),
         .timing_rfcsb       (timing_rfcsb_q),
         .load_activate      (load_activate),
+        .load_refresh       (load_refresh),
+        .load_auto_close    (load_auto_close),
         .load_precharge     (load_precharge),
         .row_open           (row_open),
         .column_done        (column_done),
         .write_same_group   (write_same_group),
         .write_other_group  (write_other_group),
         .activate_cycles    (activate_cycles),
+        .close_cycles       (close_cycles),
         .precharge_cycles   (precharge_cycles),
         .column_cycles      (column_cycles),
         .write_same_cycles  (write_same_cycles),
@@ -233,6 +239,8 @@ module queue_slice (
             .force_bank         (force_bank_q),
             .window_dir         (window_dir_q),
             .load_activate      (load_activate[4*g +: 4]),
+            .load_refresh       (load_refresh[4*g +: 4]),
+            .load_auto_close    (load_auto_close[4*g +: 4]),
             .load_precharge     (load_precharge[4*g +: 4]),
             .row_open           (row_open[4*g +: 4]),
             .column_done        (column_done[4*g +: 4]),
@@ -240,6 +248,7 @@ module queue_slice (
             .write_other_group  (write_other_group[g]),
             .echo_row           (echo_row_q),
             .activate_cycles    (activate_cycles),
+            .close_cycles       (close_cycles),
             .precharge_cycles   (precharge_cycles),
             .column_cycles      (column_cycles),
             .write_same_cycles  (write_same_cycles),
