@@ -157,7 +157,10 @@ run (``+test=NAME``) and directed case (``CASE name`` in its log), the protocol 
      - A reset falling in the last wait cycle of the register port was read from a flag that only
        set at that edge, so cfg_ack rose with rst_n asserted.
      - serious
-     - The decision uses the flag or the current synchronized reset level.
+     - The decision uses the sticky flag and the reset after a ``sync_bit`` stage, both settled
+       flops, and the two-cycle wait covers every reset that falls before ``ack_s`` rises. A reset
+       in the last two cycles before the decision can let ``cfg_ack`` through, and the access then
+       counts as done before the reset.
      - ``reset_core``: ``acknowledge_across_core_reset``.
    * - DR-21
      - Per-slice eligibility reports still showed a head that had just been picked, so the

@@ -390,7 +390,10 @@ partition, which the top's sign-off times through its Liberty view.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
 the block's own synchronizers. Their assertion must reach the block within
-one ``clk`` period (1.25 ns), and they have no hold requirement.
+one ``clk`` period (1.25 ns), and they have no hold requirement. ``reg_clk``
+must run while ``reg_rst_n`` is low, for at least three cycles before
+``rst_n`` is first released, because the ``reg_clk`` side of the register
+port is reset at ``reg_clk`` edges.
 
 
 Back-end duties

@@ -325,10 +325,18 @@ command (RD, RDA, WR or WRA) is echoed.
 
 * A head is granted only while its rank has fewer grants outstanding than
   the rank depth (``CREDIT[3:0]``, reset 6).
-* A head that is not ready yet, for example during tRFC, is granted only while
-  its rank's not-ready count is below the not-ready limit (``CREDIT[11:8]``,
-  reset 1). Such a grant adds one to the not-ready counts of its bank and its
-  rank.
+* A head that is not ready yet is granted only while its rank's not-ready
+  count is below the not-ready limit (``CREDIT[11:8]``, reset 1). Such a grant
+  adds one to the not-ready counts of its bank and its rank.
+
+A head is not ready while its bank is in tRFC or tRFCsb, whatever grants are
+in flight. Otherwise the block judges it against the state that the back end
+will bring the bank to for the grants in flight, or the echoed state when
+there are none. A head to the row that the bank will have open is not ready
+inside tRCD or, for a read, inside the write-to-read times. A head of a bank
+that will be closed is not ready inside tRP, or inside the close of an RDA or
+WRA. A head to another row of an open bank is not ready inside tRAS, tRTP or
+write to precharge.
 
 Each echoed column command returns one credit to its rank. When the bank that
 it names has a nonzero not-ready count, the echo also takes one off that count
@@ -406,7 +414,7 @@ in cycle *c*.
    * - 3
      - RDA
      - rank, bank group, bank
-     - as RD, then the bank closes (tRTP, then tRP)
+     - as RD, then the bank closes (the later of tRTP and tRAS, then tRP)
    * - 4
      - WR
      - rank, bank group, bank
@@ -415,7 +423,8 @@ in cycle *c*.
    * - 5
      - WRA
      - rank, bank group, bank
-     - as WR, then the bank closes (write to precharge, then tRP)
+     - as WR, then the bank closes (the later of write to precharge and tRAS,
+       then tRP)
    * - 6
      - PRE
      - rank, bank group, bank
@@ -894,9 +903,15 @@ behind a port is in reset, that port accepts no transfer.
      - From the first ``clk`` edge after ``rst_n`` falls, ``credit_return``
        and ``grant_valid`` are 0, and ``desc_valid`` and ``echo_data`` are
        ignored. A grant that the back end samples while ``rst_n`` is low is
-       void. No ``cfg_ack`` is given.
-     - ``cfg_req`` is ignored and no ``cfg_ack`` is given. Descriptors,
-       echoes and grants go on.
+       void. A ``cfg_ack`` can still rise at the first or second ``reg_clk``
+       edge after ``rst_n`` falls, for an access that the ``clk`` side had
+       performed before the reset. None rises from the third edge (the
+       fourth, if the fall is too close to an edge for the synchronizer).
+     - From the first ``reg_clk`` edge after ``reg_rst_n`` falls,
+       ``cfg_ack`` and ``cfg_rdata`` are 0. ``cfg_req`` is ignored.
+       Descriptors, echoes and grants go on. ``reg_clk`` must run while
+       ``reg_rst_n`` is low, for at least three cycles before ``rst_n`` is
+       first released.
    * - End of reset at the pins
      - The first ``credit_return`` pulse. The block loads it at the third
        ``clk`` edge after ``rst_n`` rises (one edge later if the rise is too
@@ -913,9 +928,12 @@ behind a port is in reset, that port accepts no transfer.
        and acknowledged once. It may wait a few cycles inside for an access
        that the reset cut off.
    * - Accesses caught by the reset
-     - A request that ``rst_n`` interrupts before its ``cfg_ack``, or that
-       waits while ``rst_n`` is low, completes after the reset ends, against
-       the registers as they are then. A pending write is applied after the
+     - A request whose ``cfg_ack`` has not risen before the third
+       ``reg_clk`` edge after ``rst_n`` falls, or that waits while ``rst_n``
+       is low, completes after the reset ends, against the registers as they
+       are then. An access acknowledged in the first two edges counts as
+       done before the reset: a read returns the word it read, and a write
+       took effect and is then cleared by the reset. A pending write is applied after the
        reset, even if it had already taken effect before it. The block may
        perform such an access twice. This is harmless, because every register
        access is idempotent (reads have no side effect, and a repeated write

@@ -237,11 +237,14 @@ has its hint set, because the back end then closes the row after the access
 with RDA or WRA. Otherwise the expected row is the open row from the echoed
 ACT, PRE, PREab, PREsb, RDA and WRA commands.
 
-A head is ready when one of these holds:
+A head of a bank in tRFC or tRFCsb is not ready until that time has run out,
+whatever grants are in flight. Each bank has a refresh flag for this, set by
+REFab and REFsb and cleared when the activate timer reaches zero. Outside a
+refresh, a head is ready when one of these holds:
 
 * Its row is the expected row and the column timers allow a column command
   (tRCD after ACT, and for a read the write-to-read times).
-* The bank is closed and tRP, tRFC and tRFCsb have run out, so an ACT is
+* The bank is closed and its activate timer has run out, so an ACT is
   possible.
 * The bank is open on another row and tRAS, tRTP and write to precharge have
   run out, so a PRE is possible.
@@ -249,7 +252,15 @@ A head is ready when one of these holds:
 While grants are in flight and the expected row differs from the open row, the
 slice judges the heads as if the bank were already open on the expected row,
 or closed when the expected row is closed, because the back end will bring
-the bank into that state.
+the bank into that state. This holds after an explicit PRE too, since the back
+end will open the bank again for the grant in flight.
+
+The activate timer holds tRP after PRE, PREab and PREsb, tRFC after REFab and
+tRFCsb after REFsb. After RDA or WRA the bank precharges at the later of the
+precharge timer (tRAS after the ACT, and the write to precharge of earlier
+writes) and the column's own tRTP or write to precharge, and the activate
+timer then adds tRP. The precharge timer counts in whole cycles, so this can
+be up to one cycle late.
 
 Candidates
 ----------
@@ -443,17 +454,23 @@ synchronized request and acknowledge, so they are not sampled while they
 change. Because the idle level is 0, a side that leaves reset cannot mistake a
 stale level for a new request.
 
-The ``reg_clk`` side has a separate ``reset_sync`` of ``rst_n`` and a sticky
-flag that is set when that reset is seen asserted after ``req`` rises. It
-raises ``cfg_ack`` only when neither the flag nor the current level of the
-synchronized reset shows a reset, so a reset that arrives in the last wait
-cycle also aborts the access. Otherwise it drops ``req`` and raises it again
-after the reset has ended and ``ack_s`` has fallen, so the access completes
-against the registers as they are after the reset. The two-cycle wait is there
-for this case. A ``rst_n`` that falls just before the ``clk`` side
-acknowledges needs two ``reg_clk`` cycles to pass the reset synchronizer, and
-without the wait the access would be acknowledged although the reset erased
-it.
+The ``reg_clk`` side has its own ``reset_sync`` of ``rst_n``. Its output
+asserts at once, so it passes a ``sync_bit`` stage before the port uses it,
+and a sticky flag is set from that stage when a reset is seen after ``req``
+rises. The port decides at one edge, from the flag and the stage, whether to
+raise ``cfg_ack`` and load ``cfg_rdata``, so all 33 flops take the same
+decision from settled state. When a reset is seen, the port drops ``req`` and
+raises it again after the reset has ended and ``ack_s`` has fallen, so the
+access completes against the registers as they are after the reset.
+
+The two-cycle wait makes every reset that falls after the ``clk`` side
+performed the access, and before ``ack_s`` rose, reach the decision. Such a
+reset takes two ``reg_clk`` edges through the ``sync_bit`` stage, as ``ack``
+does, and the wait gives it those edges with one to spare for a fall close to
+an edge. A reset that falls later, in the last two cycles before the
+decision, may or may not withhold the answer. When the answer is given, the
+access counts as done before the reset. A read then returns the word it read,
+and a write took effect and is then cleared by the reset.
 
 After such a reset the ``clk`` side may perform the access twice, and the
 ``reg_clk`` side discards the acknowledge of the first. This is harmless

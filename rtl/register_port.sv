@@ -40,19 +40,23 @@ module register_port (
   );
 
   // Clock domain reset tracking
+  // core_rst_n asserts asynchronously with rst_n, so it passes a sync_bit before the sticky
+  // flag and the answer see it. Every answer flop then decides from the same settled level.
 
+  logic core_running;
   logic reset_seen;
-  logic reset_seen_next;
   logic raise;
 
-  // core_rst_n falls asynchronously with rst_n. Only reset_seen and the answer flops sample
-  // it, and the state machine decides from those flops alone.
-  assign reset_seen_next = reset_seen || !core_rst_n;
+  sync_bit u_core_running_sync (
+    .clk (reg_clk),
+    .d   (core_rst_n),
+    .q   (core_running)
+  );
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n)
       reset_seen <= 1'b0;
-    else if (!core_rst_n)
+    else if (!core_running)
       reset_seen <= 1'b1;
     else if (raise)
       reset_seen <= 1'b0;
@@ -65,7 +69,7 @@ module register_port (
   logic [31:0] read_data;
 
   assign raise = state == PORT_IDLE && cfg_req && !acknowledge_seen;
-  assign answer = !reset_seen_next;
+  assign answer = !(reset_seen || !core_running);
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
