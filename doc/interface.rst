@@ -577,11 +577,12 @@ Age bound
 
 An entry becomes a queue head when its descriptor enters an empty queue, or
 when the entry before it in its queue is granted. Once its age reaches
-``AGE.limit`` cycles it is forced, which means that it is served ahead of all
-other heads and in its own direction. A head that is the only aged head in
-the block is granted within ``AGE.limit`` + 16 cycles of becoming a head. The
-time is measured from the cycle of its descriptor when it entered an empty
-queue, or else from the cycle in which the grant before it was on the pins.
+``AGE.limit`` cycles it is forced, which means that it is served ahead of the
+heads that are not forced, and in its own direction. A head that is the only
+aged head in the block is granted within ``AGE.limit`` + 16 cycles of becoming
+a head. The time is measured from the cycle of its descriptor when it entered
+an empty queue, or else from the cycle in which the grant before it was on the
+pins.
 
 A force cannot pass the grant credits, so these cycles are added to the bound:
 
@@ -590,9 +591,22 @@ A force cannot pass the grant credits, so these cycles are added to the bound:
   which its rank is at the not-ready limit, and 8 cycles at the end of each
   such stretch.
 
-A rank without credits keeps its force, so the aged head takes the first
-credit that comes back. Its bank group offers nothing else meanwhile, which
-costs nothing, because the other heads of the group belong to the same rank.
+A rank without credits keeps its force, so when its forced slot comes first in
+the order, or the other rank has no credit either, the aged head takes the
+first credit that comes back. Its bank group offers nothing else meanwhile,
+which costs nothing, because the other heads of the group belong to the same
+rank. The aged heads of the other rank do not wait for it, because each rank
+has a force of its own (see Order of forcing).
+
+For example, ``AGE.limit`` is 100, the other registers have their reset
+values, and rank 0 has six reads granted whose column commands the back end
+holds. Reads of rank 0 to bank groups 6 and 7 arrive in cycle 0 and hold the
+read window, and a write of rank 1 arrives in cycle 10. The reads are aged in
+cycle 100 and keep the force of rank 0. The write is aged in cycle 110 and
+forced while rank 0 has no credit, so it is served as a lone aged head would
+be and granted by cycle 126. The first credits that rank 0 gets back go to
+the two reads.
+
 An aged head that is not ready, on a rank at the not-ready limit, is not
 forced. Its bank group offers its other heads as usual, and the ready heads
 of the rank are granted. From then until the aged head is granted, no other
@@ -600,19 +614,22 @@ head of that rank that is not ready is granted, so the first not-ready credit
 that comes free goes to the aged head. The 8 cycles are the time to send the
 force again. With a not-ready limit of 0 there is no credit to wait for, so an
 aged head that is not ready keeps its force until it is ready, and the cycles
-in which it is not ready are added instead.
+in which it is not ready are added instead. These cycles also hold back the
+aged heads that come after it in the order, of either rank, because its rank
+still has credits, so they are added to their bound as well.
 
-When several heads are aged, the block forces one bank at a time, and each
-forced grant takes at most 12 cycles. A head therefore waits at most 12 cycles
-more for each forced grant served before it. Under the order below, an aged
-head waits for at most two forced grants of each slot ahead of it and one of
-the other bank of its pair, which is 63 forced grants or 756 cycles, so a head
-is granted within ``AGE.limit`` + 772 cycles plus the cycles above. Built at
-64, each of the other 63 slots gives at most one, so the count is the same. A
-head that
-is held back by an older same-burst entry of the other direction (see Requests
-that meet) waits for that entry and the entries ahead of it in their queue,
-which are forced in turn.
+When several heads are aged, the block forces one bank of each rank at a time
+and serves one forced head in a cycle, and each forced grant takes at most 12
+cycles. A head therefore waits at most 12 cycles more for each forced grant
+served before it. Forced grants of the other rank that are served while the
+head's own rank has no credit cost it nothing beyond those cycles. Under the
+order below, an aged head waits for at most two forced grants of each slot
+ahead of it and one of the other bank of its pair, which is 63 forced grants
+or 756 cycles, so a head is granted within ``AGE.limit`` + 772 cycles plus the
+cycles above. Built at 64, each of the other 63 slots gives at most one, so
+the count is the same. A head that is held back by an older same-burst entry
+of the other direction (see Requests that meet) waits for that entry and the
+entries ahead of it in their queue, which are forced in turn.
 
 Two cases fall outside the count of 63. A deferred head counts as not aged,
 so its pair can move to the back while it waits for a not-ready credit, and
@@ -626,16 +643,17 @@ Order of forcing
 
 The block is built with ``AGE_WIDTH`` 32, which means that it forces heads in
 the order of 32 slots. Each slot covers a bank pair, banks 0 and 1 or banks 2
-and 3 of one bank group. A bank's oldest entry is its oldest entry of either
-direction. It changes when a descriptor enters a bank that holds no entry, or
-when the bank's oldest entry is granted and the bank still holds entries.
+and 3 of one bank group, so each rank has 16 slots. A bank's oldest entry is
+its oldest entry of either direction. It changes when a descriptor enters a
+bank that holds no entry, or when the bank's oldest entry is granted and the
+bank still holds entries.
 
-Among the slots with an aged head, the block forces the one that is first in
-the order. When both banks of that slot have aged heads, the lower bank is
-forced first and the upper bank next. A change of a bank's oldest entry moves
-its slot to the back of the order, unless the other bank of the pair has an
-aged head that is still owed its turn. The slot then keeps its place. The
-heads that are owed are:
+In each rank, among the slots with an aged head, the block forces the one that
+is first in the order, so it forces at most one bank of each rank. When both
+banks of that slot have aged heads, the lower bank is forced first and the
+upper bank next. A change of a bank's oldest entry moves its slot to the back
+of the order, unless the other bank of the pair has an aged head that is still
+owed its turn. The slot then keeps its place. The heads that are owed are:
 
 * after a change of the lower bank, an aged head in the upper bank,
 * after a change of the upper bank, an aged head in the lower bank, unless
@@ -648,6 +666,26 @@ starts a new turn. Every move is timed like the age bound, from the cycle of
 the descriptor or of the grant on the pins, and moves less than 4 cycles apart
 may be taken in either order.
 
+Of the two forced heads, the one whose slot comes first in the order is served
+first. The other is served only in cycles in which the rank of the first has
+no grant credit at all, and neither is served while its own rank has none. Its
+rank's credits are not kept for it meanwhile, so a credit of its rank that
+comes back while the first rank has credits can go to another head of its rank
+that is granted in turn. A rank at its not-ready limit still has credits, so a
+forced head that is not ready holds back the other rank's forced head until
+the block skips it (see below), or with a not-ready limit of 0 until it is
+ready. The bank group of a forced head that is not served offers only that
+head, which can still be granted in turn when its direction has the window.
+
+The choice of each rank's forced bank is made again in every cycle from the
+order as it stands, and it is not held while the rank waits for a credit. When
+a slot of the rank that is earlier in the order ages meanwhile, or the lower
+bank of the waiting pair ages while the upper bank is not owed, the force
+moves to that bank, and its head takes the first credit that comes back. A
+moved force reaches the pick 3 cycles after it is chosen, and a credit of the
+rank that comes back within those 3 cycles can go to any head of the rank that
+can be granted.
+
 The block skips a bank whose aged head was found not ready with its rank at a
 nonzero not-ready limit, for as long as the rank stays at that limit, and
 such a bank counts as having no aged head. Note that, unless the upper bank
@@ -657,10 +695,10 @@ older.
 Note also that a pair takes its place from its latest move, and that a change
 in one bank moves the pair whenever the other bank has no aged head at that
 moment. For example, write A enters bank 1 of group 0 in cycle 0, write B
-enters an empty bank of another pair in cycle 10, and write C enters the empty
-bank 0 of group 0 in cycle 100. With ``AGE.limit`` 256, A is not aged in
-cycle 100, so its pair moves behind the pair of B, and B is forced before A
-even though A has been a head for longer.
+enters an empty bank of another pair of rank 0 in cycle 10, and write C enters
+the empty bank 0 of group 0 in cycle 100. With ``AGE.limit`` 256, A is not
+aged in cycle 100, so its pair moves behind the pair of B, and B is forced
+before A even though A has been a head for longer.
 
 When bank 0 of a pair is kept supplied and bank 1 holds one aged read, the
 pair reaches the front, and bank 0 is forced and granted. Its change leaves
@@ -669,8 +707,9 @@ its grant sends the pair to the back.
 
 The age bound holds at every width. Built with ``AGE_WIDTH`` 64, each bank has
 its own slot, every change of a bank's oldest entry moves its slot to the
-back, and of the aged banks the one whose oldest entry changed earliest is
-forced first.
+back, and of the aged banks of each rank the one whose oldest entry changed
+earliest is forced. Between the ranks, the forced bank whose oldest entry
+changed earlier is served first.
 
 Register port
 =============

@@ -300,7 +300,8 @@ The pick loop closes in one cycle at edge 6.
    of class not ready also needs its rank below the not-ready limit, and,
    unless it is forced, no deferred aged bank on its rank (see Age matrix).
 #. Candidates are ordered as forced, ready row hit, ready row miss, not ready,
-   and within a level the first after a rotating bank-group pointer wins. The
+   and within a level the first after a rotating bank-group pointer wins. At
+   most one candidate is forced in a cycle (see Age matrix). The
    pointer moves to the group after the one picked, except on a forced pick,
    which leaves it in place. After reset the pointer puts group 0 first. A
    force granted out of turn can otherwise hand the next grant to the group
@@ -325,8 +326,11 @@ that ranks ahead of it (higher level, or the same level nearer after the
 pointer), or work of the other direction when that direction wins the window.
 What does not depend on this cycle's candidates is registered a cycle ahead:
 a hold flag per parity for each group, the direction that wins when both
-directions have work, and the credit availability of each rank, whose counts
-are updated from the grant register. Run 2 in runs/ gives the placed slack.
+directions have work, the credit availability of each rank, whose counts
+are updated from the grant register, and the rank whose force request goes
+first. Whether a rank's forced candidate may be served is therefore one gate
+on flops, which joins the force match at the gate that forms the forced term.
+Run 2 in runs/ gives the placed slack.
 
 Window
 ------
@@ -369,25 +373,47 @@ queue head. A ``head_changed`` report makes its slot the youngest. The matrix
 is antisymmetric, so only its upper triangle is stored (2,016 flops at 64,
 496 at 32).
 
-A slot whose bank reports an aged head is forced. The oldest forced slot is
-found one cycle ahead of the pick loop, registered, and sent to its slice as a
-force request (at 32 the lower bank of the pair with an aged head). The pick
-loop treats the candidate of that group and bank as forced and serves it
-first, but only while it qualifies: a forced candidate whose rank has no free
-credit, or is at its not-ready limit, neither turns the window nor holds other
-groups back, and its own group offers nothing else until it qualifies.
+A slot whose bank reports an aged head is forced. The search runs over the
+slots of each rank on its own, one cycle ahead of the pick loop, and the
+oldest forced slot of each rank is registered and sent to its slice as a force
+request (at 32 the lower bank of the pair with an aged head, unless the upper
+bank is owed its turn). A flop beside the requests holds the rank whose forced
+slot comes first in the order. Each rank has its own request so that a rank
+without credits, whose forced head cannot be granted, does not hold back the
+aged heads of the other rank.
 
-A forced head that is not ready while its rank is at the not-ready limit is
-deferred. While a rank has a deferred bank, only forced candidates of that
-rank may take a not-ready credit, so the next one that comes free goes to the
-deferred head. A deferred head counts as not aged while it waits.
+The pick loop treats the candidate of a requested group and bank as forced
+and serves it first, but only while it qualifies. Its rank must have a free
+credit, and a not-ready head also needs its rank below the not-ready limit.
+Of the two ranks, the one that comes first is served first, and the other
+rank's request is served only in cycles in which the first rank has no free
+credit, so at most one candidate is forced in a cycle. A requested candidate
+that is not served neither turns the window nor holds other groups back, and
+its own group offers nothing else until it is served.
 
-At 32 each slot keeps a turn bit. When both banks of the oldest forced slot
-have aged heads, the lower bank is forced first and the upper bank next, and
-a ``head_changed`` of one bank leaves the slot in place while the other bank
-still has an aged head that is owed its turn. Snipefish-MCS ports and
-registers, section Order of forcing, gives the order and its bound. The oldest-slot search is a 63-input check per slot and sits next to
-the pick loop, so it is kept in a separate cycle.
+The requests are chosen again in every cycle from the order as it stands, and
+nothing holds a rank's choice while the rank waits for a credit. A request
+that moves reaches the pick loop through the slice's input and candidate
+registers and the batch former's input register. The forced candidate of a
+rank that has waited for a credit is therefore already in the candidate
+register when the credit comes back, unless its request has just moved.
+
+A head named by a force request that is found not ready while its rank is at
+the not-ready limit is deferred, whether or not its request is served. While a
+rank has a deferred bank, only forced candidates of that rank may take a
+not-ready credit, so the next one that comes free goes to the deferred head. A
+deferred head counts as not aged while it waits.
+
+At 32 each slot keeps a turn bit. When both banks of a rank's oldest forced
+slot have aged heads, the lower bank is forced first and the upper bank next,
+and a ``head_changed`` of one bank leaves the slot in place while the other
+bank still has an aged head that is owed its turn. Snipefish-MCS ports and
+registers, section Order of forcing, gives the order and its bound.
+
+A slot's check covers the other slots of its rank, and for a slot of rank 1
+also the slots of rank 0, which tells which rank comes first. A row is
+therefore still up to 63 inputs wide at 64. The search sits next to the pick
+loop, so it is kept in a separate cycle.
 
 Grant credits
 -------------

@@ -1,8 +1,9 @@
-// Orders the bank slots by the last change of their banks' oldest entries and names the oldest
-// slot with an aged head. Only the upper triangle is stored, where pair (i, j) with i < j is set while
-// slot i is older, and a slot whose head changed becomes the youngest. The forced bank goes to its
-// slice as a registered force request, a cycle ahead of the pick loop that serves it. A forced
-// head found not ready on a rank at its not-ready limit is deferred and keeps the rank's next
+// Orders the bank slots by the last change of their banks' oldest entries and names, for each
+// rank, the oldest slot with an aged head. Only the upper triangle is stored, where pair (i, j)
+// with i < j is set while slot i is older, and a slot whose head changed becomes the youngest.
+// Each rank's forced bank goes to its slice as a registered force request, a cycle ahead of the
+// pick loop, together with the rank whose forced slot comes first in the order. A forced head
+// found not ready on a rank at its not-ready limit is deferred and keeps the rank's next
 // not-ready credit. With two banks to a slot, a turn bit per slot lets both aged banks of the
 // oldest slot be forced, lower bank first, before a head change sends the slot to the back.
 module age_matrix #(
@@ -15,15 +16,17 @@ module age_matrix #(
   input  logic [63:0] head_changed,
   input  logic [1:0]  not_ready_available,
   input  logic        defer_enable,
-  input  logic        force_deferred,
+  input  logic [1:0]  force_deferred,
   output logic [3:0]  force_valid,
   output logic [7:0]  force_group,
   output logic [7:0]  force_bank,
+  output logic        first_forced_rank,
   output logic [1:0]  not_ready_reserved
 );
 
   localparam int BANKS_PER_SLOT = 64 / AGE_WIDTH;
   localparam int PAIRS = AGE_WIDTH * (AGE_WIDTH - 1) / 2;
+  localparam int RANK_SLOTS = AGE_WIDTH / 2;
 
   function automatic int pair_index(int first, int second);
     return first * AGE_WIDTH - first * (first + 1) / 2 + second - first - 1;
@@ -40,7 +43,9 @@ module age_matrix #(
   logic [PAIRS-1:0]     upper;
   logic [PAIRS-1:0]     upper_next;
   logic [AGE_WIDTH-1:0] older [AGE_WIDTH];
+  logic [AGE_WIDTH-1:0] unaged_or_younger [AGE_WIDTH];
   logic [AGE_WIDTH-1:0] oldest;
+  logic [RANK_SLOTS-1:0] rank1_first;
   logic [63:0]          bank_forced;
   logic [3:0]           local_bank [4];
 
@@ -54,7 +59,7 @@ module age_matrix #(
     assign force_target[b] = force_valid[b / 16]
                            & ({force_group[(b / 16) * 2 +: 2], force_bank[(b / 16) * 2 +: 2]}
                               == 4'(b % 16));
-    assign deferred_next[b] = (defer_enable & force_deferred & force_target[b])
+    assign deferred_next[b] = (defer_enable & force_deferred[b / 32] & force_target[b])
                             | (deferred[b] & bank_aged[b] & ~head_changed[b]);
     assign bank_eligible[b] = bank_aged[b]
                             & ~(defer_enable & deferred[b] & ~not_ready_available[b / 32]);
@@ -152,9 +157,16 @@ module age_matrix #(
     end
   end
 
-  // Oldest aged slot
+  // Oldest aged slot of each rank
+  // Each rank has its own search, so that a rank without credits cannot hold back the aged heads
+  // of the other. The rest of a rank 1 row tells whether that rank's slot comes first.
   for (genvar s = 0; s < AGE_WIDTH; s++) begin : search
-    assign oldest[s] = slot_aged[s] & (&(older[s] | ~slot_aged));
+    localparam int OWN = (s / RANK_SLOTS) * RANK_SLOTS;
+    assign unaged_or_younger[s] = older[s] | ~slot_aged;
+    assign oldest[s] = slot_aged[s] & (&unaged_or_younger[s][OWN +: RANK_SLOTS]);
+    if (s >= RANK_SLOTS) begin : first
+      assign rank1_first[s - RANK_SLOTS] = oldest[s] & (&unaged_or_younger[s][0 +: RANK_SLOTS]);
+    end
   end
 
   // Force request per slice
@@ -173,7 +185,9 @@ module age_matrix #(
       force_valid <= '0;
       force_group <= '0;
       force_bank <= '0;
+      first_forced_rank <= 1'b0;
     end else begin
+      first_forced_rank <= |rank1_first;
       for (int s = 0; s < 4; s++) begin
         force_valid[s] <= |bank_forced[s*16 +: 16];
         force_group[s*2 +: 2] <= local_bank[s][3:2];

@@ -62,7 +62,8 @@ module batch_former #(
   logic [1:0]   rank_available;
   logic [1:0]   not_ready_available;
   logic [1:0]   not_ready_reserved;
-  logic         force_deferred;
+  logic [1:0]   force_deferred;
+  logic         first_forced_rank;
   logic [1:0]   rank_taken;
   logic [1:0]   rank_not_ready_taken;
   logic         granted_not_ready;
@@ -139,6 +140,7 @@ module batch_former #(
     .force_valid         (force_valid),
     .force_group         (force_group),
     .force_bank          (force_bank),
+    .first_forced_rank   (first_forced_rank),
     .not_ready_reserved  (not_ready_reserved)
   );
 
@@ -149,6 +151,7 @@ module batch_former #(
     .force_valid          (force_valid),
     .force_group          (force_group),
     .force_bank           (force_bank),
+    .first_forced_rank    (first_forced_rank),
     .proposed_dir         (proposed_dir),
     .both_write           (both_write),
     .read_eligible        (read_eligible_q),

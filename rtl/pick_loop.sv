@@ -1,10 +1,10 @@
 // Picks one of the 16 registered bank-group candidates in a single cycle and loads the grant and
 // pop output registers from the same one-hot. A forced candidate goes first and turns the window
-// to its own direction. Every other qualified candidate is compared pairwise with the others of
-// its direction, by class (ready row hit, ready row miss, not ready) and then by position after
-// the group last picked in turn, and loses to any offer of the other direction when that
-// direction gets the window. A picked bank group is held until its candidate shows the other
-// pick parity.
+// to its own direction, and only one of the two ranks' forces is served in a cycle. Every other
+// qualified candidate is compared pairwise with the others of its direction, by class (ready row
+// hit, ready row miss, not ready) and then by position after the group last picked in turn, and
+// loses to any offer of the other direction when that direction gets the window. A picked bank
+// group is held until its candidate shows the other pick parity.
 module pick_loop (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,6 +12,7 @@ module pick_loop (
   input  logic [3:0]   force_valid,
   input  logic [7:0]   force_group,
   input  logic [7:0]   force_bank,
+  input  logic         first_forced_rank,
   input  logic         proposed_dir,
   input  logic         both_write,
   input  logic [15:0]  read_eligible,
@@ -25,7 +26,7 @@ module pick_loop (
   output logic [1:0]   rank_taken,
   output logic [1:0]   rank_not_ready_taken,
   output logic         granted_not_ready,
-  output logic         force_deferred,
+  output logic [1:0]   force_deferred,
   output logic         grant_valid,
   output logic [53:0]  grant_data,
   output logic [15:0]  pop_valid,
@@ -48,6 +49,7 @@ module pick_loop (
   logic [15:0]       not_ready;
   logic [1:0]        not_ready_open;
   logic [15:0]       force_match;
+  logic [1:0]        force_open;
   logic [15:0]       credit;
   logic [15:0]       qualified;
   logic [15:0]       forced;
@@ -91,6 +93,15 @@ module pick_loop (
   // closed to every other candidate of its rank, but not to the forced one.
   assign not_ready_open = not_ready_available & ~not_ready_reserved;
 
+  // Force of each rank
+  // The rank whose forced slot comes first in the order is served first, and the other rank's
+  // force only while that rank has no credit, so at most one candidate is forced. Both terms are
+  // flop outputs, which keeps them off the path from the force request to the grant register.
+  for (genvar r = 0; r < 2; r++) begin : rank
+    assign force_open[r] = rank_available[r]
+                         & ((first_forced_rank == 1'(r)) | ~rank_available[1 - r]);
+  end
+
   for (genvar g = 0; g < 16; g++) begin : qualify
     assign held[g] = cand_parity[g] ? hold_one[g] : hold_zero[g];
     assign not_ready[g] = cand_class[g] == 2'd1;
@@ -104,7 +115,7 @@ module pick_loop (
                           & (force_group[(g / 4) * 2 +: 2] == 2'(g % 4))
                           & (force_bank[(g / 4) * 2 +: 2] == cand_bank[g]);
     assign forced[g] = force_match[g]
-                     & rank_available[g / 8]
+                     & force_open[g / 8]
                      & (cand_class[g][1] | not_ready_available[g / 8]);
   end
 
@@ -112,9 +123,9 @@ module pick_loop (
 
   // Forced head that cannot qualify
   // The age matrix stops forcing a not-ready head while its rank is at the not-ready limit, so
-  // that its bank group offers its other heads again. A rank out of credits keeps the force.
-  assign force_deferred = |(force_match & not_ready
-                            & ~{{8{not_ready_available[1]}}, {8{not_ready_available[0]}}});
+  // that its bank group offers its other heads again. A rank out of credits keeps its force.
+  assign force_deferred[0] = |(force_match[7:0] & not_ready[7:0]) & ~not_ready_available[0];
+  assign force_deferred[1] = |(force_match[15:8] & not_ready[15:8]) & ~not_ready_available[1];
 
   // Pairwise order
   // Candidate k is ahead of g when its class is higher, or equal and k comes first after the
