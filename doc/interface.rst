@@ -591,9 +591,8 @@ A force cannot pass the grant credits, so these cycles are added to the bound:
   which its rank is at the not-ready limit, and 8 cycles at the end of each
   such stretch.
 
-A rank without credits keeps its force, so when its forced slot comes first in
-the order, or the other rank has no credit either, the aged head takes the
-first credit that comes back. Its bank group offers nothing else meanwhile,
+A rank without credits keeps its force, and its credits are kept for the
+forced head, so the aged head takes the first credit that comes back. Its bank group offers nothing else meanwhile,
 which costs nothing, because the other heads of the group belong to the same
 rank. The aged heads of the other rank do not wait for it, because each rank
 has a force of its own (see Order of forcing).
@@ -668,14 +667,12 @@ may be taken in either order.
 
 Of the two forced heads, the one whose slot comes first in the order is served
 first. The other is served only in cycles in which the rank of the first has
-no grant credit at all, and neither is served while its own rank has none. Its
-rank's credits are not kept for it meanwhile, so a credit of its rank that
-comes back while the first rank has credits can go to another head of its rank
-that is granted in turn. A rank at its not-ready limit still has credits, so a
-forced head that is not ready holds back the other rank's forced head until
-the block skips it (see below), or with a not-ready limit of 0 until it is
-ready. The bank group of a forced head that is not served offers only that
-head, which can still be granted in turn when its direction has the window.
+no grant credit at all, and neither is served while its own rank has none.
+Meanwhile the credits of its rank are kept for it, and no other head of its
+rank is granted. A rank at its not-ready limit still has credits, so a forced
+head that is not ready holds back the other rank's forced head until the block
+skips it (see below), or with a not-ready limit of 0 until it is ready. The
+bank group of a forced head that is not served offers only that head.
 
 The choice of each rank's forced bank is made again in every cycle from the
 order as it stands, and it is not held while the rank waits for a credit. When

@@ -387,7 +387,9 @@ and serves it first, but only while it qualifies. Its rank must have a free
 credit, and a not-ready head also needs its rank below the not-ready limit.
 Of the two ranks, the one that comes first is served first, and the other
 rank's request is served only in cycles in which the first rank has no free
-credit, so at most one candidate is forced in a cycle. A requested candidate
+credit, so at most one candidate is forced in a cycle. While a rank's request
+waits behind the other rank's, its credits are closed to its other heads, so
+the first credit that comes back to it goes to its forced head. A requested candidate
 that is not served neither turns the window nor holds other groups back, and
 its own group offers nothing else until it is served.
 

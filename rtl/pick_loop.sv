@@ -102,13 +102,23 @@ module pick_loop (
                          & ((first_forced_rank == 1'(r)) | ~rank_available[1 - r]);
   end
 
+  // Credits kept for a waiting force
+  // A rank whose force waits behind the other rank's keeps its credits for its aged head, so the
+  // first credit that comes back to it is not taken by another of its heads.
+  logic [1:0] credit_open;
+
+  for (genvar r = 0; r < 2; r++) begin : reserve
+    assign credit_open[r] = rank_available[r]
+                          & ~((force_valid[2 * r] | force_valid[2 * r + 1]) & ~force_open[r]);
+  end
+
   for (genvar g = 0; g < 16; g++) begin : qualify
     assign held[g] = cand_parity[g] ? hold_one[g] : hold_zero[g];
     assign not_ready[g] = cand_class[g] == 2'd1;
     assign offered[g] = ~held[g] & (cand_class[g] != 2'd0);
     assign read_offered[g] = offered[g] & ~cand_dir[g];
     assign write_offered[g] = offered[g] & cand_dir[g];
-    assign credit[g] = rank_available[g / 8] & (cand_class[g][1] | not_ready_open[g / 8]);
+    assign credit[g] = credit_open[g / 8] & (cand_class[g][1] | not_ready_open[g / 8]);
     assign qualified[g] = offered[g] & credit[g];
     assign force_match[g] = offered[g]
                           & force_valid[g / 4]
