@@ -641,8 +641,8 @@ The verdicts are those of run 16's ``make signoff``, at dd559b6.
      - Routing, DRC and LVS
    * - ``queue_slice``
      - SIGNOFF PASS, 27 checks
-     - +21.6 ps
-     - +5.5 ps
+     - +21.6 ps, estimate
+     - +5.5 ps, estimate
      - 10.1 ps
      - no violation, clean
    * - ``batch_former``
@@ -659,12 +659,14 @@ The verdicts are those of run 16's ``make signoff``, at dd559b6.
      - no violation, clean
    * - flat timing
      - FLAT PASS
-     - +21.6 ps
-     - +9.2 ps
+     - +21.6 ps, estimate
+     - +9.2 ps, estimate
      -
      -
 
-The port skew limit is 62.5 ps. Both partitions caught all 30 of their
+The slice and flat timing figures are estimates, because the paths into and
+out of the SRAMs are timed on its typical-only model, with the 10% derate on
+its delays alone. The port skew limit is 62.5 ps. Both partitions caught all 30 of their
 mutants (of the control mutants, 20 of 20 in the slice and 19 of 20 in the
 batch former), covered every line and branch, and passed all their gate-level
 runs. Every pin of both partitions meets the slew limit.

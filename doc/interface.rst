@@ -496,8 +496,8 @@ Throughput
   have room.
 * The grant port gives at most one grant per cycle.
 * Two grants from the same bank group are at least 4 cycles apart at the
-  pins. When the second one comes from the same queue and had to be read
-  from the queue memory, they are at least 6 cycles apart.
+  pins (6 when the second comes from the same queue and its credit pulse came
+  at least 2 cycles before the first grant is on the pins).
 * On same-direction row hits spread over four or more bank groups, the block
   sustains at least one grant every two cycles when the back end paces the
   bursts and keeps to the echo delay below. The testbench reports the mean
@@ -518,18 +518,25 @@ for the grant in cycle *G* + *b* + 6 (see Grant credits), so it comes round
 in 6 + *b* cycles for an echo delay of *b*. One grant every two cycles to one
 rank therefore needs (6 + *b*) / 2 credits that row hits can use. During a
 REFsb the grants to the refreshing banks are not ready, and up to the
-not-ready limit *N* of them can hold credits for all of tRFCsb, so the row
-hits of that rank keep *D* - *N* credits of the rank depth *D*. The rate
-holds when 6 + *b* <= 2 (*D* - *N*). We take *D* = 6, which is the most the
-back end's buffer takes per rank, and *N* = 1, which is the least that keeps
-the latency bound for a head that is not ready. With *b* = 4 the rule holds
-exactly.
+not-ready limit *N* of them can hold credits for all of tRFCsb. Grants to the
+refreshing banks that the block judged ready before it saw the PREsb hold
+their credits through tRFCsb as well. These are the grants in flight when the
+PREsb is issued and those on the pins up to 9 cycles after its echo (see
+Row-hit flag). No back end can avoid them, because nothing tells the block
+that a refresh is coming. With *h* such grants the row hits of that rank keep
+*D* - *N* - *h* credits of the rank depth *D*, and the rate holds when
+6 + *b* <= 2 (*D* - *N* - *h*). We take *D* = 6, which is the most the back
+end's buffer takes per rank, and *N* = 1, which is the least that keeps the
+latency bound for a head that is not ready. With *b* = 4 and *h* = 0 the
+rule holds exactly.
 
-With the reset values and an echo delay of at most 4 cycles, row hits to a
-rank in REFsb are therefore still granted at one every two cycles, spread
-over four or more bank groups. In general the interval on such a rank is the
-larger of 2 and (6 + *b*) / (*D* - *N*) cycles, for example 2.5 cycles with a
-not-ready limit of 2 and *b* = 4. A back end that echoes faster can raise the
+With the reset values, an echo delay of at most 4 cycles and no grant of the
+refreshing banks outstanding at the PREsb, row hits to a rank in REFsb are
+therefore still granted at one every two cycles, spread over four or more
+bank groups. This is the case when the refreshed banks carry no row hits. In
+general the interval on such a rank is the larger of 2 and
+(6 + *b*) / (*D* - *N* - *h*) cycles, for example 2.5 cycles with a not-ready
+limit of 2, *h* = 0 and *b* = 4. A back end that echoes faster can raise the
 limit. During REFab the rank has no ready heads, and the other rank keeps its
 own credits and rate.
 
@@ -590,8 +597,9 @@ when the entry before it in its queue is granted. Once its age reaches
 heads that are not forced, and in its own direction. A head that is the only
 aged head in the block is granted within ``AGE.limit`` + 16 cycles of becoming
 a head. The time is measured from the cycle of its descriptor when it entered
-an empty queue, or else from the cycle in which the grant before it was on the
-pins.
+an empty queue (or, when it waited in the intake FIFO, from two cycles before
+its credit pulse), or else from the cycle in which the grant before it was on
+the pins.
 
 A force cannot pass the grant credits, so these cycles are added to the bound:
 
@@ -703,8 +711,9 @@ in one bank moves the pair whenever the other bank has no aged head at that
 moment. For example, write A enters bank 1 of group 0 in cycle 0, write B
 enters an empty bank of another pair of rank 0 in cycle 10, and write C enters
 the empty bank 0 of group 0 in cycle 100. With ``AGE.limit`` 256, A is not
-aged in cycle 100, so its pair moves behind the pair of B, and B is forced
-before A even though A has been a head for longer.
+aged in cycle 100, so its pair moves behind the pair of B. From then on B
+ranks before A, and when both are aged as a force is chosen, B is forced
+first, although A has been a head for longer.
 
 When bank 0 of a pair is kept supplied and bank 1 holds one aged read, the
 pair reaches the front, and bank 0 is forced and granted. Its change leaves
@@ -829,7 +838,8 @@ The fields mean the following.
 * ``intake_stop`` keeps descriptors in the intake FIFO. They are still
   accepted against the credits that the back end holds, but none enters a
   queue, so no further credit is returned. ``intake_stopped`` reads 1 while
-  the intake is holding for it.
+  ``intake_stop`` is 1 and no descriptor is on its way from the intake FIFO to
+  a queue, whether or not the FIFO holds any.
 * ``queues_empty`` reads 1 when all bank queues are empty and no descriptor is
   on its way from the intake to a queue. Descriptors held in the intake FIFO
   do not count.
@@ -1008,7 +1018,8 @@ in which descriptors are sampled at the pins.
      - The order is free.
    * - Accesses to one bank group
      - At most one grant from the bank group in any 4 cycles at the pins (6
-       when the second comes from the queue memory of the same queue). Which
+       when the second comes from the same queue and its credit pulse came at
+       least 2 cycles before the first grant is on the pins). Which
        bank goes first is free.
    * - Two grants to one row of a bank, the first with its precharge hint set
      - While the first is in flight, the second carries row hit 0, because

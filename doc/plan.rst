@@ -60,8 +60,8 @@ These names are fixed for RTL, constraints, flow and sign-off configuration.
 
 In ``shift``, ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns
 and the resets are held inactive. No other mode is signed off. Scan capture
-runs at the shift clock and is covered by the scan simulation, not by
-sign-off.
+runs at the shift clock and is timed in shift mode. The scan simulation
+covers shift only.
 
 
 Data flow and pipeline
@@ -196,9 +196,9 @@ to the open-row entry and the timers of its bank.
 
 A queue counts as empty after the same cycle's pop. An enqueue into a queue
 whose last entry is leaving is bypassed into the head flops and does not
-write the SRAM, and a refill that reads the word being written takes the write
-data. Both SRAM clocks are gated through ``clock_gate``, by the write and by
-the refill read. A head whose refill is in flight is invalid for that cycle
+write the SRAM, so a refill never reads the word being written, which the
+slice asserts. Both SRAM clocks are gated through ``clock_gate``, by the write
+and by the refill read. A head whose refill is in flight is invalid for that cycle
 and is not offered, but its queue counts as eligible work (see Candidates).
 
 Same-burst order
@@ -1307,7 +1307,8 @@ period of their mean arrival after the tree. A leaf whose registers arrive
 earlier than that gets a buffer, because the tree builder balances the
 branches behind clock gates only coarsely. Uncertainty
 is 38 ps for setup and 8 ps for hold on all clocks. Derates are 5% early and
-late on cells and nets, and 10% on the SRAMs, whose Liberty is typical only.
+late on cells and nets, and 10% on the SRAM's delays. The SRAM's setup and
+hold checks are those of its typical model, since its Liberty is typical only.
 Setup is closed at SS (0.63 V, 100 C), and hold at SS and FF.
 
 The only crossings are in the register port and the reset synchronizers. The

@@ -28,7 +28,8 @@ signs off, and flat timing meets at both corners.
        at SS)
    * - flat timing
      - FLAT PASS
-     - none (setup +21.6 ps at SS, hold +9.2 ps at FF)
+     - none (setup +21.6 ps at SS, hold +9.2 ps at FF, estimates on the
+       SRAM's typical-only model)
 
 Changes against release 1.4 (run 16):
 
