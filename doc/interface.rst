@@ -283,8 +283,9 @@ Row-hit flag
 ------------
 
 The flag is 1 when the grant's row is the row that the bank is expected to
-have open when the back end gets to it, and the bank's column timers (tRCD
-after an ACT, and for a read the write-to-read times) have run out. While the
+have open when the back end gets to it, the bank is not in tRFC or tRFCsb,
+and the bank's column timers (tRCD after an ACT, and for a read the
+write-to-read times) have run out. While the
 bank has grants in flight (granted, with their column command not yet echoed)
 the expected row is the row of the latest of them. If that grant has its
 precharge hint set, the bank has no expected row, because the back end closes
@@ -303,14 +304,15 @@ The flag is a hint. Refresh and the back end's own precharges can close the
 row in between, so the back end must check its open-row state before it
 issues the column command. The flag takes into account every earlier grant to
 the same bank and every echo sampled at least 9 cycles before the grant is on
-the pins, and a column timer counts as run out once it ran out at least 11
-cycles before. A testbench can therefore check the flag exactly when no echo
-to the bank falls in the 9 cycles before the grant is on the pins and no expiry
-of its column timers in the 11 cycles before.
+the pins, and a column timer, tRFC or tRFCsb counts as run out once it ran
+out at least 11 cycles before. A testbench can therefore check the flag
+exactly when no echo to the bank falls in the 9 cycles before the grant is on
+the pins and none of these expires in the 11 cycles before.
 
 The flag can be 0 for a row that the back end will find open in these cases
 only: an echo to the bank in the 9 cycles before the grant is on the pins
-(an ACT, for example), an expiry of a column timer in the 11 cycles before,
+(an ACT, for example), an expiry of a column timer, tRFC or tRFCsb in the 11
+cycles before,
 and a back end that serves the bank's grants in another order than they were
 granted. The same delays apply inside the block to the choice between row
 hits and other heads, so a row hit can also be passed over in these cases.
@@ -519,22 +521,25 @@ in 6 + *b* cycles for an echo delay of *b*. One grant every two cycles to one
 rank therefore needs (6 + *b*) / 2 credits that row hits can use. During a
 REFsb the grants to the refreshing banks are not ready, and up to the
 not-ready limit *N* of them can hold credits for all of tRFCsb. Grants to the
-refreshing banks that the block judged ready before it saw the PREsb hold
+refreshing banks that the block judged ready before it saw the REFsb hold
 their credits through tRFCsb as well. These are the grants in flight when the
-PREsb is issued and those on the pins up to 9 cycles after its echo (see
-Row-hit flag). No back end can avoid them, because nothing tells the block
-that a refresh is coming. With *h* such grants the row hits of that rank keep
-*D* - *N* - *h* credits of the rank depth *D*, and the rate holds when
-6 + *b* <= 2 (*D* - *N* - *h*). We take *D* = 6, which is the most the back
+REFsb is issued and those on the pins up to 9 cycles after its echo (see
+Row-hit flag). Between the PREsb and the REFsb a bank with a grant in flight
+is judged open on that grant's row, and a bank without one is judged closed
+once tRP has run out, so its heads can be judged ready then. No back end can
+avoid such grants, because nothing tells the block that a refresh is coming.
+With *h* of them the row hits of that rank keep *D* - *N* - *h* credits of
+the rank depth *D*, and the rate holds when 6 + *b* <= 2 (*D* - *N* - *h*).
+With *h* >= *D* - *N* the rank gets no ready grant until they return. We take *D* = 6, which is the most the back
 end's buffer takes per rank, and *N* = 1, which is the least that keeps the
 latency bound for a head that is not ready. With *b* = 4 and *h* = 0 the
 rule holds exactly.
 
-With the reset values, an echo delay of at most 4 cycles and no grant of the
-refreshing banks outstanding at the PREsb, row hits to a rank in REFsb are
-therefore still granted at one every two cycles, spread over four or more
-bank groups. This is the case when the refreshed banks carry no row hits. In
-general the interval on such a rank is the larger of 2 and
+With the reset values, an echo delay of at most 4 cycles and *h* = 0, row
+hits to a rank in REFsb are therefore still granted at one every two cycles,
+spread over four or more bank groups. This is the case when the refreshed
+banks have no grant in flight at the PREsb and no head that arrives before
+the REFsb echo. In general the interval on such a rank is the larger of 2 and
 (6 + *b*) / (*D* - *N* - *h*) cycles, for example 2.5 cycles with a not-ready
 limit of 2, *h* = 0 and *b* = 4. A back end that echoes faster can raise the
 limit. During REFab the rank has no ready heads, and the other rank keeps its
@@ -608,11 +613,14 @@ A force cannot pass the grant credits, so these cycles are added to the bound:
   which its rank is at the not-ready limit, and 8 cycles at the end of each
   such stretch.
 
-A rank without credits keeps its force, and its credits are kept for the
-forced head, so the aged head takes the first credit that comes back. Its bank group offers nothing else meanwhile,
-which costs nothing, because the other heads of the group belong to the same
-rank. The aged heads of the other rank do not wait for it, because each rank
-has a force of its own (see Order of forcing).
+A rank without credits keeps its force, so its aged head takes the first
+credit that comes back while the head is offered. A credit that comes back
+while a moved force is on its way to the pick, or while the head's bank group
+waits for a pop, can go to another head of the rank. The forced head's bank
+group offers nothing else meanwhile, which costs nothing, because the other
+heads of the group belong to the same rank. The aged heads of the other rank
+do not wait for it, because each rank has a force of its own (see Order of
+forcing).
 
 For example, ``AGE.limit`` is 100, the other registers have their reset
 values, and rank 0 has six reads granted whose column commands the back end
@@ -631,8 +639,8 @@ that comes free goes to the aged head. The 8 cycles are the time to send the
 force again. With a not-ready limit of 0 there is no credit to wait for, so an
 aged head that is not ready keeps its force until it is ready, and the cycles
 in which it is not ready are added instead. These cycles also hold back the
-aged heads that come after it in the order, of either rank, because its rank
-still has credits, so they are added to their bound as well.
+aged heads of its own rank that come after it in the order, so they are added
+to their bound as well. The other rank's forced head is served meanwhile.
 
 When several heads are aged, the block forces one bank of each rank at a time
 and serves one forced head in a cycle, and each forced grant takes at most 12
@@ -684,12 +692,13 @@ may be taken in either order.
 
 Of the two forced heads, the one whose slot comes first in the order is served
 first. The other is served only in cycles in which the rank of the first has
-no grant credit at all, and neither is served while its own rank has none.
-Meanwhile the credits of its rank are kept for it, and no other head of its
-rank is granted. A rank at its not-ready limit still has credits, so a forced
-head that is not ready holds back the other rank's forced head until the block
-skips it (see below), or with a not-ready limit of 0 until it is ready. The
-bank group of a forced head that is not served offers only that head.
+no grant credit, or in which the first was offered in the cycle before as not
+ready with its rank at the not-ready limit. Neither is served while its own
+rank has no credit. While the second waits behind the first, the credits of
+its rank are kept for it, and no other head of its rank is granted. The bank
+group of a forced head that is not served offers only that head. A forced
+head that is named and then skipped as not ready (see below) costs the heads
+behind it less than a forced grant, and counts as one in the bound.
 
 The choice of each rank's forced bank is made again in every cycle from the
 order as it stands, and it is not held while the rank waits for a credit. When
@@ -974,12 +983,13 @@ behind a port is in reset, that port accepts no transfer.
        and acknowledged once. It may wait a few cycles inside for an access
        that the reset cut off.
    * - Accesses caught by the reset
-     - A request whose ``cfg_ack`` has not risen before the third
-       ``reg_clk`` edge after ``rst_n`` falls, or that waits while ``rst_n``
-       is low, completes after the reset ends, against the registers as they
-       are then. An access acknowledged in the first two edges counts as
-       done before the reset: a read returns the word it read, and a write
-       took effect and is then cleared by the reset. A pending write is applied after the
+     - A request whose ``cfg_ack`` has not risen by the time the reset
+       reaches the port's decision (the third ``reg_clk`` edge after
+       ``rst_n`` falls, or the fourth, see During reset), or that waits while
+       ``rst_n`` is low, completes after the reset ends, against the
+       registers as they are then. An access acknowledged before that counts
+       as done before the reset: a read returns the word it read, and a
+       write took effect and is then cleared by the reset. A pending write is applied after the
        reset, even if it had already taken effect before it. The block may
        perform such an access twice. This is harmless, because every register
        access is idempotent (reads have no side effect, and a repeated write

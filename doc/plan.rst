@@ -339,8 +339,10 @@ What does not depend on this cycle's candidates is registered a cycle ahead:
 a hold flag per parity for each group, the direction that wins when both
 directions have work, the credit availability of each rank, whose counts
 are updated from the grant register, and the rank whose force request goes
-first. Whether a rank's forced candidate may be served is therefore one gate
-on flops, which joins the force match at the gate that forms the forced term.
+first, and whether each rank's forced candidate was stalled in the cycle
+before. Whether a rank's forced candidate may be served is therefore a few
+gates on flops, which join the force match at the gate that forms the forced
+term.
 Run 2 in runs/ gives the placed slack.
 
 Window
@@ -396,13 +398,15 @@ aged heads of the other rank.
 The pick loop treats the candidate of a requested group and bank as forced
 and serves it first, but only while it qualifies. Its rank must have a free
 credit, and a not-ready head also needs its rank below the not-ready limit.
-Of the two ranks, the one that comes first is served first, and the other
-rank's request is served only in cycles in which the first rank has no free
-credit, so at most one candidate is forced in a cycle. While a rank's request
-waits behind the other rank's, its credits are closed to its other heads, so
-the first credit that comes back to it goes to its forced head. A requested candidate
-that is not served neither turns the window nor holds other groups back, and
-its own group offers nothing else until it is served.
+A rank's request can be served while the rank has a free credit and its
+forced candidate was not offered in the cycle before as not ready with the
+rank at its not-ready limit (registered from ``force_deferred``). Of two such
+ranks, the one that comes first is served, so at most one candidate is forced
+in a cycle. While a rank's request waits behind the other rank's, its credits
+are closed to its other heads, so the first credit that comes back to it goes
+to its forced head. A requested candidate that is not served neither turns
+the window nor holds other groups back, and its own group offers nothing else
+until it is served.
 
 The requests are chosen again in every cycle from the order as it stands, and
 nothing holds a rank's choice while the rank waits for a credit. A request
@@ -1438,10 +1442,13 @@ used by the pick at edge 12 + *b*, 6 + *b* cycles after the first. One grant
 every two cycles to one rank needs 6 + *b* to be at most twice the credits
 that its row hits can use. In a REFsb the grants to the refreshing banks are
 not ready, and up to the not-ready limit *N* of them hold credits for all of
-tRFCsb, so the row hits keep *D* - *N* of the rank depth *D*. We set *D* = 6,
-which is the most the back end's grant buffer takes per rank, and *N* = 1,
-which is the least that keeps the latency bound for a head that is not ready,
-and bound the back end's echo delay at *b* = 4. Then 6 + 4 = 2 (6 - 1), and the
+tRFCsb, so the row hits keep *D* - *N* of the rank depth *D*. Grants to the
+refreshing banks judged ready before the block saw the REFsb hold credits
+too, *h* of them, so the row hits keep *D* - *N* - *h* (Snipefish-MCS ports
+and registers, section Echo delay and column rate). We set *D* = 6, which is
+the most the back end's grant buffer takes per rank, and *N* = 1, which is the
+least that keeps the latency bound for a head that is not ready, and bound the
+back end's echo delay at *b* = 4. Then 6 + 4 = 2 (6 - 1), and with *h* = 0 the
 rate of one column every two cycles holds on a rank in REFsb as well. With
 *N* = 2 and the same back end the rate on that rank would fall to one column
 every 2.5 cycles.
@@ -1604,7 +1611,7 @@ not 32 or 64, and applies the pair rules at 32 and one slot per bank at 64.
 
 The workload run prints ``FIGURE column_interval_cycles`` (at most 2.0),
 ``FIGURE column_interval_refsb_cycles`` (at most 2.0, every column of a rank
-in REFsb with an echo delay of 4) and ``FIGURE empty_latency_cycles`` (at most
+in REFsb with an echo delay of 4, the refreshed banks carrying no row hits) and ``FIGURE empty_latency_cycles`` (at most
 9, the design gives 8). Project scripts add a scan shift simulation through
 each chain, a four-state simulation in which no control output is unknown
 after reset, and flat timing across both levels.

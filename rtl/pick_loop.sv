@@ -94,22 +94,30 @@ module pick_loop (
   assign not_ready_open = not_ready_available & ~not_ready_reserved;
 
   // Force of each rank
-  // The rank whose forced slot comes first in the order is served first, and the other rank's
-  // force only while that rank has no credit, so at most one candidate is forced. Both terms are
-  // flop outputs, which keeps them off the path from the force request to the grant register.
+  // A rank's force can be served while the rank has a credit and its forced candidate was not
+  // found stalled, not ready at the rank's not-ready limit, in the cycle before. Of two such
+  // ranks the one whose forced slot comes first is served, so at most one candidate is forced.
+  // Every term is a flop output, which keeps them off the path from the force request to the
+  // grant register.
+  logic [1:0] force_stalled;
+  logic [1:0] force_ready;
+  logic [1:0] rank_forced;
+
   for (genvar r = 0; r < 2; r++) begin : rank
-    assign force_open[r] = rank_available[r]
-                         & ((first_forced_rank == 1'(r)) | ~rank_available[1 - r]);
+    assign force_ready[r] = rank_available[r] & ~force_stalled[r];
+    assign force_open[r] = force_ready[r]
+                         & ((first_forced_rank == 1'(r)) | ~force_ready[1 - r]);
+    assign rank_forced[r] = force_valid[2 * r] | force_valid[2 * r + 1];
   end
 
   // Credits kept for a waiting force
   // A rank whose force waits behind the other rank's keeps its credits for its aged head, so the
-  // first credit that comes back to it is not taken by another of its heads.
+  // first credit that comes back to it is not taken by another of its heads. A stalled force
+  // keeps nothing, and the rank's ready heads go on.
   logic [1:0] credit_open;
 
   for (genvar r = 0; r < 2; r++) begin : reserve
-    assign credit_open[r] = rank_available[r]
-                          & ~((force_valid[2 * r] | force_valid[2 * r + 1]) & ~force_open[r]);
+    assign credit_open[r] = rank_available[r] & ~(rank_forced[r] & force_ready[r] & ~force_open[r]);
   end
 
   for (genvar g = 0; g < 16; g++) begin : qualify
@@ -218,8 +226,10 @@ module pick_loop (
       after_last <= '1;
       hold_one <= '0;
       hold_zero <= '0;
+      force_stalled <= '0;
     end else begin
       after_last <= after_picked;
+      force_stalled <= force_deferred;
       for (int g = 0; g < 16; g++) begin
         if (picked[g]) begin
           hold_one[g] <= cand_parity[g];

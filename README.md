@@ -33,7 +33,7 @@ built every level from synthesis in one checkout (runs/016_new_machine.rst).
 | clk setup at SS | 800 MHz, 0.63 V, 100 C | slice +21.6 ps (estimate), batch former +21.9 ps, top +23.5 ps; flat +21.6 ps (estimate) | met |
 | Hold at FF | met in func and shift | slice +5.5 ps (estimate), batch former +7.9 ps, top +10.6 ps, in func and shift; flat +9.2 ps (estimate) | met |
 | Scan shift | every chain | every chain of every level shifts on the final netlists (2, 2 and 11 chains) | met |
-| Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb of banks that carry no row hits (bench case `row_hits_during_refsb`) | met |
+| Throughput | one column access every 2 cycles | `column_interval_cycles` 2.000, and 2.000 on a rank in REFsb of banks that carry no row hits, one read to each arriving after its REFsb is issued (bench case `row_hits_during_refsb`) | met |
 | Latency into empty queues | at most 9 cycles | `empty_latency_cycles` 8 | met |
 | Cells | slice 21,000, batch former 20,000, top 9,000 (about 113,000) | 30,430, 8,702 and 8,236 in sign-off's synth_cells figure; 31,541, 10,051 and 9,807 placed | each level within its locked ceiling |
 | Utilization | 54% slices, 50% batch former, -2 to +8 points | 60.6% slice (final), 57.8% batch former (final) | met |
