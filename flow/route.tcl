@@ -14,11 +14,14 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 # overflowed by one track in 122 gcells, all vertical and all between 61 and 68 um, while M4 and
 # M6 were 30% and 3% used (run 4). With M5 at 15%, the netlist of the pointer change overflowed
 # by one track in 21 gcells, 13 on M3 and 8 on M5, all between 123.7 and 125.4 um, where the
-# upper slices' candidate buses turn south (run 5). Both vertical layers keep 15% of their
-# capacity back instead of 25%.
+# upper slices' candidate buses turn south (run 5). The netlist of the per-rank force is 2.4%
+# smaller, so the outline came one grid step narrower (20.304 um against 20.736 um), and at 15%
+# global routing overflowed by up to three tracks in gcells of 23, on M3 and M5 between 90 and
+# 100 um, across the whole width (run 17). The demand there comes from the slices' buses, not from
+# the outline's area, so both vertical layers keep 5% of their capacity back.
 if {$level eq "batch_former"} {
-  set_global_routing_layer_adjustment M3 0.15
-  set_global_routing_layer_adjustment M5 0.15
+  set_global_routing_layer_adjustment M3 0.05
+  set_global_routing_layer_adjustment M5 0.05
 }
 
 # Clock nets at the top
