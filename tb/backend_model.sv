@@ -54,6 +54,15 @@ module backend_model
     logic [1:0]   bank;
   } maintenance_t;
 
+  // A command that the bench asks for in a given cycle at the pins
+  typedef struct {
+    longint      at;
+    logic [3:0]  code;
+    logic [1:0]  phase;
+    logic [5:0]  bank;
+    logic [17:0] row;
+  } scripted_t;
+
   // Test controls
   int unsigned rank_depth;
   bit          hold_commands;
@@ -85,6 +94,7 @@ module backend_model
 
   held_grant_t  held [$];
   maintenance_t maintenance [$];
+  scripted_t    scripted [$];
 
   // DRAM state
   bit          open_bank [64];
@@ -131,7 +141,7 @@ module backend_model
   endfunction
 
   function automatic bit idle();
-    return held.size() == 0 && maintenance.size() == 0;
+    return held.size() == 0 && maintenance.size() == 0 && scripted.size() == 0;
   endfunction
 
   function automatic void request(maintenance_kind_t kind, logic rank, logic [1:0] bank);
@@ -140,6 +150,23 @@ module backend_model
     item.rank = rank;
     item.bank = bank;
     maintenance.push_back(item);
+  endfunction
+
+  // The command goes out in that cycle ahead of all others and whatever the model's own timing
+  // says. A column command serves the oldest held grant of its bank and direction, which it
+  // takes even while commands are held.
+  function automatic void issue_at(longint at, logic [3:0] code, logic [1:0] phase, int b, logic [17:0] row = '0);
+    scripted_t item;
+    int i;
+    item.at = at;
+    item.code = code;
+    item.phase = phase;
+    item.bank = 6'(b);
+    item.row = row;
+    i = scripted.size();
+    while (i > 0 && scripted[i - 1].at > at)
+      i--;
+    scripted.insert(i, item);
   endfunction
 
   // Mean cycles between measured columns, leaving out the ramp at each end
@@ -483,6 +510,51 @@ module backend_model
     return 1;
   endfunction
 
+  function automatic logic [31:0] play_scripted();
+    scripted_t item;
+    longint t;
+    int b;
+    int found;
+    logic direction;
+    item = scripted.pop_front();
+    t = 4 * cycle + longint'(item.phase);
+    b = item.bank;
+    case (item.code)
+      ACT:
+        activate(b, item.row, t);
+      RD, RDA, WR, WRA: begin
+        direction = item.code == WR || item.code == WRA;
+        found = -1;
+        foreach (held[i])
+          if (found < 0 && int'(held[i].bank) == b && held[i].direction == direction)
+            found = i;
+        if (found < 0)
+          report($sformatf("column command %0d asked for at bank %0d, which has no held grant of its direction",
+                           item.code, b));
+        else begin
+          column(b, direction, item.code == RDA || item.code == WRA, t);
+          column_echoed[held[found].tag] = cycle + 1;
+          last_column_cycle = cycle + 1;
+          held.delete(found);
+        end
+      end
+      PRE:
+        precharge(b, t);
+      PREAB, PRESB:
+        for (int k = 32 * (b >> 5); k < 32 * (b >> 5) + 32; k++)
+          if (item.code == PREAB || (k & 3) == (b & 3))
+            precharge(k, t);
+      REFAB, REFSB:
+        for (int k = 32 * (b >> 5); k < 32 * (b >> 5) + 32; k++)
+          if (item.code == REFAB || (k & 3) == (b & 3)) begin
+            open_bank[k] = 0;
+            activate_ok[k] = latest(activate_ok[k], t + (item.code == REFAB ? T_RFC : T_RFCSB));
+          end
+      default: ;
+    endcase
+    return echo(item.code, t, b, item.row);
+  endfunction
+
   function automatic logic [31:0] idle_record();
     if (!idle_noise)
       return '0;
@@ -501,6 +573,7 @@ module backend_model
     if (!rst_n) begin
       held.delete();
       maintenance.delete();
+      scripted.delete();
       column_echoed.delete();
       accepting = 0;
       reset_duties_done <= 0;
@@ -540,8 +613,16 @@ module backend_model
         held.push_back(item);
       end
 
+      // Commands asked for by the bench first
+      while (scripted.size() != 0 && scripted[0].at <= cycle) begin
+        report($sformatf("command asked for in cycle %0d came too late", scripted[0].at));
+        void'(scripted.pop_front());
+      end
+      if (scripted.size() != 0 && scripted[0].at == cycle + 1)
+        echo_data <= play_scripted();
+
       // With an echo delay asked for, due columns go before precharges, refreshes and activates
-      if (echo_delay != 0 && try_grant(maintenance_scope(), record, 1'b1))
+      else if (echo_delay != 0 && try_grant(maintenance_scope(), record, 1'b1))
         echo_data <= record;
       else if (try_maintenance(record, blocked))
         echo_data <= record;

@@ -75,6 +75,7 @@ module scoreboard
   int unsigned hits_judged;
   int unsigned readiness_judged;
   bit          ready_only;
+  int unsigned not_ready_limit;
   timings_t    timing_shortest;
   timings_t    timing_longest;
 
@@ -87,7 +88,9 @@ module scoreboard
   deadline_t   activate_deadline [64];
   deadline_t   precharge_deadline [64];
   deadline_t   column_deadline [64];
+  deadline_t   refresh_deadline [64];
   deadline_t   read_deadline [16];
+  longint      activated_at [64];
   longint      touched [64];
   longint      rank_written [2];
 
@@ -98,6 +101,24 @@ module scoreboard
   int unsigned rank_grants [2];
   int unsigned rank_columns [2];
   longint      recent_columns [2][$];
+
+  // Grants made inside a refresh, as the block must count them against the not-ready limit. A
+  // bank's window opens once the block can see the REFab or REFsb and closes when its timer runs
+  // out. Each column echo takes one off a bank with a nonzero count, judged 3 cycles after the
+  // echo, and frees the rank 6 cycles after it.
+  typedef struct {
+    longint      at;
+    int          bank;
+  } column_echo_t;
+
+  longint       refresh_from [64];
+  longint       refresh_until [64];
+  int unsigned  refresh_count [64];
+  int unsigned  refresh_outstanding [2];
+  longint       refresh_drops [2][$];
+  column_echo_t refresh_columns [$];
+  int unsigned  refresh_grants;
+  int unsigned  refresh_peak;
 
   // Cycles in which each bank's oldest entry changed, the latest last, and the spans in which each
   // bank held an aged head that has since been granted
@@ -165,6 +186,9 @@ module scoreboard
     hits_judged = 0;
     readiness_judged = 0;
     ready_only = 0;
+    not_ready_limit = 1;
+    refresh_grants = 0;
+    refresh_peak = 0;
     timing_shortest = timing_fields(32'h6718_3434, 32'h0042_5A9A, 32'h01A0_03B0);
     timing_longest = timing_shortest;
     granted_now = 0;
@@ -189,8 +213,17 @@ module scoreboard
       activate_deadline[b] = expired;
       precharge_deadline[b] = expired;
       column_deadline[b] = expired;
+      refresh_deadline[b] = expired;
+      activated_at[b] = LONG_AGO;
       touched[b] = LONG_AGO;
+      refresh_from[b] = LONG_AGO;
+      refresh_until[b] = LONG_AGO;
+      refresh_count[b] = 0;
     end
+    refresh_outstanding = '{0, 0};
+    refresh_drops[0].delete();
+    refresh_drops[1].delete();
+    refresh_columns.delete();
     foreach (read_deadline[i])
       read_deadline[i] = expired;
     rank_written = '{LONG_AGO, LONG_AGO};
@@ -232,10 +265,40 @@ module scoreboard
   endfunction
 
   function automatic void column_done(int b);
+    column_echo_t echo;
     if (in_flight[b] > 0)
       in_flight[b]--;
     touched[b] = cycle;
     note_column(b >> 5);
+    echo.at = cycle;
+    echo.bank = b;
+    refresh_columns.push_back(echo);
+  endfunction
+
+  // Grants inside a refresh counted against the not-ready limit up to a cycle
+  function automatic int unsigned refresh_counted(int rank, longint upto);
+    int unsigned n;
+    n = refresh_outstanding[rank];
+    foreach (refresh_drops[rank][i])
+      if (refresh_drops[rank][i] > upto)
+        n++;
+    return n;
+  endfunction
+
+  function automatic void lower_refresh_counts();
+    int b;
+    while (refresh_columns.size() != 0 && refresh_columns[0].at <= cycle - 3) begin
+      b = refresh_columns[0].bank;
+      if (refresh_count[b] > 0) begin
+        refresh_count[b]--;
+        refresh_outstanding[b >> 5]--;
+        refresh_drops[b >> 5].push_back(refresh_columns[0].at);
+      end
+      void'(refresh_columns.pop_front());
+    end
+    for (int r = 0; r < 2; r++)
+      while (refresh_drops[r].size() != 0 && refresh_drops[r][0] <= cycle - CREDIT_RETURN)
+        void'(refresh_drops[r].pop_front());
   endfunction
 
   // A write delays reads in its own bank group by one time and in the rest of its rank by the other
@@ -243,6 +306,24 @@ module scoreboard
     for (int g = 0; g < 8; g++)
       read_deadline[rank * 8 + g] = later(read_deadline[rank * 8 + g], at, g == group ? WRITE_READ_SAME : WRITE_READ_OTHER);
     rank_written[rank] = cycle;
+  endfunction
+
+  // An auto-precharge starts at the later of tRAS after the ACT and the column's own time, then tRP
+  function automatic void auto_precharge(int b, longint at, int timing);
+    open_bank[b] = 0;
+    touched[b] = cycle;
+    activate_deadline[b].first = latest(activate_deadline[b].first, latest(activated_at[b] + timing_shortest[RAS],
+                                        at + timing_shortest[timing]) + timing_shortest[RP]);
+    activate_deadline[b].last = latest(activate_deadline[b].last, latest(activated_at[b] + timing_longest[RAS],
+                                       at + timing_longest[timing]) + timing_longest[RP]);
+  endfunction
+
+  function automatic void start_refresh(int b, longint at, int timing);
+    close_bank(b, at, timing);
+    refresh_deadline[b] = later(refresh_deadline[b], at, timing);
+    if (refresh_until[b] <= cycle + ECHO_HORIZON)
+      refresh_from[b] = cycle + ECHO_HORIZON;
+    refresh_until[b] = latest(refresh_until[b], (at + timing_shortest[timing]) >>> 2);
   endfunction
 
   function automatic void take_echo(logic [31:0] record);
@@ -258,6 +339,7 @@ module scoreboard
         open_row[b] = record[29:12];
         column_deadline[b] = later(column_deadline[b], at, RCD);
         precharge_deadline[b] = later(precharge_deadline[b], at, RAS);
+        activated_at[b] = at;
         touched[b] = cycle;
       end
       RD: begin
@@ -265,8 +347,7 @@ module scoreboard
         column_done(b);
       end
       RDA: begin
-        close_bank(b, at, RTP);
-        activate_deadline[b] = later(activate_deadline[b], at, RTP, RP);
+        auto_precharge(b, at, RTP);
         column_done(b);
       end
       WR: begin
@@ -275,19 +356,24 @@ module scoreboard
         column_done(b);
       end
       WRA: begin
-        close_bank(b, at, WRITE_PRECHARGE);
-        activate_deadline[b] = later(activate_deadline[b], at, WRITE_PRECHARGE, RP);
+        auto_precharge(b, at, WRITE_PRECHARGE);
         start_write_to_read(rank, int'(record[9:7]), at);
         column_done(b);
       end
       PRE:
         close_bank(b, at, RP);
-      PREAB, REFAB:
+      PREAB:
         for (int k = 32 * rank; k < 32 * rank + 32; k++)
-          close_bank(k, at, record[3:0] == PREAB ? RP : RFC);
-      PRESB, REFSB:
+          close_bank(k, at, RP);
+      REFAB:
+        for (int k = 32 * rank; k < 32 * rank + 32; k++)
+          start_refresh(k, at, RFC);
+      PRESB:
         for (int k = 32 * rank + int'(record[11:10]); k < 32 * rank + 32; k += 4)
-          close_bank(k, at, record[3:0] == PRESB ? RP : RFCSB);
+          close_bank(k, at, RP);
+      REFSB:
+        for (int k = 32 * rank + int'(record[11:10]); k < 32 * rank + 32; k += 4)
+          start_refresh(k, at, RFCSB);
       default: ;
     endcase
   endfunction
@@ -318,6 +404,9 @@ module scoreboard
       row_hit = 0;
       ready = run_out(expected_valid ? precharge_deadline[b] : activate_deadline[b]);
     end
+
+    // A bank in tRFC or tRFCsb is not ready whatever grant is in flight
+    ready = both(ready, run_out(refresh_deadline[b]));
   endfunction
 
   function automatic void clear_queues();
@@ -559,6 +648,26 @@ module scoreboard
     end
   endfunction
 
+  // A grant inside a refresh is not ready, so it needs its rank's count below the not-ready limit
+  function automatic void check_refresh_grant(logic [53:0] grant);
+    int b;
+    int rank;
+    int unsigned counted;
+    b = int'(grant_bank(grant));
+    rank = b >> 5;
+    if (cycle < refresh_from[b] || cycle >= refresh_until[b])
+      return;
+    counted = refresh_counted(rank, cycle - CREDIT_RETURN);
+    refresh_grants++;
+    if (counted >= not_ready_limit)
+      report($sformatf("tag %h granted to bank %0d %0d cycles before its refresh ends, not ready, with a count of %0d for rank %0d from grants inside a refresh and a not-ready limit of %0d",
+                       grant_tag(grant), b, refresh_until[b] - cycle, counted, rank, not_ready_limit));
+    if (counted + 1 > refresh_peak)
+      refresh_peak = counted + 1;
+    refresh_count[b]++;
+    refresh_outstanding[rank]++;
+  endfunction
+
   function automatic void check_grant(logic [53:0] grant);
     logic [15:0] tag;
     expectation_t expectation;
@@ -615,6 +724,7 @@ module scoreboard
       if (ready == 0)
         report($sformatf("tag %h granted before its bank was ready, with a not-ready limit of 0", tag));
     end
+    check_refresh_grant(grant);
     in_flight[grant_bank(grant)]++;
     granted_row[grant_bank(grant)] = grant_row(grant);
     granted_hint[grant_bank(grant)] = grant_hint(grant);
@@ -781,6 +891,7 @@ module scoreboard
         note_departure();
       if (accepting || credit_return)
         take_echo(echo_data);
+      lower_refresh_counts();
       if (desc_valid && (accepting || credit_return))
         take_descriptor(desc_data);
       if (credit_return)

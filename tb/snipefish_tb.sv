@@ -14,6 +14,8 @@ module snipefish_tb;
   localparam logic [15:0] DIRECTED_TAG = 16'hC000;
   localparam logic [31:0] AGE_DEFAULT = 32'd256;
   localparam int AGE_MARGIN = 16;
+  localparam int AGED_HEADS_MARGIN = 772;
+  localparam int TIMER_HORIZON = 11;
   localparam int CREDIT_RETURN = 6;
   localparam int EMPTY_LATENCY = 8;
   localparam int FORCE_RESEND = 8;
@@ -253,10 +255,12 @@ module snipefish_tb;
 
   // Directed traffic, built here where the bench steps the back end between descriptors
   // The age flags are {forced only, age checked}
-  task automatic send(logic direction, int slot, logic [17:0] row, logic hint = 1'b0, logic [1:0] age_flags = 2'b00);
+  task automatic send(logic direction, int slot, logic [17:0] row, logic hint = 1'b0, logic [1:0] age_flags = 2'b00,
+                      int column = -1);
     logic [55:0] desc;
     bit sent;
-    desc = make_descriptor(direction, next_tag, hint, 1'(slot >> 5), 3'(slot >> 2), 2'(slot), row, 11'(16 * (next_tag % 64)));
+    desc = make_descriptor(direction, next_tag, hint, 1'(slot >> 5), 3'(slot >> 2), 2'(slot), row,
+                           column < 0 ? 11'(16 * (next_tag % 64)) : 11'(column));
     next_tag++;
     board.expect_grant(desc, {age_flags, 1'b0, expected_grant(desc, masks)});
     driver.send(desc, sent);
@@ -498,6 +502,7 @@ module snipefish_tb;
       masks[i] = default_masks[i];
     intake_stopped = 0;
     not_ready_limit = reset_value[CREDIT][11:8];
+    board.not_ready_limit = not_ready_limit;
     backend.rank_depth = RANK_DEPTH_MAX;
     board.age_limit = AGE_DEFAULT;
     board.ready_only = 0;
@@ -536,6 +541,7 @@ module snipefish_tb;
         backend.rank_depth = shadow[CREDIT][3:0];
         not_ready_limit = shadow[CREDIT][11:8];
         board.ready_only = not_ready_limit == 0;
+        board.not_ready_limit = not_ready_limit;
       end
       TIMING0, TIMING1, TIMING2: begin
         board.timing_shortest = timing_fields(shadow[TIMING0], shadow[TIMING1], shadow[TIMING2]);
@@ -596,6 +602,8 @@ module snipefish_tb;
     if (address == CREDIT && credit_allowed(data)) begin
       if (data[3:0] > backend.rank_depth)
         backend.rank_depth = data[3:0];
+      if (data[11:8] > board.not_ready_limit)
+        board.not_ready_limit = data[11:8];
       not_ready_limit = 0;
       board.ready_only = 0;
     end
@@ -1429,6 +1437,104 @@ module snipefish_tb;
     forced_pointer_group_loses_one_slot();
   endtask
 
+  // With a not-ready limit of 0, a read of a closed bank is granted and held without its column.
+  // The back end then closes the bank's rank (PREab) or bank (PREsb) 13 cycles after that read was
+  // sent and refreshes it 20 cycles later, and 12 cycles after the refresh a read of another row of
+  // the bank arrives. That read is not ready until the refresh has run out, grant in flight or not,
+  // and then it is due within the 11 cycles that the block may take to see the timer run out. The
+  // same sequence without the held grant is the control.
+  task automatic refresh_with_grant_in_flight(string name, bit same_bank);
+    int slot;
+    int timing;
+    logic [15:0] held;
+    logic [15:0] waiting;
+    longint start;
+    longint refresh_end;
+    longint granted;
+    string refresh;
+    string variant_name;
+    begin_case(name);
+    next_tag = DIRECTED_TAG;
+    refresh = same_bank ? "REFsb" : "REFab";
+    slot = same_bank ? 13 : 54;
+    timing = same_bank ? RFCSB : RFC;
+    reg_write(CREDIT, 32'h0006);
+    for (int variant = 0; variant < 2; variant++) begin
+      variant_name = variant == 0 ? "grant in flight" : "control";
+      await_maintenance(PRECHARGE_ALL, 1'(slot >> 5), 2'd0);
+      wait_cycles(24);
+      backend.hold_commands = 1;
+      start_collecting();
+      held = next_tag;
+      if (variant == 0) begin
+        send(1'b0, slot, 18'h111);
+        start = sent_cycle();
+      end
+      else
+        start = cycle;
+      backend.issue_at(start + 13, same_bank ? PRESB : PREAB, 2'd0, slot);
+      backend.issue_at(start + 33, same_bank ? REFSB : REFAB, 2'd0, slot);
+      refresh_end = (4 * (start + 33) + longint'(board.timing_shortest[timing])) >>> 2;
+      while (cycle < start + 45)
+        next_cycle();
+      waiting = next_tag;
+      send(1'b0, slot, 18'h222, 1'b0, 2'b00, 11'h040);
+      if (sent_cycle() != start + 45)
+        report($sformatf("second read sent in cycle %0d, not 45", sent_cycle() - start));
+      while (cycle <= refresh_end + TIMER_HORIZON && granted_at(waiting) < 0)
+        next_cycle();
+      granted = granted_at(waiting);
+      if (variant == 0 && granted_at(held) != start + EMPTY_LATENCY)
+        report($sformatf("held read granted in cycle %0d, not %0d", granted_at(held) - start, EMPTY_LATENCY));
+      $display("%s, %s: read sent in cycle 45 granted in cycle %0d, %0d cycles after the %s, which ends in cycle %0d",
+               refresh, variant_name, granted - start, granted - start - 33, refresh, refresh_end - start);
+      if (granted < 0)
+        report($sformatf("%s, %s: read of bank %0d not granted within %0d cycles of the refresh ending, with a not-ready limit of 0",
+                         refresh, variant_name, slot, TIMER_HORIZON));
+      else if (granted < refresh_end)
+        report($sformatf("%s, %s: read of bank %0d granted in cycle %0d, %0d cycles after the %s and before it ends in cycle %0d, with a not-ready limit of 0",
+                         refresh, variant_name, slot, granted - start, granted - start - 33, refresh, refresh_end - start));
+      backend.hold_commands = 0;
+      drain();
+      collecting = 0;
+    end
+    reg_write(CREDIT, reset_value[CREDIT]);
+    end_case();
+  endtask
+
+  // Row hits over the 16 banks of bank groups 0 to 3 of rank 0 while the back end closes bank k of
+  // every group with PREsb and refreshes it with REFsb. Row hits to bank k of groups 0 and 1 are
+  // sent just before the back end asks for the refresh, so they are granted as ready before the
+  // block sees the PREsb, and the back end holds them through tRFCsb. The row hits to bank k that
+  // follow match a row in flight but are not ready, and the scoreboard holds the grants inside the
+  // refresh to the not-ready limit of 1.
+  task automatic row_hits_beside_refsb_in_flight();
+    int unsigned grants;
+    int slot;
+    begin_case("refsb_grants_held_to_not_ready_limit");
+    next_tag = DIRECTED_TAG;
+    for (int n = 0; n < 16; n++)
+      send(1'b0, n, 18'(8800 + n));
+    drain();
+    grants = board.refresh_grants;
+    board.refresh_peak = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int group = 0; group < 2; group++)
+        send(1'b0, 4 * group + k, 18'(8800 + 4 * group + k));
+      backend.request(REFRESH_SAME_BANK, 1'b0, 2'(k));
+      for (int n = 0; n < 96; n++) begin
+        slot = 4 * (n % 4) + (n / 4 + k + 1) % 4;
+        send(1'b0, slot, 18'(8800 + slot));
+      end
+      drain();
+    end
+    $display("%0d grants inside a REFsb, at most %0d of them counted at once, not-ready limit %0d",
+             board.refresh_grants - grants, board.refresh_peak, board.not_ready_limit);
+    if (board.refresh_grants == grants)
+      report("no grant inside a REFsb, so the not-ready limit was not checked");
+    end_case();
+  endtask
+
   task automatic run_refresh();
     int unsigned rows;
     int unsigned columns;
@@ -1510,9 +1616,89 @@ module snipefish_tb;
     drain();
     end_case();
 
+    refresh_with_grant_in_flight("refab_not_ready_with_grant_in_flight", 1'b0);
+    refresh_with_grant_in_flight("refsb_not_ready_with_grant_in_flight", 1'b1);
+    row_hits_beside_refsb_in_flight();
+
     // Row hits to a rank in REFsb, from the workload's streams
     load_cases("workload");
     row_hits_during_refsb();
+  endtask
+
+  // Six reads of rank 0 take its grant credits and the back end holds them. Reads of rank 0 to bank
+  // groups 6 and 7 then hold the read window without a credit, and a write of rank 1 arrives 10
+  // cycles later. All three age, and the write, whose rank has its credits, is due by the age
+  // limit plus 772 cycles. Only a force can serve it. A row hit of rank 0 arrives 40 cycles before
+  // the back end lets one column of rank 0 go, and the credit that comes back goes to an aged read.
+  task automatic aged_write_beside_rank_without_credits();
+    logic [15:0] aged [2];
+    logic [15:0] write;
+    logic [15:0] hit;
+    logic [15:0] next_of_rank;
+    longint start;
+    longint bound;
+    longint released;
+    int waited;
+    begin_case("aged_write_beside_rank_without_credits");
+    next_tag = DIRECTED_TAG;
+    reg_write(AGE, 100);
+    backend.hold_commands = 1;
+    start_collecting();
+    for (int group = 0; group < 6; group++)
+      send(1'b0, 4 * group, 18'(9000 + group));
+    await_grants(100);
+    if (backend.held_in_rank(0) != RANK_DEPTH_MAX)
+      report($sformatf("%0d grants of rank 0 held, not %0d", backend.held_in_rank(0), RANK_DEPTH_MAX));
+    wait_cycles(8);
+
+    aged[0] = next_tag;
+    send(1'b0, 4 * 6 + 1, 18'd9006, 1'b0, 2'b01);
+    start = sent_cycle();
+    aged[1] = next_tag;
+    send(1'b0, 4 * 7 + 1, 18'd9007, 1'b0, 2'b01);
+    while (cycle < start + 10)
+      next_cycle();
+    write = next_tag;
+    send(1'b1, 32 + 4 * 2 + 3, 18'd9100);
+    if (sent_cycle() != start + 10)
+      report($sformatf("write sent in cycle %0d, not 10", sent_cycle() - start));
+    bound = start + 10 + board.age_limit + AGED_HEADS_MARGIN;
+    while (cycle < start + 1060)
+      next_cycle();
+    hit = next_tag;
+    send(1'b0, 0, 18'd9000);
+    while (cycle < start + 1100)
+      next_cycle();
+
+    released = cycle;
+    release_rank_column(0);
+    next_of_rank = '0;
+    waited = 0;
+    while (next_of_rank == '0 && waited < 60) begin
+      foreach (collected[i])
+        if (next_of_rank == '0 && collected_at[i] >= released && !collected[i][51])
+          next_of_rank = grant_tag(collected[i]);
+      next_cycle();
+      waited++;
+    end
+    if (next_of_rank != aged[0] && next_of_rank != aged[1])
+      report($sformatf("first credit of rank 0 back went to tag %h, not to one of its aged reads %h and %h", next_of_rank,
+                       aged[0], aged[1]));
+    backend.hold_commands = 0;
+    drain();
+    collecting = 0;
+
+    $display("write of rank 1 sent in cycle 10 granted in cycle %0d, bound %0d; aged reads of rank 0 granted in cycles %0d and %0d, rank 0's first credit back in cycle %0d",
+             granted_at(write) - start, bound - start, granted_at(aged[0]) - start, granted_at(aged[1]) - start,
+             granted_at(next_of_rank) - start);
+    if (granted_at(write) < 0 || granted_at(write) > bound)
+      report($sformatf("write of rank 1 granted in cycle %0d, %0d cycles after it became a head, beyond the age limit %0d plus %0d, while its rank had every credit",
+                       granted_at(write) - start, granted_at(write) - start - 10, board.age_limit, AGED_HEADS_MARGIN));
+    else if (granted_at(write) < start + 10 + board.age_limit)
+      report($sformatf("write of rank 1 granted %0d cycles after it became a head, before its age limit, while reads held the window",
+                       granted_at(write) - start - 10));
+    reg_write(AGE, AGE_DEFAULT);
+    end_case();
   endtask
 
   task automatic run_starve();
@@ -1569,6 +1755,7 @@ module snipefish_tb;
     end_case();
 
     reg_write(AGE, AGE_DEFAULT);
+    aged_write_beside_rank_without_credits();
     force_order_in_every_bank();
     aged_head_at_not_ready_limit();
     aged_heads_deferred_in_every_bank();
@@ -3085,6 +3272,73 @@ module snipefish_tb;
     end_case();
   endtask
 
+  // The bank is opened by an ACT and closed by a hinted column 8 DRAM clocks later in cycle e, with
+  // tRCD and tRTP of 8, tRAS of 255 and tRP of 52. The auto-precharge waits for tRAS, so an access
+  // to another row of the bank that arrives in cycle e + 2 is not ready until 307 DRAM clocks after
+  // the ACT, rounded down to the cycle that holds that DRAM clock. With a not-ready limit of 0 it
+  // may not be granted before then, and it is due within the 11 cycles that the block may take to
+  // see the timer run out. Reads with RDA in phase 1, and writes with WRA in phase 0.
+  task automatic auto_precharge_waits_for_tras();
+    int slot;
+    logic [1:0] phase;
+    logic direction;
+    logic [15:0] first;
+    logic [15:0] second;
+    longint activated;
+    longint closed;
+    longint opening;
+    longint sent_at;
+    longint granted;
+    string column;
+    string access;
+    begin_case("auto_precharge_waits_for_tras");
+    next_tag = DIRECTED_TAG;
+    reg_write(TIMING0, 32'hFF08_3408);
+    reg_write(CREDIT, 32'h0006);
+    for (int form = 0; form < 2; form++) begin
+      direction = 1'(form);
+      column = form == 0 ? "RDA" : "WRA";
+      access = form == 0 ? "read" : "write";
+      slot = form == 0 ? 4 * 5 + 2 : 32 + 4 * 3 + 1;
+      phase = form == 0 ? 2'd1 : 2'd0;
+      await_maintenance(PRECHARGE_SAME_BANK, 1'(slot >> 5), 2'(slot));
+      wait_cycles(24);
+      backend.hold_commands = 1;
+      start_collecting();
+      first = next_tag;
+      send(direction, slot, 18'(8900 + slot), 1'b1);
+      await_grants(80);
+      activated = cycle + 2;
+      backend.issue_at(activated, ACT, phase, slot, 18'(8900 + slot));
+      backend.issue_at(activated + 2, direction ? WRA : RDA, phase, slot);
+      closed = latest(4 * activated + phase + board.timing_shortest[RAS],
+                      4 * (activated + 2) + phase + board.timing_shortest[direction ? WRITE_PRECHARGE : RTP]);
+      opening = (closed + board.timing_shortest[RP]) >>> 2;
+      while (cycle < activated + 4)
+        next_cycle();
+      second = next_tag;
+      send(direction, slot, 18'(8950 + slot));
+      sent_at = sent_cycle();
+      while (cycle <= opening + TIMER_HORIZON && granted_at(second) < 0)
+        next_cycle();
+      granted = granted_at(second);
+      $display("%s in cycle e, phase %0d: %s of another row sent in cycle e + %0d granted in cycle e + %0d, the bank can be opened from cycle e + %0d",
+               column, phase, access, sent_at - activated - 2, granted - activated - 2, opening - activated - 2);
+      if (granted < 0)
+        report($sformatf("%s of another row not granted within %0d cycles of the bank's tRP ending after %s, with a not-ready limit of 0",
+                         access, TIMER_HORIZON, column));
+      else if (granted < opening)
+        report($sformatf("%s of another row granted in cycle e + %0d after %s in cycle e, before the bank can be opened in cycle e + %0d (tRAS from the ACT, then tRP), with a not-ready limit of 0",
+                         access, granted - activated - 2, column, opening - activated - 2));
+      backend.hold_commands = 0;
+      drain();
+      collecting = 0;
+    end
+    reg_write(TIMING0, reset_value[TIMING0]);
+    reg_write(CREDIT, reset_value[CREDIT]);
+    end_case();
+  endtask
+
   task automatic run_banks();
     next_tag = DIRECTED_TAG;
     flags_in_every_bank();
@@ -3093,6 +3347,7 @@ module snipefish_tb;
     ready_echo_lowers_not_ready_count();
     not_ready_limit_grants_that_many();
     precharge_phase_sets_readiness();
+    auto_precharge_waits_for_tras();
   endtask
 
   // Run
