@@ -397,8 +397,8 @@ module scoreboard
       column_allowed = run_out(column_deadline[b]);
       if (!grant_direction(grant))
         column_allowed = both(column_allowed, run_out(read_deadline[b >> 2]));
-      row_hit = column_allowed;
-      ready = column_allowed;
+      row_hit = both(column_allowed, run_out(refresh_deadline[b]));
+      ready = row_hit;
     end
     else begin
       row_hit = 0;
@@ -407,6 +407,25 @@ module scoreboard
 
     // A bank in tRFC or tRFCsb is not ready whatever grant is in flight
     ready = both(ready, run_out(refresh_deadline[b]));
+  endfunction
+
+  // 1 when the rank has a grant credit for a grant on the pins now
+  function automatic bit has_credit(int rank);
+    return rank_grants[rank] - columns_by(rank, cycle - CREDIT_RETURN) < rank_depth;
+  endfunction
+
+  // 1 when every aged head of the rank that only a force can serve is judged ready now
+  function automatic bit aged_heads_ready(int rank, longint chosen);
+    int row_hit;
+    int ready;
+    foreach (pending[i])
+      if (pending[i].forced_only && is_head(i) && int'(pending[i].queue[6]) == rank
+          && chosen - head_start(pending[i]) >= age_limit + AGE_MARGIN) begin
+        judge(expected[pending[i].tag][53:0], row_hit, ready);
+        if (ready != 1)
+          return 0;
+      end
+    return 1;
   endfunction
 
   function automatic void clear_queues();
@@ -607,13 +626,17 @@ module scoreboard
   // unless the upper one is owed. Only heads that no one but a force can serve are compared. The
   // block chose the forced head at most 12 cycles before its grant, so a head that had passed the
   // single-head bound by then was aged, and the forced slot counts up to then. Changes closer than
-  // 4 cycles may go either way.
+  // 4 cycles may go either way. Each rank has its own force, and the later one in the order may
+  // go first while the rank of the earlier one has no credit, or while that forced head is not
+  // ready at its rank's not-ready limit. A pair of ranks is compared only when the earlier rank
+  // has a credit and every aged head of it is judged ready.
   function automatic void check_force_order(int found);
     int b;
     int other;
     longint chosen;
     slot_state_t forced_slot;
     slot_state_t other_slot;
+    string ranks;
     b = int'(pending[found].queue >> 1);
     if (age_width != 32 && age_width != 64) begin
       report($sformatf("force order not checked: AGE_WIDTH %0d is not 32 or 64", age_width));
@@ -641,10 +664,13 @@ module scoreboard
       other_slot = slot_state(slot_of(other), cycle);
       if (!forced_slot.settled || !other_slot.settled)
         continue;
+      if (other >> 5 != b >> 5 && (!has_credit(other >> 5) || !aged_heads_ready(other >> 5, chosen)))
+        continue;
       order_checks++;
+      ranks = other >> 5 == b >> 5 ? "" : ", and its rank had a credit";
       if (other_slot.place + AGE_ORDER_MARGIN <= forced_slot.place)
-        report($sformatf("tag %h of bank %0d forced before the aged tag %h of bank %0d, whose slot is %0d cycles ahead in the order",
-                         pending[found].tag, b, pending[i].tag, other, forced_slot.place - other_slot.place));
+        report($sformatf("tag %h of bank %0d forced before the aged tag %h of bank %0d, whose slot is %0d cycles ahead in the order%s",
+                         pending[found].tag, b, pending[i].tag, other, forced_slot.place - other_slot.place, ranks));
     end
   endfunction
 

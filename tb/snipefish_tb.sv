@@ -16,6 +16,9 @@ module snipefish_tb;
   localparam int AGE_MARGIN = 16;
   localparam int AGED_HEADS_MARGIN = 772;
   localparam int TIMER_HORIZON = 11;
+  // Every pair of the 32 aged heads of one rank, in both ranks. The round gives a credit only to
+  // the rank that is next, so pairs across the ranks are not ordered there.
+  localparam int ORDER_PAIRS_IN_RANKS = 2 * 32 * 31 / 2;
   localparam int CREDIT_RETURN = 6;
   localparam int EMPTY_LATENCY = 8;
   localparam int FORCE_RESEND = 8;
@@ -1507,10 +1510,14 @@ module snipefish_tb;
   // sent just before the back end asks for the refresh, so they are granted as ready before the
   // block sees the PREsb, and the back end holds them through tRFCsb. The row hits to bank k that
   // follow match a row in flight but are not ready, and the scoreboard holds the grants inside the
-  // refresh to the not-ready limit of 1.
+  // refresh to the not-ready limit of 1. Each round must have such a row hit waiting in the refresh.
   task automatic row_hits_beside_refsb_in_flight();
     int unsigned grants;
     int slot;
+    int waited;
+    longint refresh_end;
+    logic [15:0] hits [$];
+    longint hits_sent [$];
     begin_case("refsb_grants_held_to_not_ready_limit");
     next_tag = DIRECTED_TAG;
     for (int n = 0; n < 16; n++)
@@ -1519,19 +1526,32 @@ module snipefish_tb;
     grants = board.refresh_grants;
     board.refresh_peak = 0;
     for (int k = 0; k < 4; k++) begin
+      start_collecting();
+      hits.delete();
+      hits_sent.delete();
       for (int group = 0; group < 2; group++)
         send(1'b0, 4 * group + k, 18'(8800 + 4 * group + k));
       backend.request(REFRESH_SAME_BANK, 1'b0, 2'(k));
       for (int n = 0; n < 96; n++) begin
         slot = 4 * (n % 4) + (n / 4 + k + 1) % 4;
+        if (slot % 4 == k && slot < 8)
+          hits.push_back(next_tag);
         send(1'b0, slot, 18'(8800 + slot));
+        if (slot % 4 == k && slot < 8)
+          hits_sent.push_back(sent_cycle());
       end
       drain();
+      collecting = 0;
+      refresh_end = (backend.maintenance_clock[REFRESH_SAME_BANK] + longint'(board.timing_shortest[RFCSB])) >>> 2;
+      waited = 0;
+      foreach (hits[i])
+        if (hits_sent[i] < refresh_end && (granted_at(hits[i]) < 0 || granted_at(hits[i]) >= refresh_end))
+          waited++;
+      if (waited == 0)
+        report($sformatf("bank %0d: no row hit of a refreshing bank waited for the end of its REFsb", k));
     end
     $display("%0d grants inside a REFsb, at most %0d of them counted at once, not-ready limit %0d",
              board.refresh_grants - grants, board.refresh_peak, board.not_ready_limit);
-    if (board.refresh_grants == grants)
-      report("no grant inside a REFsb, so the not-ready limit was not checked");
     end_case();
   endtask
 
@@ -1627,18 +1647,19 @@ module snipefish_tb;
 
   // Six reads of rank 0 take its grant credits and the back end holds them. Reads of rank 0 to bank
   // groups 6 and 7 then hold the read window without a credit, and a write of rank 1 arrives 10
-  // cycles later. All three age, and the write, whose rank has its credits, is due by the age
-  // limit plus 772 cycles. Only a force can serve it. A row hit of rank 0 arrives 40 cycles before
-  // the back end lets one column of rank 0 go, and the credit that comes back goes to an aged read.
+  // cycles later. All three age, and the write, whose rank has its credits, is served as a lone
+  // aged head would be, by the age limit plus 16 cycles, well inside the age limit plus 772. Only a
+  // force can serve it. A row hit of rank 0 arrives 40 cycles before the back end lets the columns
+  // of rank 0 go, one and then the rest, and the first two credits that come back go to the reads.
   task automatic aged_write_beside_rank_without_credits();
     logic [15:0] aged [2];
     logic [15:0] write;
     logic [15:0] hit;
-    logic [15:0] next_of_rank;
+    logic [15:0] next_of_rank [2];
     longint start;
     longint bound;
     longint released;
-    int waited;
+    int found;
     begin_case("aged_write_beside_rank_without_credits");
     next_tag = DIRECTED_TAG;
     reg_write(AGE, 100);
@@ -1662,7 +1683,7 @@ module snipefish_tb;
     send(1'b1, 32 + 4 * 2 + 3, 18'd9100);
     if (sent_cycle() != start + 10)
       report($sformatf("write sent in cycle %0d, not 10", sent_cycle() - start));
-    bound = start + 10 + board.age_limit + AGED_HEADS_MARGIN;
+    bound = start + 10 + board.age_limit + AGE_MARGIN;
     while (cycle < start + 1060)
       next_cycle();
     hit = next_tag;
@@ -1672,28 +1693,26 @@ module snipefish_tb;
 
     released = cycle;
     release_rank_column(0);
-    next_of_rank = '0;
-    waited = 0;
-    while (next_of_rank == '0 && waited < 60) begin
-      foreach (collected[i])
-        if (next_of_rank == '0 && collected_at[i] >= released && !collected[i][51])
-          next_of_rank = grant_tag(collected[i]);
-      next_cycle();
-      waited++;
-    end
-    if (next_of_rank != aged[0] && next_of_rank != aged[1])
-      report($sformatf("first credit of rank 0 back went to tag %h, not to one of its aged reads %h and %h", next_of_rank,
-                       aged[0], aged[1]));
+    wait_cycles(16);
     backend.hold_commands = 0;
     drain();
     collecting = 0;
 
-    $display("write of rank 1 sent in cycle 10 granted in cycle %0d, bound %0d; aged reads of rank 0 granted in cycles %0d and %0d, rank 0's first credit back in cycle %0d",
-             granted_at(write) - start, bound - start, granted_at(aged[0]) - start, granted_at(aged[1]) - start,
-             granted_at(next_of_rank) - start);
+    next_of_rank = '{'0, '0};
+    found = 0;
+    foreach (collected[i])
+      if (found < 2 && collected_at[i] >= released && !collected[i][51])
+        next_of_rank[found++] = grant_tag(collected[i]);
+    $display("write of rank 1 sent in cycle 10 granted in cycle %0d, bound %0d (%0d by the age limit plus %0d); aged reads of rank 0 granted in cycles %0d and %0d, rank 0's columns let go from cycle %0d",
+             granted_at(write) - start, bound - start, 10 + board.age_limit + AGED_HEADS_MARGIN, AGED_HEADS_MARGIN,
+             granted_at(aged[0]) - start, granted_at(aged[1]) - start, released - start);
+    foreach (next_of_rank[k])
+      if (next_of_rank[k] != aged[0] && next_of_rank[k] != aged[1])
+        report($sformatf("credit %0d of rank 0 back went to tag %h, not to one of its aged reads %h and %h", k + 1,
+                         next_of_rank[k], aged[0], aged[1]));
     if (granted_at(write) < 0 || granted_at(write) > bound)
       report($sformatf("write of rank 1 granted in cycle %0d, %0d cycles after it became a head, beyond the age limit %0d plus %0d, while its rank had every credit",
-                       granted_at(write) - start, granted_at(write) - start - 10, board.age_limit, AGED_HEADS_MARGIN));
+                       granted_at(write) - start, granted_at(write) - start - 10, board.age_limit, AGE_MARGIN));
     else if (granted_at(write) < start + 10 + board.age_limit)
       report($sformatf("write of rank 1 granted %0d cycles after it became a head, before its age limit, while reads held the window",
                        granted_at(write) - start - 10));
@@ -1862,7 +1881,7 @@ module snipefish_tb;
     backend.hold_commands = 0;
     drain();
     reg_write(CREDIT, reset_value[CREDIT]);
-    if (board.order_checks - checks < 1000)
+    if (board.order_checks - checks < ORDER_PAIRS_IN_RANKS)
       report($sformatf("force order checked on %0d pairs of aged heads", board.order_checks - checks));
   endtask
 
@@ -3276,8 +3295,9 @@ module snipefish_tb;
   // tRCD and tRTP of 8, tRAS of 255 and tRP of 52. The auto-precharge waits for tRAS, so an access
   // to another row of the bank that arrives in cycle e + 2 is not ready until 307 DRAM clocks after
   // the ACT, rounded down to the cycle that holds that DRAM clock. With a not-ready limit of 0 it
-  // may not be granted before then, and it is due within the 11 cycles that the block may take to
-  // see the timer run out. Reads with RDA in phase 1, and writes with WRA in phase 0.
+  // may not be granted before then. It is due within the 11 cycles that the block may take to see
+  // the timer run out, plus one, because the precharge timer counts in whole cycles. Reads with RDA
+  // in phase 1, and writes with WRA in phase 0.
   task automatic auto_precharge_waits_for_tras();
     int slot;
     logic [1:0] phase;
@@ -3319,14 +3339,14 @@ module snipefish_tb;
       second = next_tag;
       send(direction, slot, 18'(8950 + slot));
       sent_at = sent_cycle();
-      while (cycle <= opening + TIMER_HORIZON && granted_at(second) < 0)
+      while (cycle <= opening + 1 + TIMER_HORIZON && granted_at(second) < 0)
         next_cycle();
       granted = granted_at(second);
       $display("%s in cycle e, phase %0d: %s of another row sent in cycle e + %0d granted in cycle e + %0d, the bank can be opened from cycle e + %0d",
                column, phase, access, sent_at - activated - 2, granted - activated - 2, opening - activated - 2);
       if (granted < 0)
         report($sformatf("%s of another row not granted within %0d cycles of the bank's tRP ending after %s, with a not-ready limit of 0",
-                         access, TIMER_HORIZON, column));
+                         access, 1 + TIMER_HORIZON, column));
       else if (granted < opening)
         report($sformatf("%s of another row granted in cycle e + %0d after %s in cycle e, before the bank can be opened in cycle e + %0d (tRAS from the ACT, then tRP), with a not-ready limit of 0",
                          access, granted - activated - 2, column, opening - activated - 2));
