@@ -18,6 +18,11 @@ module register_driver
   localparam real DRIVE_DELAY_NS = 0.1;
   localparam int TIMEOUT_CYCLES = 2000;
   localparam int ACK_BOUND = 16;
+  localparam int ANSWER_EDGES = 2;
+
+  // The specification gives no figure for a fall too close to an edge for the synchronizer. We
+  // give the extra edge to a fall up to 100 ps before the first edge that sees rst_n low.
+  localparam real CLOSE_FALL_NS = 0.1;
 
   int unsigned errors;
   int unsigned acks;
@@ -29,7 +34,17 @@ module register_driver
   int unsigned reset_edges;
   logic        write_before;
   logic [31:0] rdata_before;
+  logic        port_reset_before;
+  int unsigned port_release_edges;
   realtime     last_ack_time;
+  realtime     edge_before;
+  realtime     request_time;
+
+  // Core reset as the port sees it
+  int unsigned core_reset_edges;
+  realtime     core_fall_time;
+  bit          close_fall;
+  int unsigned last_ack_reset_edge;
 
   function automatic void report(string message);
     errors++;
@@ -48,29 +63,55 @@ module register_driver
     reset_edges = 0;
     write_before = 0;
     rdata_before = '0;
+    port_reset_before = 0;
+    port_release_edges = 0;
     last_ack_time = 0;
+    edge_before = 0;
+    request_time = 0;
+    core_reset_edges = 0;
+    core_fall_time = 0;
+    close_fall = 0;
+    last_ack_reset_edge = 0;
     cfg_req = 0;
     cfg_write = 0;
     cfg_addr = '0;
     cfg_wdata = '0;
   end
 
+  // Last edge of a core reset at which cfg_ack may still rise
+  function automatic int unsigned last_answer_edge();
+    return close_fall ? ANSWER_EDGES + 1 : ANSWER_EDGES;
+  endfunction
+
+  // The cfg_ack and cfg_rdata seen at an edge were loaded at the edge before, so they are judged
+  // by the resets as sampled there.
   function automatic void check_pins();
+    if (port_reset_before && (cfg_ack || cfg_rdata != '0))
+      report($sformatf("cfg_ack %b, cfg_rdata %h loaded in a reset of reg_rst_n or at the first two edges after it",
+                       cfg_ack, cfg_rdata));
     if (cfg_ack) begin
       acks++;
-      last_ack_time = $realtime;
+      last_ack_time = edge_before;
+      last_ack_reset_edge = core_reset_edges;
       if (ack_before)
         report("cfg_ack high for two cycles");
       if (!request_before)
         report("cfg_ack without a request");
-      if (!resets_clear_before)
-        report("cfg_ack given while a reset was asserted");
+      if (core_reset_edges > last_answer_edge())
+        report($sformatf("cfg_ack rose at reg_clk edge %0d after rst_n fell, the last allowed being edge %0d",
+                         core_reset_edges, last_answer_edge()));
+      if (core_reset_edges > 0 && request_time > core_fall_time)
+        report($sformatf("cfg_ack rose at reg_clk edge %0d after rst_n fell, for a request raised after the fall",
+                         core_reset_edges));
       if (write_before && cfg_rdata != '0)
         report($sformatf("cfg_rdata %h with the acknowledge of a write", cfg_rdata));
     end
-    else if (cfg_rdata != '0)
+    else if (cfg_rdata != '0 && !port_reset_before)
       report($sformatf("cfg_rdata %h without an acknowledge", cfg_rdata));
   endfunction
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
 
   // Protocol at the pins, once the port's reset has had three edges to act
   always @(posedge reg_clk) begin
@@ -83,6 +124,23 @@ module register_driver
     write_before <= cfg_write;
     rdata_before <= cfg_rdata;
     resets_clear_before <= reg_rst_n && rst_n;
+    edge_before <= $realtime;
+
+    // The port acts from the third edge after reg_rst_n rises
+    port_reset_before <= !reg_rst_n || port_release_edges < 2;
+    if (!reg_rst_n)
+      port_release_edges <= 0;
+    else if (port_release_edges < 2)
+      port_release_edges <= port_release_edges + 1;
+
+    // A fall in this time step may not be recorded yet, so it counts as close
+    if (rst_n)
+      core_reset_edges <= 0;
+    else begin
+      if (core_reset_edges == 0)
+        close_fall <= core_fall_time < edge_before || $realtime - core_fall_time <= CLOSE_FALL_NS;
+      core_reset_edges <= core_reset_edges + 1;
+    end
   end
 
   // Inputs change a little after the edge, as in the descriptor driver
@@ -97,6 +155,7 @@ module register_driver
                         output logic [31:0] rdata, output bit acked, input bit held = 0);
     int waited;
     bit reset_seen;
+    string kind;
     acked = 0;
     rdata = '0;
     next_cycle();
@@ -106,6 +165,7 @@ module register_driver
     cfg_write = write;
     cfg_addr = address;
     cfg_wdata = wdata;
+    request_time = $realtime;
     accesses++;
     waited = 0;
     reset_seen = 0;
@@ -123,7 +183,8 @@ module register_driver
       end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
-        report($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
+        kind = write ? "write" : "read";
+        report($sformatf("no acknowledge for %s of %h", kind, address));
         break;
       end
     end

@@ -2273,15 +2273,57 @@ module snipefish_tb;
     backend.reset_probe = 0;
   endtask
 
+  // An access of AGE with rst_n falling offset_ns after the reg_clk edge that raises cfg_req.
+  // place is where cfg_ack rose: -1 before the fall, 1 to 3 at that edge of the reset, 0 after
+  // the reset. judged is 0 when the acknowledge was missing or came where none may.
+  task automatic access_across_core_reset(logic write, logic [31:0] data, real offset_ns, output logic [31:0] result,
+                                          output int place, output bit judged);
+    bit acked;
+    realtime fall_time;
+    realtime pulse_time;
+    string kind;
+    fork
+      registers.access(write, AGE, data, result, acked);
+      begin
+        @(posedge reg_clk);
+        #(offset_ns);
+        fall_time = $realtime;
+        assert_core_reset();
+        wait_cycles(40);
+        at_phase();
+        rst_n = 1'b1;
+        await_first_pulse();
+        pulse_time = $realtime - DRIVE_DELAY_NS;
+      end
+    join
+    wait_reset_duties();
+    place = registers.last_ack_time < fall_time ? -1 : int'(registers.last_ack_reset_edge);
+    judged = acked && place <= int'(registers.last_answer_edge());
+    kind = write ? "write" : "read";
+    if (!acked)
+      report($sformatf("%s of AGE with rst_n falling %0.1f ns after cfg_req never acknowledged", kind, offset_ns));
+    else if (!judged)
+      report($sformatf("%s of AGE acknowledged at reg_clk edge %0d after rst_n fell", kind, place));
+    else if (place == 0 && registers.last_ack_time <= pulse_time)
+      report($sformatf("%s of AGE withheld at the reset acknowledged at %0.3f ns, before the first credit pulse at %0.3f ns",
+                       kind, registers.last_ack_time, pulse_time));
+  endtask
+
+  function automatic string answer_places(int tally [5]);
+    return $sformatf("%0d answered before rst_n fell, %0d at the first reg_clk edge after it, %0d at the second, %0d at the third, %0d after the reset",
+                     tally[0], tally[1], tally[2], tally[3], tally[4]);
+  endfunction
+
   task automatic run_reset_core();
     logic [31:0] unused;
     logic [31:0] value;
+    logic [31:0] written;
     logic [31:0] expected;
-    bit acked;
-    realtime ack_time;
-    realtime fall_time;
+    int place;
+    bit judged;
+    int tally [5];
+    string answered;
     int unsigned probes;
-    int erased;
     load_cases("reset_core");
     restore_defaults();
 
@@ -2303,37 +2345,42 @@ module snipefish_tb;
     drain();
     end_case();
 
+    // A write answered before or early in the reset counts as done before it, so the reset
+    // clears it. One withheld is applied after the reset.
     begin_case("acknowledge_across_core_reset");
-    erased = 0;
+    tally = '{default: 0};
     for (int k = 0; k < 12; k++) begin
-      fork
-        begin
-          registers.access(1'b1, AGE, 32 + k, unused, acked);
-          ack_time = registers.last_ack_time;
-        end
-        begin
-          @(posedge reg_clk);
-          #(2.0 + 7.1 * k);
-          fall_time = $realtime;
-          assert_core_reset();
-          wait_cycles(40);
-          at_phase();
-          rst_n = 1'b1;
-        end
-      join
-      wait_reset_duties();
-      if (!acked)
-        report($sformatf("write %0d around a core reset never acknowledged", k));
-      expected = ack_time - reg_period_ns < fall_time ? AGE_DEFAULT : 32 + k;
+      written = 32 + k;
+      access_across_core_reset(1'b1, written, 2.0 + 7.1 * k, unused, place, judged);
+      if (judged)
+        tally[place < 0 ? 0 : place == 0 ? 4 : place]++;
       registers.read(AGE, value);
-      if (value != expected)
-        report($sformatf("AGE %0d after a write %s the reset, expected %0d", value,
-                         expected == AGE_DEFAULT ? "acknowledged before" : "acknowledged after", expected));
+      expected = place == 0 ? written : AGE_DEFAULT;
+      answered = place == 0 ? "acknowledged after the reset" : "acknowledged before or early in the reset";
+      if (judged && value != expected)
+        report($sformatf("AGE %0d after a write %s, expected %0d", value, answered, expected));
       shadow[AGE] = value;
-      if (expected == AGE_DEFAULT)
-        erased++;
     end
-    $display("%0d of 12 writes acknowledged before the reset, %0d applied after it", erased, 12 - erased);
+    $display("writes across a core reset: %s", answer_places(tally));
+    end_case();
+
+    // A read answered before or early in the reset returns the word before it, one withheld
+    // the reset value
+    begin_case("read_across_core_reset");
+    tally = '{default: 0};
+    for (int k = 0; k < 16; k++) begin
+      written = 300 + k;
+      reg_write(AGE, written);
+      access_across_core_reset(1'b0, '0, 20.0 + 3.3 * k, value, place, judged);
+      if (judged)
+        tally[place < 0 ? 0 : place == 0 ? 4 : place]++;
+      expected = place == 0 ? AGE_DEFAULT : written;
+      answered = place == 0 ? "acknowledged after the reset" : "acknowledged before or early in the reset";
+      if (judged && value != expected)
+        report($sformatf("read of AGE %s gives %0d, expected %0d", answered, value, expected));
+    end
+    $display("reads across a core reset: %s", answer_places(tally));
+    reg_check(AGE, AGE_DEFAULT);
     end_case();
 
     begin_case("no_replay_after_core_reset");
