@@ -277,10 +277,10 @@ module register_file (
     endcase
   end
 
+  // The read word is kept through a reset of rst_n, since the reg_clk side may still answer
+  // with it before its own copy of the reset reaches the decision.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      acknowledge_data <= '0;
-    else if (access)
+    if (rst_n && access)
       acknowledge_data <= read_value;
   end
 
