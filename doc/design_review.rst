@@ -137,8 +137,8 @@ run (``+test=NAME``) and directed case (``CASE name`` in its log), the protocol 
      - serious
      - The reg_clk side has its own reset_sync of rst_n and withholds cfg_ack when that reset
        was seen during the access, then issues the request again.
-     - ``reset_core``: ``acknowledge_across_core_reset`` (12 reset points across a write and a
-       read).
+     - ``reset_core``: ``acknowledge_across_core_reset`` (12 reset points across a write) and
+       ``read_across_core_reset`` (16 across a read).
 
    * - DR-18
      - With two pools by class, ready credits given to a rank in the cycles before its refresh
@@ -424,3 +424,103 @@ credits. This finding is a correction of the interface, not a change of the desi
        and ``high_watermark_waits_for_the_read_window_cost`` the 8 cycles and the window's cost.
        The 4 cycles of a head whose bank group still holds heads of the old direction are seen
        only in a probe outside the testbench.
+
+Readiness in refresh, the register port's reset decision and the force of each rank
+-----------------------------------------------------------------------------------
+
+Four faults of the design were worked through as concrete cases against the interface and fixed
+together: DR-45 to DR-48. The changed plan (Bank timers and readiness, Register port and resets,
+Age matrix and Pick loop, and the interface's Grant credits, Resets, Age bound, Order of forcing
+and Echo delay and column rate) was then worked through again from the requirements, and the
+faults shown there are DR-49 to DR-54. DR-55 came from a bench probe with a delay added by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-45
+     - A read granted and held across PREab and REFab kept its row as the expected row, so a
+       second read of that row was judged by the column timers and granted as ready 20 cycles
+       after the REFab, inside tRFC, with a not-ready limit of 0. The same held for REFsb.
+     - serious
+     - Each bank has a refresh flag, set by REFab and REFsb and cleared when the activate timer
+       runs out, and every head of a flagged bank is not ready.
+     - ``refresh``: ``refab_not_ready_with_grant_in_flight``,
+       ``refsb_not_ready_with_grant_in_flight``, ``refsb_grants_held_to_not_ready_limit``
+   * - DR-46
+     - One force for the block stayed on an aged read of a rank without credits, so an aged write
+       of the other rank, kept out by the read window, waited 1,153 cycles against a bound of 882.
+     - serious
+     - One force request per rank. The rank whose forced slot comes first is served first, the
+       other when the first has no credit (see DR-49), and a waiting rank's credits are kept for
+       its forced head.
+     - ``starve``: ``aged_write_beside_rank_without_credits``
+   * - DR-47
+     - The answer of ``cfg_ack`` and of the 32 ``cfg_rdata`` flops was formed from the
+       asynchronously asserted reset of the ``reg_clk`` side, so a ``rst_n`` falling just before
+       the decision edge could split the decision or leave a flop metastable.
+     - serious
+     - The reset passes a ``sync_bit`` stage before the flag and the answer. A reset in the two
+       cycles before the decision may let the answer through, and the access then counts as done
+       before the reset.
+     - ``reset_core``: ``acknowledge_across_core_reset`` and ``read_across_core_reset`` check the
+       window at the pins. The split decision needs gate delays, so no RTL simulation shows it.
+   * - DR-48
+     - After RDA or WRA the activate timer took the column's tRTP or write recovery plus tRP and
+       left out tRAS. With tRAS 255 a read of another row was granted at a not-ready limit of 0
+       in cycle e + 25, 50 cycles before the bank could open.
+     - serious
+     - The activate timer takes the later of that and the precharge timer plus tRP.
+     - ``banks``: ``auto_precharge_waits_for_tras`` (RDA and WRA)
+   * - DR-49
+     - With a not-ready limit of 0, an aged read of rank 0 in tRFC came first in the order, so the
+       force of rank 1 waited and rank 1's credits were kept for it: no grant of either rank for
+       most of tRFC.
+     - serious
+     - The pick loop registers each rank's stalled force (not ready at the not-ready limit), and a
+       stalled force neither holds the other rank's force nor keeps its rank's credits.
+     - no directed case; the bench's age and throughput checks run over it in ``starve`` and the
+       random runs
+   * - DR-50
+     - Between PREsb and REFsb a bank with a grant in flight is judged open on that grant's row,
+       and a closed bank ready once tRP has run out, so the grants judged ready before the REFsb,
+       not the PREsb, hold credits through tRFCsb.
+     - minor
+     - Echo delay and column rate counts the grants in flight at the REFsb and those up to 9 cycles
+       after its echo, and states the condition for the 2.0 figure.
+     - ``refresh``: ``refsb_grants_held_to_not_ready_limit`` holds two such grants through each
+       refresh
+   * - DR-51
+     - The time to name a forced head and skip it as not ready was not in the age bound.
+     - minor
+     - A named and skipped head costs less than a forced grant and counts as one, and the other
+       rank's force is served while it is stalled (DR-49).
+     - the age bound check in every run
+   * - DR-52
+     - The row-hit flag was defined without refresh, and a grant in tRFC or tRFCsb carries 0.
+     - minor
+     - The flag is 0 in tRFC and tRFCsb, whose end counts like a column timer's.
+     - the scoreboard's flag check in every run
+   * - DR-53
+     - The two Resets rows gave different edges for a ``rst_n`` that falls close to an edge.
+     - minor
+     - Both rows name the edge at which the reset reaches the decision.
+     - ``reset_core``
+   * - DR-54
+     - A credit that comes back while a moved force is on its way, or while the forced head's bank
+       group waits for its pop, goes to another head, against "its credits are kept for the
+       forced head".
+     - minor
+     - The interface says so. The bound holds, because those cycles have no credit for the head.
+     - not checked
+   * - DR-55
+     - The ``clk`` side's reset cleared the held read word while the ``reg_clk`` side could still
+       answer with it: with its copy of ``rst_n`` 1.0 ns late, 5 of 14 late answers returned 0.
+     - serious
+     - The read word is loaded only outside reset and kept through it.
+     - a probe with the delay added by hand, not in the bench
