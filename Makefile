@@ -58,7 +58,10 @@ REPAIR := flow/repair.tcl
 # A partition's functional SDC sources its port budget set.
 sdc = constraints/$(1).func.sdc $(wildcard constraints/budgets/$(1).rebudget.tcl)
 VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/$(partition),.lef .slow.lib .fast.lib))
-inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers
+# The floorplan, macro and pin stages share the channel between the slices of a side.
+inputs_floorplan = $(BUILD)/$(1)/1_synth.synchronizers flow/column.tcl
+inputs_macros = flow/column.tcl
+inputs_pins = flow/column.tcl
 inputs_scan = $(BUILD)/$(1)/1_synth.synchronizers
 inputs_place = $(BUILD)/$(1)/1_synth.modules $(call sdc,$(1)) $(REPAIR)
 # The tree stage and the ECO stage balance the port registers' clock arrivals, the second on the

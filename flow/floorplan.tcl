@@ -1,6 +1,7 @@
 # Floorplan: the outline from the synthesized area
 set checkpoint 1_synth.v
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/column.tcl
 
 # Synthesis buffers
 # ABC buffers nets against a load model of its own. Its buffers go here and placement repair
@@ -45,7 +46,7 @@ switch $level {
     lassign [read $file] slice_width slice_height
     close $file
     set core_area [expr {($logic_area + $macro_area) / [dict get $utilization $level]}]
-    set height [snap [expr {2 * $slice_height + $channel}] $grid]
+    set height [snap [expr {2 * $slice_height + [slice_channel $slice_height]}] $grid]
     set width [snap [expr {$core_area / ($height - 2 * $core_margin) + 2 * $core_margin}] $grid]
   }
   snipefish {
@@ -61,12 +62,7 @@ switch $level {
     set width $die_width
     set height $die_height
     set east_margin [expr {$width - 3 * $vertical_channel - 2 * $slice_width - $former_width}]
-    # South channel
-    # The partitions stand on the south channel, which gives up what the fixed height lacks
-    # above them, in whole grid steps.
-    set column_height [expr {max($former_height, 2 * $slice_height + $channel)}]
-    set south_channel [expr {min($south_channel, floor(($height - $core_margin - $column_height) / $grid + 1e-6) * $grid)}]
-    set north_margin [expr {$height - $south_channel - $column_height}]
+    set north_margin [expr {$height - $south_channel - max($former_height, 2 * $slice_height + [slice_channel $slice_height])}]
     if {min($east_margin, $north_margin) < $core_margin - 1e-6} {
       error [format "the partitions do not fit the fixed die of %.3f x %.3f um: east margin %.3f um, north margin %.3f um, at least %.3f um each (slice %.3f x %.3f um, batch former %.3f x %.3f um)" \
         $width $height $east_margin $north_margin $core_margin $slice_width $slice_height $former_width $former_height]
@@ -86,7 +82,7 @@ set report [open $build/2_floorplan.report w]
 puts $report [format "cells %d\nflops %d\nlogic_area_um2 %.1f\nmacro_area_um2 %.1f" $cells $flops $logic_area $macro_area]
 puts $report [format "die_um %.3f %.3f\ncore_um2 %.1f\nutilization %.3f" $width $height $core_um2 [expr {($logic_area + $macro_area) / $core_um2}]]
 if {$level eq "snipefish"} {
-  puts $report [format "east_margin_um %.3f\nnorth_margin_um %.3f\nsouth_channel_um %.3f" $east_margin $north_margin $south_channel]
+  puts $report [format "east_margin_um %.3f\nnorth_margin_um %.3f" $east_margin $north_margin]
 }
 close $report
 puts [exec cat $build/2_floorplan.report]

@@ -1,6 +1,7 @@
 # Macro placement and taps
 set checkpoint 2_floorplan.odb
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/column.tcl
 
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
@@ -48,12 +49,6 @@ switch $level {
     set slice [[ord::get_db] findMaster queue_slice]
     set slice_width [expr {[$slice getWidth] / double($dbu)}]
     set slice_height [expr {[$slice getHeight] / double($dbu)}]
-    # South channel, as flow/floorplan.tcl derives it on the outline grid
-    set grid 0.432
-    set former_height [expr {[[[ord::get_db] findMaster batch_former] getHeight] / double($dbu)}]
-    set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-    set column_height [expr {max($former_height, 2 * $slice_height + $channel)}]
-    set south_channel [expr {min($south_channel, floor(($die_height - $core_margin - $column_height) / $grid + 1e-6) * $grid)}]
     set former_x [expr {2 * $vertical_channel + $slice_width}]
     set east_x [expr {$former_x + [[[ord::get_db] findMaster batch_former] getWidth] / double($dbu) + $vertical_channel}]
     foreach inst [$block getInsts] {
@@ -63,7 +58,7 @@ switch $level {
           set column [expr {$index % 2}]
           set row [expr {$index / 2}]
           set x [expr {$column ? $east_x : $vertical_channel}]
-          set y [expr {$south_channel + $row * ($slice_height + $channel)}]
+          set y [expr {$south_channel + $row * ($slice_height + [slice_channel $slice_height])}]
           place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "MY" : "R0"}] -exact
         }
         batch_former {

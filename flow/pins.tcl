@@ -1,6 +1,7 @@
 # Pin placement from the data flow
 set checkpoint 3_macros.odb
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/column.tcl
 
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
@@ -90,7 +91,7 @@ switch $level {
     close $file
     foreach slice {0 1 2 3} {
       set edge [expr {$slice % 2 ? "east" : "west"}]
-      set offset [expr {($slice / 2) * ($slice_height + $channel)}]
+      set offset [expr {($slice / 2) * ($slice_height + [slice_channel $slice_height])}]
       foreach line $slice_pins {
         set name [lindex $line 0]
         set position [lindex $line 2]
