@@ -431,3 +431,21 @@ table.
      - 0
      - 0
      - 53,301
+   * - 17
+     - queue_slice
+     - final, sign-off run (SIGNOFF PASS)
+     - +19.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,374
+   * - 17
+     - batch_former
+     - final, sign-off run (SIGNOFF PASS)
+     - +20.4
+     - 0
+     - +5.8
+     - 0 (M3 and M5 derated 5%)
+     - 0
+     - 3,198
