@@ -8,6 +8,15 @@ it. The chip places it along the controller back end, with the south edge
 facing the back end and the register port and scan on the west edge. The
 north and east edges carry no signal pins.
 
+**RTL since run 16: not signed off.** The RTL now holds four fixes (readiness in refresh and
+after RDA and WRA, one force per rank, the register port's reset decision). Run 17
+(runs/017_rtl_fixes.rst) lays them out: both partitions end SIGNOFF PASS, and the top ends
+SIGNOFF FAIL on two clock buffer slews, port skew and IR drop on VSS (signoff/pending). Run 17
+also moved 0.864 um from the channel between the slices of a side to the slices, which are one
+grid step taller (72.576 um), and the channel is 9.072 um. The rest of this guide gives run 16's
+figures, of the RTL before the fixes, and run 16's release 1.5 remains the last signed-off
+hand-off.
+
 **Sign-off status: run 16.** Run 16 (runs/016_new_machine.rst) built every
 level from synthesis on a new machine, in one checkout at dd559b6, by one
 ``make signoff`` (the top's stages up to placement by a make call of their

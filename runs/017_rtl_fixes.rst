@@ -36,7 +36,8 @@ date.
   views-batch_former THREADS=4`` (20:37 to 21:09), and the top's stages up to placement by ``make
   place-snipefish THREADS=7`` beside it (20:45 to 20:50), from the partitions' early views.
 * ``RECORD=1 make signoff THREADS=4 TOP_THREADS=7`` then built the top from the clock tree stage
-  and ran every sign-off and own check, from 21:09 UTC.
+  and ran every sign-off and own check, from 21:09 to 23:30 UTC. It ended with 11 steps passed
+  and one failed, the top's sign-off, and renewed runs/signoff.csv.
 
 The slice's stages at 8 threads differ from earlier runs (4 threads in runs 12 to 16), so the
 slice does not repeat run 16's routing.
@@ -111,9 +112,51 @@ Both stop at the 20 ps setup repair margin, as in run 16. The slice's IR drop do
 
 The surviving mutants are listed under What was not run.
 
+The top
+-------
+
+The top's detailed routing converged in 8 iterations (5,613, 1,134, 940, 46, 13, 12, 12, 0). The
+ECO stage read setup -7.2 ps, hold -13.8 ps and 8 slew misses on extraction, put 90 clock
+buffers on early port register leaves, one repeater and 19 hold buffers in, and went through all
+three rerouting rounds:
+
+* round 1: a pin without an access point (``u_register_file.config_data[7]``/SI, DRT-1231) made
+  the router start again with that net, and it stopped with 208 violations; setup -22.7 ps, hold
+  +2.5 ps, 2 slew misses;
+* round 2: 11 hold buffers, 185 nets rerouted to 0 violations; setup +25.6 ps, hold +8.4 ps, 2 slew
+  misses;
+* round 3: 2 nets rerouted to 0 violations; setup +24.8 ps, hold +9.8 ps, the same 2 slew misses.
+
+The top's sign-off (23:17 UTC) ends **SIGNOFF FAIL** on three checks:
+
+* electrical: ``clkbuf_leaf_2_clk/A`` and ``clkbuf_leaf_3_clk/A`` read 0.371 ns at SS against
+  0.32 ns, in both modes and at every corner. Both hang on ``clknet_1_0_0_clk``, whose driver
+  ``clkbuf_1_0_0_clk`` the tree builder placed in the channel between the west slices, at
+  (62.5, 85.3) um, while these two leaf buffers stand in the south channel at (88.3, 6.2) and
+  (90.8, 5.4) um, with a third leaf in the west channel at (9.7, 27.0) um. The ECO stage's
+  repeater procedure leaves clock nets alone ("clknet_1_0_0_clk left to repair"), so the three
+  rounds kept the misses.
+* clocks: port skew 78.4 ps at SS against 62.5 ps. 39 of the 177 port registers of ``clk`` are
+  over, the earliest ``u_grant_port.grant_data[21]`` at 0.564 ns against a mean of 0.642 ns.
+* ir: 1.406% on VSS against 1.4% (9.84 mV), at ``delaybuf_9_clk`` in the south channel.
+
+The other 26 checks of the top pass: slack (setup +24.8 ps at SS, hold +9.8 ps at FF), routing,
+DRC, LVS, bench, coverage, gate-level simulation and mutants (29 of 30, control 19 of 20) among
+them. The top has 10,502 cells placed (8,119 out of synthesis), 81.1% of its channels, and
+62.16 mW for the block (estimate). The floorplan check passes at every level, with the channel
+between the slices at 9.072 um. Every scan chain of every level shifts clean on the final
+netlists. Flat timing passes: setup +15.4 ps at SS and hold +5.8 ps at FF (estimates, with the
+SRAM paths on its typical model; run 16: +21.6 ps and +9.2 ps). Whether the three misses share a
+cause was not read; the long clock net reaches from the channel between the west slices, which
+run 17 narrowed to 9.072 um, to the south channel under the grant port's registers, which is
+where the early port registers and the IR hot spot are.
+
 What was not run
 ----------------
 
+* The top does not sign off, so run 17 gives no sign-off of the whole block. No fix for the
+  three misses was tried. A repeater on ``clknet_1_0_0_clk`` in the ECO stage, or a clock tree
+  kept out of the channel between the slices, are the first candidates.
 * No single ``make signoff`` built every level from synthesis: the partitions and the top's
   stages up to placement came from make calls of their own in the same checkout.
 * The hand-off (``make handoff``) was not run on run 17's databases.

@@ -449,3 +449,12 @@ table.
      - 0 (M3 and M5 derated 5%)
      - 0
      - 3,198
+   * - 17
+     - snipefish
+     - final, sign-off run (SIGNOFF FAIL: electrical, clocks, ir); flat timing passes, hold at FF +5.8
+     - +24.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 53,301

@@ -11,13 +11,14 @@ hardened partitions: the queue slice (`queue_slice`, placed four times) and the 
 
 ![Routed top level: slices left and right of the batch former, top logic in the channels](doc/images/snipefish_final.png)
 
-**The RTL holds four fixes that run 16 did not lay out** (runs/017_rtl_fixes.rst): readiness
-in tRFC and tRFCsb and the close of RDA and WRA in the slice, one force per rank in the batch
-former, and the register port's reset decision. Run 17 lays them out. Both partitions end
-SIGNOFF PASS in it (slice setup +19.8 ps at SS and hold +10.0 ps at FF, batch former +20.4 ps
-and +5.8 ps). The top's build and sign-off had not ended when this was written, so the top's
-and the flat figures below, and the sign-off status that follows, are run 16's, on the RTL
-before the fixes (bffa38c).
+**The RTL holds four fixes that run 16 did not lay out, and the top does not sign off on them
+yet** (runs/017_rtl_fixes.rst). The fixes are readiness in tRFC and tRFCsb and the close of RDA
+and WRA in the slice, one force per rank in the batch former, and the register port's reset
+decision. Run 17 lays them out. Both partitions end SIGNOFF PASS (slice setup +19.8 ps at SS and
+hold +10.0 ps at FF, batch former +20.4 ps and +5.8 ps). The top ends SIGNOFF FAIL on three
+checks: two clock buffer inputs at 0.371 ns against the 0.32 ns slew limit, port skew 78.4 ps
+against 62.5 ps, and IR drop 1.406% against 1.4% on VSS (signoff/pending). The top's and the flat
+figures below, and the run 16 paragraph that follows, are of the RTL before the fixes (bffa38c).
 
 **Run 16: every level ends SIGNOFF PASS, and flat timing passes at both corners.** Run 16
 (runs/016_new_machine.rst) built every level from synthesis on a new machine, in one checkout
